@@ -1,0 +1,439 @@
+=====================
+mbrec port interface
+=====================
+
+This note defines what is seen at the ports of ``mbrec`` and in its ring
+registers, fully enough to build a testbench from. Arithmetic is in the
+specification (the plan). Every multi-bit field is little-endian: pixel or
+coefficient 0 of a word sits in its lowest bits.
+
+Clocks and handshakes
+=====================
+
+All ports but the ring are on ``clk``. Every valid/ready port transfers one
+word on a rising edge of ``clk`` where both are high. A sender may raise valid
+at any time and must hold valid and data until the transfer. Ready outputs of
+``mbrec`` come straight from registers, and ready inputs feed only a skid
+buffer, so ``mbrec`` takes no decision in the cycle on a neighbour's ready.
+
+The ring ports are on ``ring_clk`` and have no ready (see `Register ring`_).
+
+.. list-table:: Ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 137 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, low active, asynchronous assert
+   * - ``ring_clk``
+     - in
+     - 1
+     - register ring clock, 50 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ring reset, low active, asynchronous assert
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9
+     - scan chains 0 to 7 on ``clk``, chain 8 on ``ring_clk``
+   * - ``coef_valid``, ``coef_ready``, ``coef_data``
+     - in, out, in
+     - 1, 1, 64
+     - dequantized coefficients
+   * - ``param_valid``, ``param_ready``, ``param_data``
+     - in, out, in
+     - 1, 1, 32
+     - picture and macroblock parameters
+   * - ``refreq_valid``, ``refreq_ready``, ``refreq_data``
+     - out, in, out
+     - 1, 1, 32
+     - reference window requests
+   * - ``refrd_valid``, ``refrd_ready``, ``refrd_data``
+     - in, out, in
+     - 1, 1, 128
+     - reference window samples
+   * - ``pix_valid``, ``pix_ready``, ``pix_data``, ``pix_addr``
+     - out, in, out, out
+     - 1, 1, 128, 32
+     - deblocked pixels with frame-store address
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 32
+     - ring words from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 32
+     - ring words to the next node
+
+The top parameter ``RING_NODE`` (6 bits, default ``6'h15``) is the node's ring
+address. ``PIXELS_PER_CYCLE`` sets the datapath width and changes no port
+behaviour other than timing.
+
+Parameter words
+===============
+
+A picture is one ``PIC`` word followed by its macroblocks in raster order. A
+macroblock is one ``MB`` word, one ``EDGE`` word and then its ``MV`` words.
+Bits [31:28] give the word type. Fields are taken by position in that order.
+A word whose type field differs from the expected one is taken as the
+expected type and sets the sticky ``param_error`` status bit.
+
+.. list-table:: PIC word (type 4'h1)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [27:21]
+     - ``width``
+     - picture width in macroblocks, 1 to 120
+   * - [20:14]
+     - ``height``
+     - picture height in macroblocks, 1 to 68
+   * - [13:9]
+     - ``alpha_offset``
+     - signed; reserved for the deblocking offset, ignored by this revision
+   * - [8:4]
+     - ``beta_offset``
+     - signed; reserved for the deblocking offset, ignored by this revision
+   * - [3:0]
+     - reserved
+     - 0
+
+.. list-table:: MB word (type 4'h2)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [27:26]
+     - ``mb_type``
+     - 0 intra, 1 inter with one 16x16 partition, 2 inter with four 8x8
+       partitions; 3 is taken as 0
+   * - [25:20]
+     - ``qp``
+     - quantization parameter, 0 to 63
+   * - [19:18]
+     - ``chroma_mode``
+     - intra chroma mode, 0 DC, 1 horizontal, 2 vertical, 3 plane
+   * - [17:6]
+     - ``modes``
+     - intra: luma mode of 8x8 block k in bits [8+3k:6+3k] (0 vertical,
+       1 horizontal, 2 DC, 3 down-left, 4 down-right; 5 to 7 are taken as 2).
+       Inter: direction of partition k in bits [7+2k:6+2k] (1 list 0, 2 list 1,
+       3 both; 0 is taken as 1); a 16x16 macroblock uses partition 0 only
+   * - [5:0]
+     - reserved
+     - 0
+
+.. list-table:: EDGE word (type 4'h3)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [27:12]
+     - ``bs``
+     - boundary strength, 2 bits per edge segment, 3 taken as 2 (table below)
+   * - [11:6]
+     - ``qp_left``
+     - QP of the macroblock to the left (unused in column 0)
+   * - [5:0]
+     - ``qp_above``
+     - QP of the macroblock above (unused in row 0)
+
+.. list-table:: Boundary strength segments, bit offset within ``bs``
+   :header-rows: 1
+
+   * - Offset
+     - Edge
+     - Luma samples
+     - Chroma samples
+   * - 0, 2
+     - left macroblock edge, x = 0
+     - rows 0 to 7, rows 8 to 15
+     - rows 0 to 3, rows 4 to 7
+   * - 4, 6
+     - inner vertical edge, x = 8
+     - rows 0 to 7, rows 8 to 15
+     - none
+   * - 8, 10
+     - top macroblock edge, y = 0
+     - columns 0 to 7, 8 to 15
+     - columns 0 to 3, 4 to 7
+   * - 12, 14
+     - inner horizontal edge, y = 8
+     - columns 0 to 7, 8 to 15
+     - none
+
+.. list-table:: MV word (type 4'h4)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [27:14]
+     - ``mvy``
+     - signed, quarter luma samples
+   * - [13:0]
+     - ``mvx``
+     - signed, quarter luma samples
+
+An inter macroblock carries, for each of its partitions in order (one for
+16x16, four for 8x8 in raster order), a list 0 vector if its direction uses
+list 0 and then a list 1 vector if it uses list 1. An intra macroblock has no
+MV words.
+
+Edge segments on the picture's left column and top row are not filtered,
+whatever their ``bs``.
+
+Picture hold
+------------
+
+A ``PIC`` word is accepted only after the last pixel beat of the previous
+picture has been transferred, and only while ``CTRL.enable`` is 1 in the core's
+configuration copy. Words of the previous picture are never held by this rule.
+The configuration copy is sampled when the ``PIC`` word is accepted and holds
+for the whole picture.
+
+Coefficients
+============
+
+Every macroblock, intra or inter, sends 96 beats: six 8x8 blocks of 16 beats,
+in the order luma top-left, top-right, bottom-left, bottom-right, Cb, Cr.
+Within a block, beat k holds row k / 2 (integer division) and columns
+4 (k mod 2) to 4 (k mod 2) + 3. Coefficient i of a beat is
+``coef_data[16i+15:16i]``, signed, in raster order of the dequantized
+coefficient matrix (row = vertical frequency). The coefficient stream is
+matched to the parameter stream by order only, and may run ahead of or behind
+it.
+
+Reference requests and data
+===========================
+
+Each request asks for one square window of one plane of one reference picture.
+The frame store chooses the pictures that list 0 and list 1 name, and returns
+edge-replicated samples for coordinates outside the picture (coordinates
+clamped to the picture).
+
+.. list-table:: refreq_data
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [31]
+     - ``list``
+     - 0 list 0, 1 list 1
+   * - [30:29]
+     - ``plane``
+     - 0 luma, 1 Cb, 2 Cr
+   * - [28]
+     - ``large``
+     - 1: 19x19 luma or 9x9 chroma; 0: 11x11 luma or 5x5 chroma
+   * - [27:14]
+     - ``y``
+     - signed, top row of the window, in samples of its plane
+   * - [13:0]
+     - ``x``
+     - signed, left column of the window
+
+The answer to a request is its rows, top first, as beats on ``refrd``. Sample
+i of a row is in byte i of the beat. A 19-sample luma row takes two beats
+(samples 0 to 15, then 16 to 18 in bytes 0 to 2); every other row takes one
+beat. Bytes past the row's end are ignored.
+
+.. list-table:: Beats per request
+   :header-rows: 1
+
+   * - Window
+     - Beats
+   * - 19x19 luma
+     - 38
+   * - 11x11 luma
+     - 11
+   * - 9x9 chroma
+     - 9
+   * - 5x5 chroma
+     - 5
+
+Answers come in request order. The arbiter may take any number of requests
+before answering; ``mbrec`` keeps at most eight outstanding. For a partition at
+luma position (px, py) of size S with vector (mvx, mvy), ``mbrec`` requests the
+luma window at x = px + (mvx >> 2) - 1, y = py + (mvy >> 2) - 1, and the chroma
+windows at x = px / 2 + (mvx >> 3), y = py / 2 + (mvy >> 3) (arithmetic
+shifts). The order of the requests within a macroblock is given by the
+specification's schedule; the arbiter needs only the request order.
+
+Pixel output
+============
+
+.. list-table:: pix_addr
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [31:30]
+     - ``kind``
+     - 0 luma row, 1 chroma row pair
+   * - [29:22]
+     - ``base``
+     - ``PIX_BASE`` of the picture's configuration copy
+   * - [21:11]
+     - ``y``
+     - row in its plane (luma 0 to 16 height - 1, chroma 0 to 8 height - 1)
+   * - [10:0]
+     - ``x``
+     - first column: 16 mb_x for luma, 8 mb_x for chroma
+
+A luma beat carries 16 pixels of one macroblock row, pixel i in
+``pix_data[8i+7:8i]``. A chroma beat carries the Cb row in ``pix_data[63:0]``
+and the Cr row of the same position in ``pix_data[127:64]``. A picture of W by
+H macroblocks gives exactly 24 W H beats, each address once, and every value
+is final (deblocked as far as the picture needs). The order of beats within a
+picture is free and must not be relied on. All beats of a picture leave before
+any beat of the next.
+
+Register ring
+=============
+
+Ring words pass from node to node with no flow control. A word is valid in a
+``ring_clk`` cycle where ``ring_in_valid`` is high.
+
+.. list-table:: Ring word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [31:30]
+     - ``kind``
+     - 0 pass-through, 1 write, 2 read, 3 read response
+   * - [29:24]
+     - ``node``
+     - destination node address
+   * - [23:16]
+     - ``reg``
+     - register address
+   * - [15:0]
+     - ``data``
+     - write data or read result
+
+Every word taken in leaves on ``ring_out`` exactly two ``ring_clk`` cycles
+later. A write addressed to this node updates the register and leaves
+unchanged. A read addressed to this node leaves as kind 3 with ``data`` set to
+the register's value. Other words leave unchanged. Words may arrive in every
+cycle. A write to an unknown or read-only register changes nothing, and a read
+of an unknown register returns 0.
+
+.. list-table:: Ring registers
+   :header-rows: 1
+
+   * - Reg
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 8'h00
+     - ``ID``
+     - RO
+     - 16'h4D52
+     - identification
+   * - 8'h01
+     - ``CTRL``
+     - RW
+     - 16'h0001
+     - [0] ``enable``: start new pictures; [1] ``deblock_off``: filter no
+       edge
+   * - 8'h02
+     - ``PIX_BASE``
+     - RW
+     - 16'h0000
+     - [7:0] frame-store base, sent in ``pix_addr[29:22]``
+   * - 8'h03
+     - ``STATUS``
+     - RO
+     - 16'h0000
+     - [0] ``busy`` (a picture is in progress), [1] ``param_error`` (sticky),
+       [15:8] pictures completed, modulo 256
+   * - 8'h04
+     - ``SCRATCH``
+     - RW
+     - 16'h0000
+     - no effect
+
+Configuration and status crossing
+---------------------------------
+
+``CTRL`` and ``PIX_BASE`` live in the ring domain. After a write to either, the
+node sends a copy of both to the core through a toggle handshake. Writes that
+arrive while a copy is in flight are merged, and the next copy carries the
+latest value of each register. The core applies its copy at the next ``PIC``
+word. ``STATUS`` is sent from the core to the ring the same way, and a read
+returns the last copy that arrived.
+
+Resets
+======
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer of its own clock. No port accepts a transfer while its logic is in
+reset.
+
+Core reset alone (``rst_n`` low, ring running):
+
+* ``coef_ready``, ``param_ready`` and ``refrd_ready`` are low, and
+  ``refreq_valid`` and ``pix_valid`` are low.
+* Every picture and macroblock in progress is abandoned. After the reset the
+  upstream starts again with a ``PIC`` word, and the frame-store arbiter drops
+  the answers of requests taken before the reset (both sit on the same reset in
+  the SoC).
+* The ring node keeps forwarding words and taking register writes. After the
+  reset the core asks for a fresh configuration copy, and ``param_ready`` stays
+  low until that copy has arrived.
+* A transfer offered in the first cycle after ``rst_n`` rises waits until the
+  port's ready rises; it is not lost.
+
+Ring reset alone (``ring_rst_n`` low, core running):
+
+* ``ring_out_valid`` is low and words arriving on ``ring_in`` are dropped.
+* Ring registers return to their reset values. The core's configuration copy
+  stays as it is, and pictures continue. Status copies wait.
+* The node takes words again from the third rising edge of ``ring_clk`` after
+  ``ring_rst_n`` rises; words in the first two cycles are dropped.
+
+Shared resources
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Users
+     - Outcome
+   * - window macros ``u_win0``, ``u_win1``
+     - window fill, window read, chroma row 5 of the deblocking filter
+     - internal; fixed priority, no effect at the ports
+   * - working buffer ``u_work``
+     - reconstruction, deblocking, output reads
+     - internal; the schedule decides, no effect at the ports
+   * - ring registers
+     - writes in quick succession
+     - the last write to each register wins; the core sees every value that
+       was current at some copy, and always the last one
+   * - pixel output
+     - beats of one picture
+     - order free, each address once

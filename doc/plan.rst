@@ -1,0 +1,250 @@
+=====================================================
+mbrec: AVS+ macroblock reconstruction unit, the plan
+=====================================================
+
+``mbrec`` rebuilds the pictures of an AVS+ stream, one macroblock at a time,
+from the entropy decoder's dequantized coefficients and parameters and from
+reference windows read out of the frame store. It inverse-transforms the
+residual, predicts each block (inter or intra), adds and clips, deblocks, and
+writes final pixels back to the frame store. It is one partition of the
+set-top decoder SoC, one instance per chip, sized for 1080i at 30 frames/s,
+and hardened flat on IHP SG13G2 at 137 MHz.
+
+This plan is the specification. The ports, word formats and ring registers are
+in the interface note (*mbrec port interface*), and the bit-exact arithmetic
+is below. The reference model follows this text, not the RTL.
+
+Arithmetic
+==========
+
+The arithmetic follows the structure of the AVS video standard (GB/T 20090.2,
+*Information technology, Advanced coding of audio and video, Part 2: Video*),
+in its clauses on the inverse transform, inter prediction, intra prediction and
+the loop filter. Where this plan fixes a detail, such as a quarter-sample
+filter, a substitution for a missing neighbour or a chroma filter, the text
+below is the design's definition and the model and RTL follow it.
+
+``clip1(v)`` clips to 0 to 255. ``clip3(a, b, v)`` clips v to a to b. ``>>`` is
+an arithmetic shift (rounds toward minus infinity).
+
+Inverse transform
+-----------------
+
+The dequantized 8x8 matrix C (C[v][u], v the row) is transformed with
+
+.. code-block:: text
+
+   T = [ 8   8   8   8   8   8   8   8
+        10   9   6   2  -2  -6  -9 -10
+        10   4  -4 -10 -10  -4   4  10
+         9  -2 -10  -6   6  10   2  -9
+         8  -8  -8   8   8  -8  -8   8
+         6 -10   2   9  -9  -2  10  -6
+         4 -10  10  -4  -4  10 -10   4
+         2  -6   9 -10  10  -9   6  -2 ]
+
+T[u][x] is basis function u at sample x.
+
+1. Rows: H[v][x] = sum over u of C[v][u] T[u][x], then
+   H'[v][x] = clip3(-32768, 32767, (H[v][x] + 4) >> 3).
+2. Columns: R[y][x] = sum over v of T[v][y] H'[v][x], then
+   r[y][x] = (R[y][x] + 64) >> 7.
+
+The residual passed to reconstruction is clip3(-256, 255, r). This changes no
+reconstructed sample, because the prediction lies in 0 to 255.
+
+Luma inter prediction
+---------------------
+
+A partition of size S (16 or 8) at luma position (px, py) with vector
+(mvx, mvy) in quarter samples uses the window W of S + 3 rows and columns whose
+top-left sample is at (px + (mvx >> 2) - 1, py + (mvy >> 2) - 1). The phases
+are fx = mvx & 3 and fy = mvy & 3. The four-tap filters, in eighths, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Taps
+   * - 0
+     - 0, 8, 0, 0
+   * - 1 (quarter)
+     - -1, 7, 3, -1
+   * - 2 (half)
+     - -1, 5, 5, -1
+   * - 3 (three quarters)
+     - -1, 3, 7, -1
+
+The first stage filters rows at full precision, the second filters columns of
+the first stage's results and rounds once:
+
+* A[j][x] = sum over k of F[fx][k] W[j][x + k], for j = 0 to S + 2
+* B[y][x] = sum over k of F[fy][k] A[y + k][x]
+* pred[y][x] = clip1((B[y][x] + 32) >> 6)
+
+The half-sample taps and the two-stage rounding are the standard's. The
+quarter-sample taps are the design's, chosen so that every tap lies inside the
+19x19 and 11x11 windows. A lies in -510 to 2550 (13 bits signed) and B in
+16 bits signed.
+
+Chroma inter prediction
+-----------------------
+
+Chroma uses the partition's luma vector in eighths of a chroma sample. A
+chroma partition of size S / 2 at (px / 2, py / 2) uses the window of S / 2 + 1
+rows and columns at (px / 2 + (mvx >> 3), py / 2 + (mvy >> 3)), with
+fx = mvx & 7 and fy = mvy & 7:
+
+pred[y][x] = ((8 - fx)(8 - fy) W[y][x] + fx (8 - fy) W[y][x+1]
++ (8 - fx) fy W[y+1][x] + fx fy W[y+1][x+1] + 32) >> 6
+
+Bi-prediction
+-------------
+
+A partition that uses both lists predicts each list as above and averages:
+pred = (pred0 + pred1 + 1) >> 1.
+
+Intra prediction
+----------------
+
+Luma is predicted per 8x8 block, in the order top-left, top-right,
+bottom-left, bottom-right, each from reconstructed samples before deblocking.
+Chroma is predicted per 8x8 component block with one mode for Cb and Cr.
+
+Neighbours of a luma block are r[0..16] and c[0..16]. r[0] is the corner above
+and to the left, r[1..8] the row above, r[9..16] the row above and to the
+right, c[1..8] the column to the left and c[9..16] the column below and to the
+left. c[0] equals r[0]. Substitutions, in this order:
+
+* Row above missing (block 0 or 1 in the picture's top macroblock row):
+  r[1..16] = 128.
+* Column to the left missing (block 0 or 2 in the left macroblock column):
+  c[1..16] = 128.
+* Above-right missing: r[9..16] = r[8]. It exists for block 0 when the row
+  above exists, for block 1 when the row above exists and the macroblock is
+  not the last of its row, always for block 2 (block 1's bottom row), and
+  never for block 3.
+* Below-left missing: c[9..16] = c[8]. It exists only for block 0, when the
+  macroblock to the left exists (its rows 8 to 15).
+* Corner missing (its macroblock does not exist): r[0] = r[1] if the row above
+  exists, else c[1] if the column to the left exists, else 128.
+
+Smoothing with [1, 2, 1]:
+
+* rf[0] = (c[1] + 2 r[0] + r[1] + 2) >> 2, and cf[0] = rf[0]
+* rf[i] = (r[i-1] + 2 r[i] + r[i+1] + 2) >> 2 and
+  cf[i] = (c[i-1] + 2 c[i] + c[i+1] + 2) >> 2, for i = 1 to 15
+* rf[16] = (r[15] + 3 r[16] + 2) >> 2, cf[16] = (c[15] + 3 c[16] + 2) >> 2
+
+.. list-table:: Luma modes, pred[y][x] for x, y = 0 to 7
+   :header-rows: 1
+
+   * - Mode
+     - Prediction
+   * - 0 vertical
+     - r[x + 1]
+   * - 1 horizontal
+     - c[y + 1]
+   * - 2 DC
+     - (rf[x + 1] + cf[y + 1] + 1) >> 1
+   * - 3 down-left
+     - (rf[x + y + 2] + cf[x + y + 2] + 1) >> 1
+   * - 4 down-right
+     - rf[x - y] if x > y, cf[y - x] if x < y, rf[0] if x = y
+
+Chroma neighbours are r[0..8] and c[0..8], with the same substitutions for the
+row above, the column to the left and the corner. Smoothing uses the same
+formulas, ending with rf[8] = (r[7] + 3 r[8] + 2) >> 2 and
+cf[8] = (c[7] + 3 c[8] + 2) >> 2.
+
+.. list-table:: Chroma modes, pred[y][x] for x, y = 0 to 7
+   :header-rows: 1
+
+   * - Mode
+     - Prediction
+   * - 0 DC
+     - (rf[x + 1] + cf[y + 1] + 1) >> 1
+   * - 1 horizontal
+     - c[y + 1]
+   * - 2 vertical
+     - r[x + 1]
+   * - 3 plane
+     - clip1((a + b (x - 3) + c (y - 3) + 16) >> 5), with
+       H = sum for i = 0 to 3 of (i + 1)(r[5 + i] - r[3 - i]),
+       V = sum for i = 0 to 3 of (i + 1)(c[5 + i] - c[3 - i]),
+       a = 16 (r[8] + c[8]), b = (34 H + 32) >> 6, c = (34 V + 32) >> 6
+
+Reconstruction
+--------------
+
+rec = clip1(pred + residual), per sample. The reconstructed macroblock, before
+deblocking, gives the intra neighbours of the blocks and macroblocks that
+follow.
+
+Deblocking
+----------
+
+Edges lie on the 8x8 grid. Per macroblock, in this order: luma vertical edges
+x = 0 and x = 8, chroma vertical edge x = 0 (Cb, Cr), then luma horizontal
+edges y = 0 and y = 8, chroma horizontal edge y = 0. Edges on the picture's
+left column or top row are skipped. A segment with bS 0, or any segment while
+``deblock_off`` is set, is left unchanged. Each line of samples across an edge
+is filtered from the values before that edge; lines do not overlap.
+
+Samples across an edge are p2, p1, p0 | q0, q1, q2, with p0 and q0 nearest the
+edge and p on the left or upper side.
+
+QP of an edge: (qp + qp_left + 1) >> 1 on a left macroblock edge,
+(qp + qp_above + 1) >> 1 on a top one, qp on an inner edge. Chroma uses the
+same QP. The threshold index is clip3(0, 63, QP) and gives
+alpha = ALPHA[index], beta = BETA[index] and C = CLIP[index] from the
+standard's loop-filter tables:
+
+.. code-block:: text
+
+   ALPHA  0  0  0  0  0  0  1  1  1  1  1  2  2  2  3  3
+          4  4  5  5  6  7  8  9 10 11 12 13 15 16 18 20
+         22 24 26 28 30 33 33 35 35 36 37 37 39 39 42 44
+         46 48 50 52 53 54 55 56 57 58 59 60 61 62 63 64
+   BETA   0  0  0  0  0  0  1  1  1  1  1  1  1  2  2  2
+          2  2  3  3  3  3  4  4  4  4  5  5  5  5  6  6
+          6  7  7  7  8  8  8  9  9 10 10 11 11 12 13 14
+         15 16 17 18 19 20 21 22 23 23 24 24 25 25 26 27
+   CLIP   0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
+          0  0  0  0  0  0  1  1  1  1  1  1  1  1  1  1
+          1  2  2  2  2  2  2  2  2  3  3  3  3  3  3  3
+          4  4  4  5  5  5  6  6  6  7  7  7  8  8  9  9
+
+A line is filtered only if abs(p0 - q0) < alpha, abs(p1 - p0) < beta and
+abs(q1 - q0) < beta. With ap = abs(p2 - p0) < beta, aq = abs(q2 - q0) < beta
+and small = abs(p0 - q0) < (alpha >> 2) + 2:
+
+.. list-table:: Luma filter
+   :header-rows: 1
+
+   * - bS
+     - Result (q side alike, with aq)
+   * - 2
+     - if ap and small: p0' = (p2 + 2 p1 + 2 p0 + 2 q0 + q1 + 4) >> 3 and
+       p1' = (p2 + p1 + p0 + q0 + 2) >> 2; otherwise
+       p0' = (2 p1 + p0 + q0 + 2) >> 2 and p1 is kept
+   * - 1
+     - d = clip3(-C, C, (3 (q0 - p0) + (p1 - q1) + 4) >> 3),
+       p0' = clip1(p0 + d), q0' = clip1(q0 - d); if ap:
+       p1' = clip1(p1 + clip3(-C, C, (p2 + ((p0 + q0 + 1) >> 1) - 2 p1) >> 1))
+
+.. list-table:: Chroma filter (Cb and Cr)
+   :header-rows: 1
+
+   * - bS
+     - Result (q side alike, with aq)
+   * - 2
+     - if ap and small: p0' = (p1 + 2 p0 + q0 + 2) >> 2; otherwise
+       p0' = (2 p1 + p0 + q0 + 2) >> 2
+   * - 1
+     - d as for luma, p0' = clip1(p0 + d), q0' = clip1(q0 - d)
+
+The luma filter reads three samples on each side and changes two, so three
+luma rows of the macroblock row above are kept. The chroma filter reads p2 at
+bS 2, so three chroma rows of each component are kept: rows 6 and 7 in the
+chroma line macros and row 5 in the upper halves of the window macros.
