@@ -107,8 +107,9 @@ Memory wrappers
 ``mbrec_sram_256x64`` and ``mbrec_sram_64x64`` take ``clk``, ``scan_en``,
 ``req``, ``we``, ``addr``, ``wdata[63:0]`` and give ``rdata[63:0]``. Inputs are
 registered in the wrapper, the macro is accessed on the next edge, and read
-data is captured in a register at the macro's pins, so a read requested in
-cycle t has ``rdata`` valid in cycle t + 2 and held until the next read. While
+data is captured in a register at the macro's pins on the edge after that, so
+a read requested in cycle t has ``rdata`` valid in cycle t + 3 and held until
+the next read. While
 ``scan_en`` is high the macro is not enabled.
 
 Module ports
