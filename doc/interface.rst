@@ -333,12 +333,22 @@ Ring words pass from node to node with no flow control. A word is valid in a
      - ``data``
      - write data or read result
 
-Every word taken in leaves on ``ring_out`` exactly two ``ring_clk`` cycles
-later. A write addressed to this node updates the register and leaves
-unchanged. A read addressed to this node leaves as kind 3 with ``data`` set to
-the register's value. Other words leave unchanged. Words may arrive in every
-cycle. A write to an unknown or read-only register changes nothing, and a read
-of an unknown register returns 0.
+A word sampled on ``ring_in`` at a rising edge of ``ring_clk`` is on
+``ring_out``, with ``ring_out_valid`` high, in the cycle after the second rising
+edge that follows. Every word is delayed by exactly two cycles, words may
+arrive in every cycle, and the node never holds one back. ``ring_out_data``
+has no meaning while ``ring_out_valid`` is low.
+
+A word is addressed to this node when its ``node`` field equals ``RING_NODE``.
+
+* A write addressed to this node updates the register and leaves unchanged.
+* A read addressed to this node leaves as kind 3 with ``data`` set to the
+  register's value after every word ahead of it, so a read directly behind a
+  write returns the written value.
+* Words of kind 0 and 3, and words for other nodes, leave unchanged.
+* A write to an unknown or read-only register changes nothing, and a read of
+  an unknown register returns 0.
+* Bits that a register does not define read as 0 and ignore writes.
 
 .. list-table:: Ring registers
    :header-rows: 1
@@ -379,12 +389,48 @@ of an unknown register returns 0.
 Configuration and status crossing
 ---------------------------------
 
-``CTRL`` and ``PIX_BASE`` live in the ring domain. After a write to either, the
-node sends a copy of both to the core through a toggle handshake. Writes that
-arrive while a copy is in flight are merged, and the next copy carries the
-latest value of each register. The core applies its copy at the next ``PIC``
-word. ``STATUS`` is sent from the core to the ring the same way, and a read
-returns the last copy that arrived.
+``CTRL`` and ``PIX_BASE`` live in the ring domain. The core works from a copy
+of them that it holds itself and applies at the next ``PIC`` word. A write to
+either register makes the node send a copy of both through a toggle handshake,
+and the copy is held stable until the core acknowledges it. Only one copy is
+in flight at a time. Writes that arrive meanwhile are merged, and the next copy
+carries the value of both registers at the moment it is sent. The core sees
+copies in the order they were sent, every value it holds was current in the
+node at some moment, and once writes stop it holds the last one.
+
+After a core reset the core marks its copy invalid and asks the node for a
+fresh one. The copy becomes valid with the first one that the node sends after
+it has seen the request, and ``param_ready`` stays low until then.
+
+``STATUS`` travels the other way. The core sends ``busy``, ``param_error`` and
+the picture count whenever one of them differs from the last copy sent and no
+status copy is in flight, so a change made during a transfer follows in the
+next one. A read of ``STATUS`` returns the last copy that arrived. Both
+handshakes keep running through a core reset, so ``STATUS`` then follows the
+status that the core shows while it is reset.
+
+Both halves of each handshake are reset by the ring reset alone, the core half
+through its own synchronizer on ``clk``. A core reset therefore never leaves
+the two toggles out of step.
+
+With ``ring_clk`` at 50 MHz and ``clk`` at 137 MHz the crossings keep these
+bounds, which the testbench may check:
+
+.. list-table:: Crossing bounds
+   :header-rows: 1
+
+   * - Event
+     - Bound in ``ring_clk`` cycles
+     - From
+   * - the core holds the last written ``CTRL`` and ``PIX_BASE``
+     - 8
+     - the edge that takes the last write
+   * - the core's copy is valid again after a core reset
+     - 14
+     - the later rise of ``rst_n`` and ``ring_rst_n``
+   * - ``STATUS`` shows a change of the core's status
+     - 10
+     - the change, or the rise of ``ring_rst_n``
 
 Resets
 ======
@@ -409,11 +455,22 @@ Core reset alone (``rst_n`` low, ring running):
 
 Ring reset alone (``ring_rst_n`` low, core running):
 
-* ``ring_out_valid`` is low and words arriving on ``ring_in`` are dropped.
-* Ring registers return to their reset values. The core's configuration copy
-  stays as it is, and pictures continue. Status copies wait.
+* ``ring_out_valid`` falls as the reset is asserted. Words arriving on
+  ``ring_in`` during the reset are dropped, and the words inside the node at
+  that moment (at most two) are lost.
+* Ring registers return to their reset values and ``STATUS`` to 0. A copy in
+  flight in either direction is abandoned. The core keeps the configuration
+  copy that it holds, and pictures continue.
+* The node does not send its reset values by itself. The next write to
+  ``CTRL`` or ``PIX_BASE`` sends both registers, so one that has not been
+  written since the reset reaches the core with its reset value. A core reset
+  after the ring reset also fetches them.
+* The core sends its status again after the reset if it differs from 0.
 * The node takes words again from the third rising edge of ``ring_clk`` after
-  ``ring_rst_n`` rises; words in the first two cycles are dropped.
+  ``ring_rst_n`` rises. Words sampled at the first two edges are dropped, and a
+  word at the third is handled normally, reads and writes included. This
+  holds when ``ring_rst_n`` rises at least a setup time before an edge.
+  Otherwise that edge may not count, and the node takes words one cycle later.
 
 Shared resources
 ================

@@ -156,7 +156,7 @@ take ``scan_en``. Parameters: ``P`` below is the module parameter
        (decision, then filter), advancing only while ``en`` is high
    * - ``mbrec_out``
      - ``obeat_*``; ``pix_*``; ``pic_done``; it counts beats per picture
-       from ``pic_beats[15:0]`` (24 W H), given by ``mbrec_seq`` with
+       from ``pic_beats[17:0]`` (24 W H), given by ``mbrec_seq`` with
        ``pic_start``
    * - ``mbrec_ring``
      - ``ring_clk``, ``ring_rst_n`` (raw port), ``ring_in_*``,
