@@ -14,6 +14,82 @@ This plan is the specification. The ports, word formats and ring registers are
 in the interface note (*mbrec port interface*), and the bit-exact arithmetic
 is below. The reference model follows this text, not the RTL.
 
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+     - Macros
+   * - Sequencer
+     - ``mbrec_seq``
+     - parameter words, macroblock order, commands to the units, picture
+       hold and picture state
+     -
+   * - Reference fetch
+     - ``mbrec_fetch``
+     - window requests per partition, window fill, chroma row 5 access
+     - ``u_win0``, ``u_win1``
+   * - Inverse transform
+     - ``mbrec_itx``
+     - 8x8 transform, rows then columns, transpose registers, one-block
+       residual buffer
+     -
+   * - Interpolation
+     - ``mbrec_interp``
+     - ``PIXELS_PER_CYCLE`` lanes of luma and chroma interpolation and the
+       bi-predictive average
+     -
+   * - Intra prediction
+     - ``mbrec_intra``
+     - neighbour registers, smoothing, five luma and four chroma modes
+     - ``u_above_y``, ``u_above_c``
+   * - Reconstruction
+     - ``mbrec_recon``
+     - add and clip, working-buffer writes
+     - ``u_work``
+   * - Deblocking
+     - ``mbrec_dbk``
+     - edge order, line buffers, held rows, output beats
+     - ``u_line_y0``, ``u_line_y1``, ``u_line_y2``, ``u_line_c0``,
+       ``u_line_c1``
+   * - Threshold index
+     - ``mbrec_dbk_threshold``
+     - averaged QP to a registered index, alpha, beta and clip tables
+     -
+   * - Pixel output
+     - ``mbrec_out``
+     - 128-bit beats onto the pixel port, picture completion
+     -
+   * - Ring node
+     - ``mbrec_ring``
+     - ring registers on ``ring_clk``, configuration and status crossings
+     -
+
+Only the wrappers ``mbrec_sram_256x64``, ``mbrec_sram_64x64``,
+``mbrec_clock_gate``, ``mbrec_sync`` and ``mbrec_reset_sync`` name kit cells
+or macros. The streams between units are listed in *mbrec unit ports*, and
+the macroblock schedule in *mbrec macroblock schedule*.
+
+``PIXELS_PER_CYCLE`` (8 or 4) sets the width of the interpolation, intra,
+reconstruction and deblocking datapaths. It is set once, after the first
+synthesis, to the value whose cell count comes nearest 31,000.
+
+Throughput
+----------
+
+1080i30 needs 8,160 macroblocks 30 times a second, which at 137 MHz is one
+every 559.6 cycles. The sustained goal is therefore 559 cycles a macroblock,
+measured over whole pictures with the picture-end release included. Bi-predicted
+8x8 macroblocks, the worst case, must fit 480 cycles with the frame store
+answering each request 32 cycles after it is taken and then one beat a cycle
+in request order. The window macros set the bound: each is filled and read in
+turn, 128 writes and 128 reads a macroblock at the worst case. The derivation
+at both lane counts is in the schedule note.
+
 Arithmetic
 ==========
 
@@ -248,3 +324,111 @@ The luma filter reads three samples on each side and changes two, so three
 luma rows of the macroblock row above are kept. The chroma filter reads p2 at
 bS 2, so three chroma rows of each component are kept: rows 6 and 7 in the
 chroma line macros and row 5 in the upper halves of the window macros.
+
+Memories
+========
+
+All ten are the kit's single-port macros: nine ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+(784.48 x 118.78 um) and one ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+(784.48 x 64.36 um). BIST inputs are tied off, ``A_DLY`` is 1 and the byte masks
+are all ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Contents
+   * - ``u_win0``
+     - list 0 reference windows (words 0 to 127), Cb row 5 of the macroblock
+       row above (words 128 to 247)
+   * - ``u_win1``
+     - list 1 reference windows (words 0 to 127), Cr row 5 of the row above
+       (words 128 to 247)
+   * - ``u_above_y``
+     - intra row above, luma, 1920 samples before deblocking
+   * - ``u_above_c``
+     - intra row above, Cb and Cr, 960 samples each
+   * - ``u_work``
+     - working buffer, one macroblock (48 words) plus one block
+   * - ``u_line_y0`` to ``u_line_y2``
+     - luma rows 13, 14 and 15 of the macroblock row above
+   * - ``u_line_c0``, ``u_line_c1``
+     - chroma rows 6 and 7 (Cb and Cr) of the macroblock row above
+
+Each wrapper registers address, data and enables on the logic side and
+captures read data in a register at the macro's pin edge, so a read takes two
+cycles and no path crosses a channel and a macro access in one cycle. While
+``scan_en`` is high no macro is enabled. The line bank and the intra bank each
+share one address, one write bus and one read-data return among their macros.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Registers
+   * - ``clk``
+     - 7.299 ns (137 MHz)
+     - 20 ns
+     - all but the ring node, and the ten macros
+   * - ``ring_clk``
+     - 20 ns, asynchronous to ``clk``
+     - 20 ns
+     - ring node
+
+Each domain has its own reset (``rst_n``, ``ring_rst_n``), asserted
+asynchronously and released through a two-stage synchronizer. What a reset of
+either domain alone does is stated in the interface note. The configuration
+registers live in the ring domain, and the core keeps a held copy taken
+through a toggle handshake. Status returns the same way.
+
+Mode ``func`` has ``scan_en`` low. Mode ``scan`` has ``scan_en`` high and both
+clocks at 50 MHz. Clock gates are ``sg13g2_slgcp_1`` behind
+``mbrec_clock_gate``, with their test enable on ``scan_en``. In shift the reset
+synchronizers are bypassed, so flop resets come straight from the ports.
+
+Full scan uses eight chains on ``clk``, balanced within one flop, and one on
+``ring_clk`` (``scan_in[8:0]``, ``scan_out[8:0]``). Chains never cross a domain
+and never end on a synchronizer's first stage. Scan flops are swapped in after
+the floorplan and stitched by location after the first global placement, so
+the RTL ties ``scan_out`` low.
+
+Timing plan
+===========
+
+The macros set the clock. Clock to ``A_DOUT`` is 5.15 to 5.46 ns at the slow
+corner, up to 5.73 ns with the 5% derate, against 7.08 ns of usable period, so
+read data is captured in a register at the pin, and the macro clock pins are
+taken from an earlier branch of the tree, about 0.5 ns ahead of the registers
+around them. The same early clock pays most of the input hold that the macros
+need (up to 1.05 ns at the slow corner for sharp slews, 0.41 ns at the fast
+one).
+
+Elsewhere a stage holds about 25 gate levels at the slow corner. Interpolation
+takes two stages and the bi-predictive average a third, and deblocking
+decision and filter two. Inputs land in a register at the north edge, and
+outputs leave from one. The threshold index is registered in its own stage
+ahead of the alpha, beta and clip tables, and the path into it keeps at least
+2.5 ns of setup slack at the slow corner for the offset change.
+
+ECO provisions
+==============
+
+The functional change adds two signed 5-bit offsets, held per picture, to the
+alpha and beta table indexes before the clip, in ``mbrec_dbk_threshold``.
+Macros, pins, power grid and clock tree are frozen, and at most 250 cells may be
+added or moved. The base revision prepares for it:
+
+* the ``PIC`` word carries both fields, and the picture hold makes a
+  per-picture register safe to load when that word is accepted;
+* ``index_alpha`` and ``index_beta`` are separate registers with 2.5 ns of
+  slack;
+* placement density is at most 60% around ``mbrec_dbk_threshold`` (beside the
+  line-buffer macros in channel B), at the parameter input register in the
+  north band and along the spine;
+* clock leaves within 60 um of the threshold logic keep at least 12 free
+  fanout slots, and the scan chain through it can take ten more flops.

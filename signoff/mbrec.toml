@@ -1,0 +1,29 @@
+include = "signoff/mbrec.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/mbrec.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mbrec.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/mbrec.sdc"]
+vars = { MODE = "scan" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched in the layout flow"
