@@ -1,0 +1,219 @@
+==================
+mbrec floorplan
+==================
+
+The block is a rectangle of 1.6:1 with its long edge north. The ten SRAM
+macros stand in two columns, flush with the west and east edges of the core,
+and the logic fills a north band above them and a spine between them. Two
+channels, A and B, cross the block between macro rows and are open at both
+ends. Every wide interface enters on the north edge, and the ring, clocks,
+resets and scan enter on the west edge beside the north band. The plan's
+sections *Memories* and *ECO provisions* give the reasons, and this note
+derives the sizes. The figures below come from the flow's scripts, which find
+every object by query and take no size typed in.
+
+Outline
+=======
+
+The core area is the first synthesis's cell area plus the macros' area, over
+the starting utilization of 0.52. The height is the square root of that area
+over 1.6, rounded up to whole rows of 3.78 um, and the width is 1.6 times the
+unrounded height, rounded up to whole sites of 0.48 um. The die is the core:
+the block has no ring, and its supply pins are the TopMetal1 stripes.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Case
+     - Cells (um2)
+     - Macros (um2)
+     - Core (um)
+     - North band (um)
+     - Spine (um)
+   * - Plan estimate
+     - 450,000
+     - 889,114
+     - 2029.9 x 1270.1
+     - 426.2
+     - 441.0
+   * - Synthesis of the current RTL
+     - 1,093,148
+     - 889,114
+     - 2470.1 x 1546.0
+     - 702.1
+     - 881.1
+
+The current RTL synthesizes to 68,500 cells at ``PIXELS_PER_CYCLE`` = 8, more
+than twice the planned 31,000, so the outline is not frozen yet. Once the RTL
+is frozen, ``make outline`` copies the sides that the floorplan computed into
+``flow/outline.tcl``, and from then on the floorplan takes them from there.
+
+Macro rows
+==========
+
+The macros have all their signal pins on one long edge, on Metal2, and block
+Metal1 to Metal4. They are never turned by 90 degrees. As drawn the pins are on
+the south edge, so a macro whose pins face north is mirrored about the x axis
+(MX). Rows go up from the south edge. Two rows with pins on the edge between
+them are separated by a channel, and two rows without pins there stand back to
+back, 20 um apart, which is exactly their two 10 um halos.
+
+.. list-table:: Macro rows (y of the lower edge)
+   :header-rows: 1
+
+   * - Row
+     - West
+     - East
+     - Pins
+     - y (um)
+   * - R1
+     - ``u_win0``
+     - ``u_win1``
+     - north (MX)
+     - 715.12
+   * - R2
+     - ``u_above_y``
+     - ``u_work``
+     - south (R0)
+     - 576.34 (``u_work`` 630.76)
+   * - R3
+     - ``u_above_c``
+     - ``u_line_y0``
+     - north (MX)
+     - 357.56
+   * - R4
+     - ``u_line_c0``
+     - ``u_line_y1``
+     - south (R0)
+     - 218.78
+   * - R5
+     - ``u_line_c1``
+     - ``u_line_y2``
+     - north (MX)
+     - 0
+
+The stack is five rows of 118.78 um, two back-to-back gaps of 20 um and two
+channels of 100 um, 833.90 um in all. ``u_work`` is 64.36 um high and keeps
+its back edge 20 um under ``u_win1``, so its pins face channel A across a
+gap of 154 um. The north band is what the core height leaves above the stack
+and R1's halo, and the spine is the core width less two macro widths and two
+halos.
+
+Channels
+========
+
+Each channel is 100 um between the macros' edges, which leaves 80 um of rows
+between the halos. Channel A east is the busiest: the design review counted about
+280 wires there, against 238 tracks on each of Metal3 and Metal5 (100 um over
+0.42 um), so the two horizontal layers are about 59% full. No placement or
+routing blockage lies in either channel, and the rows in them run from the west
+edge to the east edge.
+
+Pins
+====
+
+Pins follow the order of ``flow/pin_order.txt``, which is written in the
+neighbours' bit order: each bus runs from bit 0 in the west (north edge) or in
+the north (west edge).
+
+.. list-table:: Pin spans
+   :header-rows: 1
+
+   * - Edge, part
+     - Layer
+     - Ports
+     - Pins
+     - Pitch now (um)
+     - Pitch at the plan estimate (um)
+   * - North, west third
+     - Metal4
+     - coefficients, parameters
+     - 100
+     - 6.65
+     - 5.47
+   * - North, middle third
+     - Metal4
+     - reference request and data
+     - 164
+     - 4.04
+     - 3.32
+   * - North, east third
+     - Metal4
+     - pixel output
+     - 162
+     - 4.09
+     - 3.36
+   * - West, north band
+     - Metal3
+     - ring, clocks, resets, scan
+     - 89
+     - 6.38
+     - 3.87
+
+Each part's pins are spread evenly over the middle 80% of its span and put on
+the layer's own tracks. The west stretch runs from the top of R1's halo to the
+north edge. The narrowest pitch at the plan estimate is still over six Metal4
+tracks.
+
+Power grid
+==========
+
+- Metal1 rails of 0.44 um follow every row.
+- TopMetal1 stripes of 2.2 um cross the whole block, a VDD and a VSS every
+  75.6 um. They are the block's only supply pins, and TopMetal2 stays empty
+  for the chip.
+- Over each macro, Metal5 stripes of 1.2 um cross its Metal4 supply pins and
+  meet the TopMetal1 stripes. A 256x64 macro has VDD!, the periphery supply,
+  in its lowest 38.8 um as drawn and VDDARRAY! above 45.5 um, so its stripes
+  are VDD at 22 and 82 um and VSS at 52 and 112 um from its lower edge. The
+  64x64 macro has VDD at 20 and 55 um and VSS at 37.5 um.
+
+A wire on a Metal5 track must keep 0.24 um from a wide stripe, so a stripe of
+1.2 um takes the tracks within 0.94 um of its centre, four or five of them.
+That is 17 or 18 of the 282 tracks over a 256x64 macro (6.4% at most) and 13
+of the 153 over the 64x64 (8.5%), under the limit of 10%, because Metal5 is
+the only signal layer over a macro.
+
+ECO reserves
+============
+
+The ECO adds offsets in ``mbrec_dbk_threshold`` and takes them from the
+parameter input register. Synthesis keeps the threshold module's border, so
+its cells carry its path. The flow fences its cells, and separately the
+parameter input register ``u_seq.param_data_q``, each in a fence sized for a
+density of 0.50, so that the ECO's cells fit in under 0.60.
+
+- The threshold fence lies in channel B, from the west end of ``u_line_y2``
+  and ``u_line_y1`` along their pin edges (now 92 x 80 um for 235 cells).
+- The parameter fence lies against the north edge under the parameter pins
+  (now 220 x 19 um for 32 flops).
+
+Placement aims at a density of 0.60 everywhere else. The flow also bounds the
+paths into the threshold index registers 2.5 ns under the period, which only
+tightens timing, so that the ECO's 7-bit add and clip fit later.
+
+Scan
+====
+
+After the pins are placed, every flop is swapped for its scan twin under the
+same name, with its scan enable on ``scan_en`` and its scan input on its own
+output. After global placement the chains are stitched by location: the flops
+of each clock are taken in bands of 50 um, west to east and back, and the
+``clk`` flops are cut into eight chains whose lengths differ by at most one.
+``ring_clk`` has the ninth chain. A chain never ends on a synchronizer's first
+stage. The scan outputs, tied low in the RTL, move onto the last flop of their
+chain.
+
+Checks
+======
+
+``make ci-flow`` runs synthesis and the flow through global placement, then
+``scripts/check_floorplan.tcl``. The stages stop on a constraint that matches
+nothing and on a macro that leaves the core or overlaps another, and the check
+fails on an unconstrained endpoint, a supply pin off its net or a broken grid.
+The check also holds the layout to the numbers above: outline and utilization,
+macro orientation, columns and row gaps, open channels, halos, pin edges,
+layers and order, signal layers up to Metal5, the Metal5 share, the ECO fence
+densities, scan flops and chains, and the flow's own settings. On the current
+RTL every item passes. On a copy with ``u_win0`` turned to R0 and one
+coefficient pin moved to the south edge it failed seven items.

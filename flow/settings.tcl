@@ -1,0 +1,67 @@
+# FLOORPLAN
+set ::core_utilization 0.52            ;# cells and macros over the core, from the first synthesis
+set ::core_aspect 1.6                  ;# width over height, long edge north
+set ::site CoreSite
+
+# MACROS
+set ::macro_halo 10.0
+set ::macro_back_to_back 20.0          ;# between macros with no pins on the facing edges
+set ::channel_width 100.0              ;# between the pin edges across channels A and B
+
+# Rows from the south edge up. Each entry: instance name, column, edge that holds the pins.
+set ::macro_rows {
+    R5 {{u_line_c1 west north} {u_line_y2 east north}}
+    R4 {{u_line_c0 west south} {u_line_y1 east south}}
+    R3 {{u_above_c west north} {u_line_y0 east north}}
+    R2 {{u_above_y west south} {u_work east south}}
+    R1 {{u_win0 west north} {u_win1 east north}}
+}
+set ::macro_masters {RM_IHPSG13_1P_*}
+
+# PINS
+set ::pin_order_file flow/pin_order.txt
+set ::north_pin_layer Metal4
+set ::west_pin_layer Metal3
+# Share of each north-edge part over which its pins are spread, the rest kept as a margin at both ends.
+set ::pin_spread 0.8
+
+# POWER GRID
+set ::rail_width 0.44
+set ::top_stripe_width 2.2
+set ::top_stripe_pitch 75.6
+set ::top_stripe_offset 13.6
+set ::macro_stripe_width 1.2
+# Metal5 stripes over each macro, VDD first, from the macro's south edge. The macros' VDD! pins cover the
+# lowest 38.8 um as drawn and VDDARRAY! the rest above 45.5 um, so a VDD stripe must cross each part.
+set ::macro_stripes {
+    RM_IHPSG13_1P_256x64_c2_bm_bist {pitch 60.0 offset 22.0}
+    RM_IHPSG13_1P_64x64_c2_bm_bist  {pitch 35.0 offset 20.0}
+}
+
+# ROUTING
+set ::signal_layers Metal2-Metal5      ;# Metal1 holds the rails and cell pins
+
+# SCAN
+set ::scan_swap {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set ::scan_enable_port scan_en
+set ::scan_chains_core 8               ;# on clk, scan_in[0..7]
+set ::scan_chain_ring 8                ;# the one chain on ring_clk
+set ::synchronizer_first_stages {*_sync.stage1*}
+
+# PLACEMENT
+set ::place_density 0.60
+set ::eco_density_max 0.60
+# ECO reserves: cells that the base revision keeps in a fence at this density, and where the fence lies.
+set ::eco_fence_density 0.50
+set ::eco_fences {
+    threshold   {cells {*u_*threshold*} place channel_b_east}
+    param_input {cells {*u_seq*param_data_q*} place north_param}
+}
+set ::threshold_index_registers {*threshold*index_*}
+set ::threshold_slack_min 2.5          ;# kept for the ECO's add and clip
+set ::timing_target_wns -0.37          ;# about 5% of the period, at placement

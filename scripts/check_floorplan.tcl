@@ -1,0 +1,433 @@
+fconfigure stdout -buffering line
+source flow/load.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set stage $::env(CHECK_STAGE)
+
+set failures 0
+proc check {name ok detail} {
+    puts [format "CHECK %-24s %s  %s" $name [expr {$ok ? "PASS" : "FAIL"}] $detail]
+    if {!$ok} { incr ::failures }
+}
+proc um {value} { expr {$value / double($::dbu)} }
+
+# TARGETS
+# From the architecture's floorplan, macro, pin and scan plans.
+set target_utilization 0.52
+set target_aspect 1.6
+set halo 10.0
+set back_to_back 20.0
+set channel 100.0
+set stripe_share_max 0.10
+set eco_density_max 0.60
+set top_signal_layer Metal5
+set supply_pin_layer TopMetal1
+set chip_layer TopMetal2
+# Rows from the south edge: west macro, east macro, and the edge that holds the pins.
+set rows {
+    R5 u_line_c1 u_line_y2 north
+    R4 u_line_c0 u_line_y1 south
+    R3 u_above_c u_line_y0 north
+    R2 u_above_y u_work    south
+    R1 u_win0    u_win1    north
+}
+set pin_parts {
+    coef_*   {north 0 1}
+    param_*  {north 0 1}
+    refreq_* {north 1 2}
+    refrd_*  {north 1 2}
+    pix_*    {north 2 3}
+}
+set pin_layers {north Metal4 west Metal3}
+set core_chains 8
+set ring_chain 8
+
+# OUTLINE
+set width [um [$core dx]]
+set height [um [$core dy]]
+check outline.die_is_core [expr {[$die xMin] == [$core xMin] && [$die yMin] == [$core yMin] &&
+    [$die xMax] == [$core xMax] && [$die yMax] == [$core yMax]}] "die and core [format %.2f $width] x [format %.2f $height] um"
+check outline.aspect [expr {abs($width / $height - $target_aspect) < 0.01}] \
+    "width over height [format %.3f [expr {$width / $height}]], long edge north"
+
+set summary [open $::env(SYNTH_SUMMARY)]
+set synthesis [read $summary]
+close $summary
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set macro_area [expr {$macro_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+    }
+}
+set start_utilization [expr {([dict get $synthesis cell_area_um2] + $macro_area) / ($width * $height)}]
+if {[file exists flow/outline.tcl]} {
+    source flow/outline.tcl
+    check outline.frozen [expr {abs($core_width - $width) < 0.001 && abs($core_height - $height) < 0.001}] \
+        "frozen at $core_width x $core_height um"
+} else {
+    check outline.utilization [expr {$start_utilization <= $target_utilization &&
+        $start_utilization > $target_utilization - 0.005}] \
+        "synthesis cells and macros fill [format %.4f $start_utilization] of the core"
+}
+
+# UTILIZATION
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+}
+set placed_utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
+check utilization.placed [expr {$placed_utilization < 1.0}] \
+    "cells and macros fill [format %.4f $placed_utilization] of the core, [format %.0f $cell_area] um2 of cells"
+
+# MACROS
+set macros {}
+set row_boxes {}
+foreach {row west east pins} $rows {
+    set boxes {}
+    foreach {name column} [list $west west $east east] {
+        if {[catch {find_macro $block $name} inst]} {
+            check macro.$name 0 $inst
+            continue
+        }
+        dict set macros $name $inst
+        set box [$inst getBBox]
+        set orient [$inst getOrient]
+        set wanted [expr {$pins eq "north" ? "MX" : "R0"}]
+        check macro.$name.orient [expr {$orient eq $wanted}] "$orient, pins $pins"
+        if {$column eq "west"} {
+            set flush [expr {[$box xMin] == [$core xMin]}]
+        } else {
+            set flush [expr {[$box xMax] == [$core xMax]}]
+        }
+        check macro.$name.column [expr {$flush}] "flush with the $column edge"
+        check macro.$name.fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] \
+            [$inst getPlacementStatus]
+        check macro.$name.grid [expr {[$box xMin] % 5 == 0 && [$box yMin] % 5 == 0}] \
+            "at [format %.3f [um [$box xMin]]] [format %.3f [um [$box yMin]]]"
+        lappend boxes $box
+    }
+    lappend row_boxes $row $pins $boxes
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && $inst ni [dict values $macros]} {
+        check macro.unplanned 0 "[$inst getName] is not in the plan"
+    }
+}
+foreach name [dict keys $macros] {
+    set box [[dict get $macros $name] getBBox]
+    foreach other [dict keys $macros] {
+        if {$other eq $name} continue
+        set next [[dict get $macros $other] getBBox]
+        if {[$box xMin] < [$next xMax] && [$next xMin] < [$box xMax] &&
+            [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+            check macro.$name.overlap 0 "overlaps $other"
+        }
+    }
+}
+
+# ROWS AND CHANNELS
+# Between two rows, pins on the facing edges make a channel, and rows without them stand back to back.
+set below ""
+set channels {}
+foreach {row pins boxes} $row_boxes {
+    if {$below ne ""} {
+        lassign $below below_row below_pins below_boxes
+        set gap_bottom [tcl::mathfunc::max {*}[lmap box $below_boxes { $box yMax }]]
+        set gap_top [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+        set gap [um [expr {$gap_top - $gap_bottom}]]
+        if {$below_pins eq "north" || $pins eq "south"} {
+            check rows.$below_row-$row [expr {abs($gap - $channel) < 0.01}] "channel [format %.2f $gap] um"
+            lappend channels "$below_row-$row" $gap_bottom $gap_top
+        } else {
+            # The short macro of a row keeps its back edge on the row's, so each pair is checked.
+            set pairs_ok 1
+            foreach low $below_boxes high $boxes {
+                if {abs([um [expr {[$high yMin] - [$low yMax]}]] - $back_to_back) > 0.01} { set pairs_ok 0 }
+            }
+            check rows.$below_row-$row $pairs_ok "back to back [format %.2f $gap] um"
+        }
+    }
+    set below [list $row $pins $boxes]
+}
+
+foreach {name bottom top} $channels {
+    set open_rows 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $bottom && [$box yMax] <= $top &&
+            [$box xMin] == [$core xMin] && [$box xMax] == [$core xMax]} {
+            incr open_rows
+        }
+    }
+    set blocked {}
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$box yMin] < $top && [$box yMax] > $bottom} { lappend blocked placement }
+    }
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box yMin] < $top && [$box yMax] > $bottom} { lappend blocked routing }
+    }
+    check channel.$name [expr {$open_rows > 0 && ![llength $blocked]}] \
+        "$open_rows full-width rows, blockages: [expr {[llength $blocked] ? $blocked : "none"}]"
+}
+
+# KEEP-OUTS
+# No row reaches into a macro's halo. Cells are held to it once they stand in the rows.
+set halo_dbu [expr {round($halo * $dbu)}]
+proc in_halo {box} {
+    foreach macro [dict values $::macros] {
+        set mbox [$macro getBBox]
+        if {[$box xMin] < [$mbox xMax] + $::halo_dbu && [$mbox xMin] - $::halo_dbu < [$box xMax] &&
+            [$box yMin] < [$mbox yMax] + $::halo_dbu && [$mbox yMin] - $::halo_dbu < [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+set rows_inside [llength [lmap row [$block getRows] { if {![in_halo [$row getBBox]]} continue; set row }]]
+check keepout.rows [expr {$rows_inside == 0}] "$rows_inside rows inside a halo"
+if {$stage eq "detail"} {
+    set intruders {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && [$inst isPlaced] && [in_halo [$inst getBBox]]} {
+            lappend intruders [$inst getName]
+        }
+    }
+    check keepout.cells [expr {![llength $intruders]}] \
+        "[llength $intruders] cells within $halo um of a macro [lrange $intruders 0 2]"
+}
+
+# PINS
+set order {}
+set file [open $::pin_order_file]
+foreach line [split [read $file] "\n"] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+    lappend order [lindex $line 0] [lindex $line 2]
+}
+close $file
+set band_bottom [expr {[tcl::mathfunc::max {*}[lmap inst [dict values $macros] { [$inst getBBox] yMax }]] + $halo_dbu}]
+set previous {north "" west ""}
+set misplaced {}
+foreach {edge port} $order {
+    set term [$block findBTerm $port]
+    if {$term eq "NULL"} {
+        lappend misplaced "$port missing"
+        continue
+    }
+    set pins [$term getBPins]
+    if {[llength $pins] != 1 || [llength [[lindex $pins 0] getBoxes]] != 1} {
+        lappend misplaced "$port has [llength $pins] pins"
+        continue
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$layer ne [dict get $pin_layers $edge]} { lappend misplaced "$port on $layer" }
+    if {$edge eq "north"} {
+        if {[$box yMax] != [$die yMax]} { lappend misplaced "$port off the north edge" }
+        if {[dict get $previous north] ne "" && $x <= [dict get $previous north]} { lappend misplaced "$port out of order" }
+        dict set previous north $x
+        foreach {pattern part} $pin_parts {
+            if {[string match $pattern $port]} {
+                lassign $part side first last
+                if {$x < [$die xMin] + $first * [$die dx] / 3 || $x > [$die xMin] + $last * [$die dx] / 3} {
+                    lappend misplaced "$port outside its part of the north edge"
+                }
+            }
+        }
+    } else {
+        if {[$box xMin] != [$die xMin]} { lappend misplaced "$port off the west edge" }
+        if {$y < $band_bottom} { lappend misplaced "$port below the north band" }
+        if {[dict get $previous west] ne "" && $y >= [dict get $previous west]} { lappend misplaced "$port out of order" }
+        dict set previous west $y
+        foreach {pattern part} $pin_parts {
+            if {[string match $pattern $port]} { lappend misplaced "$port belongs on the north edge" }
+        }
+    }
+}
+set listed [lmap {edge port} $order { set port }]
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    if {[$term getName] ni $listed} { lappend misplaced "[$term getName] is not in the pin order" }
+}
+check pins.order [expr {![llength $misplaced]}] \
+    "[expr {[llength $order] / 2}] pins in the order file [lrange $misplaced 0 4]"
+
+# LAYERS
+set tech [ord::get_db_tech]
+set top_layer [[$tech findLayer $top_signal_layer] getRoutingLevel]
+set routing_ok [expr {[$block getMaxRoutingLayer] <= $top_layer && [lindex [split $::signal_layers -] end] eq $top_signal_layer}]
+check layers.signal $routing_ok "signals up to [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]"
+
+set supply_layers {}
+foreach net {VDD VSS} {
+    foreach pin [[$block findBTerm $net] getBPins] {
+        foreach box [$pin getBoxes] { lappend supply_layers [[$box getTechLayer] getName] }
+    }
+}
+set supply_layers [lsort -unique $supply_layers]
+check layers.supply_pins [expr {$supply_layers eq $supply_pin_layer}] "supply pins on $supply_layers"
+
+set chip_shapes 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $chip_layer} { incr chip_shapes }
+        }
+    }
+}
+check layers.chip [expr {$chip_shapes == 0}] "$chip_shapes shapes on $chip_layer"
+
+# METAL5 SHARE
+# A Metal5 track is lost to a stripe where a minimum wire on it would come closer than the wide-wire
+# spacing of 0.24 um.
+set pitch 0.42
+set reach [expr {0.24 + 0.10}]
+foreach name [dict keys $macros] {
+    set mbox [[dict get $macros $name] getBBox]
+    set lost 0
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal5"} continue
+                if {[$box xMax] <= [$mbox xMin] || [$box xMin] >= [$mbox xMax] ||
+                    [$box yMax] <= [$mbox yMin] || [$box yMin] >= [$mbox yMax]} continue
+                if {[$box dx] < [$box dy]} continue
+                set low [expr {[um [$box yMin]] - $reach}]
+                set high [expr {[um [$box yMax]] + $reach}]
+                set lost [expr {$lost + int(ceil($high / $pitch - 1e-9)) - int(floor($low / $pitch + 1e-9)) - 1}]
+            }
+        }
+    }
+    set tracks [expr {int([um [$mbox dy]] / $pitch)}]
+    set share [expr {double($lost) / $tracks}]
+    check grid.metal5.$name [expr {$share <= $stripe_share_max && $lost > 0}] \
+        "$lost of $tracks tracks, [format %.1f [expr {100 * $share}]]%"
+}
+
+# SUPPLY
+set floating {}
+foreach inst [$block getInsts] {
+    foreach term [$inst getITerms] {
+        set type [[$term getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$term getNet]
+        set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $wanted} {
+            lappend floating "[$inst getName]/[[$term getMTerm] getName]"
+        }
+    }
+}
+check supply.pins [expr {![llength $floating]}] "[llength $floating] supply pins off their net [lrange $floating 0 2]"
+foreach net {VDD VSS} {
+    # Cells join the rails only once they stand in the rows.
+    set mode [expr {$stage eq "detail" ? {} : {-floorplanning}}]
+    set ok [expr {![catch {check_power_grid -net $net {*}$mode} message]}]
+    check supply.grid.$net $ok [expr {$ok ? "connected" : $message}]
+}
+
+# CONSTRAINTS
+set timed [check_setup -unconstrained_endpoints -verbose]
+check constraints.endpoints $timed [expr {$timed ? "every endpoint is timed" : "untimed endpoints, listed above"}]
+
+# ECO RESERVES
+foreach region [$block getRegions] {
+    set name [$region getName]
+    if {![dict exists $::eco_fences $name]} continue
+    foreach box [$region getBoundaries] {
+        set used 0.0
+        foreach inst [$block getInsts] {
+            set ibox [$inst getBBox]
+            set dx [expr {min([$ibox xMax], [$box xMax]) - max([$ibox xMin], [$box xMin])}]
+            set dy [expr {min([$ibox yMax], [$box yMax]) - max([$ibox yMin], [$box yMin])}]
+            if {$dx > 0 && $dy > 0} { set used [expr {$used + double($dx) * $dy}] }
+        }
+        set density [expr {$used / ([$box dx] * double([$box dy]))}]
+        check eco.$name [expr {$density <= $eco_density_max}] "density [format %.3f $density]"
+    }
+}
+foreach name [dict keys $::eco_fences] {
+    if {[$block findRegion $name] eq "NULL"} { check eco.$name 0 "no fence" }
+}
+
+# SCAN
+set plain {}
+set unscanned {}
+set stitched 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $::scan_swap $master]} { lappend plain [$inst getName] }
+    if {$master ni [dict values $::scan_swap]} continue
+    if {[source_of [$inst findITerm SCE]] ne [list port $::scan_enable_port]} { lappend unscanned [$inst getName] }
+    if {[source_of [$inst findITerm SCD]] ne [list inst $inst]} { incr stitched }
+}
+check scan.flops [expr {![llength $plain]}] "[llength $plain] flops without scan [lrange $plain 0 2]"
+check scan.enable [expr {![llength $unscanned]}] "[llength $unscanned] scan flops off scan_en [lrange $unscanned 0 2]"
+
+if {$stitched} {
+    # Walk each chain from its scan output back to its scan input.
+    set lengths {}
+    set chain_faults {}
+    for {set chain 0} {$chain <= $ring_chain} {incr chain} {
+        set flops {}
+        set clocks {}
+        set source [source_of_net [[$block findBTerm scan_out\[$chain\]] getNet]]
+        while {[lindex $source 0] eq "inst"} {
+            set inst [lindex $source 1]
+            if {[[$inst getMaster] getName] ni [dict values $::scan_swap] || $inst in $flops} {
+                lappend chain_faults "chain $chain passes [$inst getName]"
+                break
+            }
+            lappend flops $inst
+            lappend clocks [lindex [source_of [$inst findITerm CLK]] 1]
+            set source [source_of [$inst findITerm SCD]]
+        }
+        if {![llength $flops]} {
+            lappend chain_faults "chain $chain is empty"
+            continue
+        }
+        if {$source ne [list port scan_in\[$chain\]]} {
+            lappend chain_faults "chain $chain does not start at scan_in\[$chain\]"
+        }
+        set domains [lsort -unique $clocks]
+        set wanted [expr {$chain == $ring_chain ? "ring_clk" : "clk"}]
+        if {$domains ne $wanted} { lappend chain_faults "chain $chain clocked by $domains" }
+        if {[string match $::synchronizer_first_stages [[lindex $flops 0] getName]]} {
+            lappend chain_faults "chain $chain ends on a synchronizer's first stage"
+        }
+        if {$chain != $ring_chain} { lappend lengths [llength $flops] }
+    }
+    set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
+    check scan.chains [expr {![llength $chain_faults] && [llength $lengths] == $core_chains && $spread <= 1}] \
+        "core chains of $lengths flops [lrange $chain_faults 0 3]"
+} else {
+    check scan.chains 1 "not stitched yet"
+}
+
+# SETTINGS
+check settings.floorplan [expr {$::core_utilization == $target_utilization && $::core_aspect == $target_aspect &&
+    $::macro_halo == $halo && $::macro_back_to_back == $back_to_back && $::channel_width == $channel}] \
+    "utilization $::core_utilization, aspect $::core_aspect, halo $::macro_halo, channels $::channel_width"
+check settings.pins [expr {$::north_pin_layer eq [dict get $pin_layers north] &&
+    $::west_pin_layer eq [dict get $pin_layers west]}] "north $::north_pin_layer, west $::west_pin_layer"
+check settings.eco [expr {$::eco_fence_density <= $eco_density_max && $::eco_density_max <= $eco_density_max}] \
+    "fences filled to $::eco_fence_density"
+
+# PLACEMENT
+if {$stage eq "detail"} {
+    set legal [expr {![catch {check_placement} message]}]
+    check placement.legal $legal [expr {$legal ? "legal" : $message}]
+}
+
+if {$failures} {
+    puts "FAIL floorplan check: $failures failed"
+    exit 1
+}
+puts "PASS floorplan check"
