@@ -1,0 +1,94 @@
+# OWN CHECKS
+# Each prints FIGURE and CHECK lines and fails unless its log holds a PASS line from a clean exit.
+.PHONY: tests turnaround xcheck xcheck-rtl xcheck-netlist scan-shift
+tests: turnaround xcheck scan-shift
+
+TESTS := $(BUILD)/tests
+TEST_SECONDS := 300
+
+PDK_ROOT ?= /opt/pdk
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MODELS := $(foreach macro,$(MACROS),$(KIT_MODELS)/sg13g2_sram/verilog/$(macro).v) \
+	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CELL_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v
+MODEL_DEFINES := FUNCTIONAL
+
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+# Title, command, log, result name, and further lines that the log must hold. A crash, a time-out
+# or a lost line fails the check as surely as a FAIL line does.
+define run_check
+	@echo "== $(1)"
+	@mkdir -p $(dir $(3))
+	@timeout $(TEST_SECONDS) sh -c '$(2)' > $(3) 2>&1; status=$$?; \
+	grep -E '^(FIGURE|CHECK) ' $(3); \
+	missing=""; \
+	for line in 'CHECK $(4) PASS' $(5); do grep -q "^$$line" $(3) || missing="$$missing, no '$$line'"; done; \
+	if [ $$status -ne 0 ] || [ -n "$$missing" ]; then \
+		grep -q '^CHECK $(4) FAIL' $(3) || echo "CHECK $(4) FAIL (exit $$status$$missing)"; \
+		echo "   see $(3)"; exit 1; \
+	fi
+endef
+
+# INTRA TURNAROUND
+# The bench's intra run, watched from a wrapper, in both simulators.
+TURNAROUND_SOURCES := $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) $(BENCH_FILES) tests/turnaround_tb.sv
+TURNAROUND_ARGS := +test=intra +period_ns=$(CORE_PERIOD_NS)
+
+$(TESTS)/turnaround/sim: $(TURNAROUND_SOURCES)
+	@mkdir -p $(@D)
+	@timeout $(TEST_SECONDS) $(call two_state_build,$(@D),turnaround_tb,$(TURNAROUND_SOURCES),$(MODEL_DEFINES)) \
+		> $(TESTS)/turnaround_build.log 2>&1 \
+		|| { tail -20 $(TESTS)/turnaround_build.log; echo "CHECK intra_turnaround FAIL (build)"; exit 1; }
+
+TURNAROUND_TWO_STATE = $(call two_state_run,$(TESTS)/turnaround,,,,$(TURNAROUND_ARGS))
+TURNAROUND_FOUR_STATE = $(call four_state_run,$(TESTS)/turnaround_four_state,turnaround_tb,$(TURNAROUND_SOURCES),\
+	$(MODEL_DEFINES),$(TURNAROUND_ARGS))
+
+turnaround: $(TESTS)/turnaround/sim
+	$(call run_check,intra turnaround two-state,$(TURNAROUND_TWO_STATE),$(TESTS)/turnaround.log,intra_turnaround,'BENCH PASS')
+	$(call run_check,intra turnaround four-state,$(TURNAROUND_FOUR_STATE),$(TESTS)/turnaround_four_state.log,intra_turnaround,'BENCH PASS')
+
+# FOUR-STATE RESET CHECK
+XCHECK_RTL = $(call four_state_run,$(TESTS)/xcheck_rtl,xcheck_tb,\
+	$(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) tests/xcheck_tb.sv,$(MODEL_DEFINES),+view=rtl)
+XCHECK_NETLIST = $(call four_state_gates,$(TESTS)/xcheck_netlist,xcheck_tb,\
+	$(NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tests/xcheck_tb.sv,$(MODEL_DEFINES),+view=netlist)
+
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	$(call run_check,four-state reset check on the RTL,$(XCHECK_RTL),$(TESTS)/xcheck_rtl.log,xcheck_rtl)
+
+xcheck-netlist: $(SUMS)/synth.out
+	$(call run_check,four-state reset check on the synthesized netlist,$(XCHECK_NETLIST),$(TESTS)/xcheck_netlist.log,xcheck_netlist)
+
+# SCAN SHIFT
+# The netlist is written from the last database after stitching. Chain lengths come from the stitch
+# report, and the scan flops of the netlist must add up to them.
+SCAN_DB := $(BUILD)/8_detail_place.odb
+SCAN_NETLIST := $(TESTS)/$(TOP)_scan.v
+SCAN_CHAINS := 9
+SCAN_CELLS := sg13g2_sdf
+
+$(SCAN_NETLIST): $(SUMS)/8_detail_place.out scripts/write_netlist.tcl
+	@mkdir -p $(@D) $(LOGS)
+	@STAGE_IN=$(SCAN_DB) NETLIST_OUT=$@ $(PNR_RUN) scripts/write_netlist.tcl > $(LOGS)/write_netlist.log 2>&1 \
+		|| { tail -20 $(LOGS)/write_netlist.log; echo "CHECK scan_shift FAIL (no netlist)"; exit 1; }
+
+$(TESTS)/scan_lengths: $(SCAN_NETLIST)
+	@sed -n 's/^scan: chain \([0-9]*\), \([0-9]*\) flops$$/+length_\1=\2/p' $(LOGS)/scan_stitch.log > $@ \
+		|| { echo "CHECK scan_shift FAIL (no stitch report)"; rm -f $@; exit 1; }
+	@if [ $$(wc -l < $@) -ne $(SCAN_CHAINS) ]; then \
+		echo "CHECK scan_shift FAIL (the stitch report lists $$(wc -l < $@) chains, not $(SCAN_CHAINS))"; \
+		rm -f $@; exit 1; \
+	fi
+	@echo "+flops=$$(grep -c '^ *$(SCAN_CELLS)' $(SCAN_NETLIST))" >> $@
+
+SCAN_SHIFT = $(call four_state_gates,$(TESTS)/scan,scan_tb,\
+	$(SCAN_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tests/scan_tb.sv,$(MODEL_DEFINES),$(shell cat $(TESTS)/scan_lengths))
+
+scan-shift: $(TESTS)/scan_lengths
+	$(call run_check,scan shift through every chain,$(SCAN_SHIFT),$(TESTS)/scan.log,scan_shift)
