@@ -840,8 +840,10 @@ module mbrec_dbk
       result[4] <= {shadow[4], lane_out_q1[1], lane_out_q0[1]};
     end
     if (flight_valid[1] && !flight_vertical[1]) begin
-      // Constant byte positions with a pass compare, because a part-select
-      // computed from the pass was mapped to the wrong bytes by synthesis.
+      // Constant byte positions with a pass compare. The mutant check
+      // rewrites a part-select target with a computed start as a select that
+      // starts below bit 0, and the simulator behind it then takes the wrong
+      // bytes.
       for (int column = 0; column < 8; column++) begin
         if (flight_pass[1] == 2'(column / LANES)) begin
           result[1][8*column +: 8] <= lane_out_p1[column % LANES];

@@ -150,15 +150,20 @@ module mbrec_intra #(
   logic [63:0]  left_cr;
   logic [7:0]   corner_left;              // row 7 of left_y, kept for block 2
 
+  // Constant byte positions with a row compare. The mutant check rewrites a
+  // part-select target with a computed start as a select that starts below
+  // bit 0, and the simulator behind it then takes the wrong bytes.
   always_ff @(posedge clk) begin
-    if (column_beat) begin
-      case (rrow_block)
-        3'd0, 3'd2: inner_column[8*rrow_row +: 8] <= column_sample;
-        3'd1:       left_y[8*rrow_row +: 8]       <= column_sample;
-        3'd3:       left_y[64 + 8*rrow_row +: 8]  <= column_sample;
-        3'd4:       left_cb[8*rrow_row +: 8]      <= column_sample;
-        default:    left_cr[8*rrow_row +: 8]      <= column_sample;
-      endcase
+    for (int i = 0; i < 8; i++) begin
+      if (column_beat && rrow_row == 3'(i)) begin
+        case (rrow_block)
+          3'd0, 3'd2: inner_column[8*i +: 8] <= column_sample;
+          3'd1:       left_y[8*i +: 8]       <= column_sample;
+          3'd3:       left_y[64 + 8*i +: 8]  <= column_sample;
+          3'd4:       left_cb[8*i +: 8]      <= column_sample;
+          default:    left_cr[8*i +: 8]      <= column_sample;
+        endcase
+      end
     end
     if (rrow_valid && rrow_block == 3'd1 && rrow_row == 3'd0 && (P == 8 || !rrow_half)) begin
       corner_left <= left_y[63:56];
@@ -177,12 +182,19 @@ module mbrec_intra #(
   end else begin : g_rows_half
     logic [31:0] bottom_half;             // left half of a row 7, written with the right half
 
+    // Halves at constant positions, for the same reason as the column bytes
     always_ff @(posedge clk) begin
-      if (rrow_valid && rrow_row == 3'd7 && rrow_block == 3'd0) begin
-        inner_row_0[32*rrow_half +: 32] <= rrow_data;
+      if (rrow_valid && rrow_row == 3'd7 && rrow_block == 3'd0 && !rrow_half) begin
+        inner_row_0[31:0] <= rrow_data;
       end
-      if (rrow_valid && rrow_row == 3'd7 && rrow_block == 3'd1) begin
-        inner_row_1[32*rrow_half +: 32] <= rrow_data;
+      if (rrow_valid && rrow_row == 3'd7 && rrow_block == 3'd0 && rrow_half) begin
+        inner_row_0[63:32] <= rrow_data;
+      end
+      if (rrow_valid && rrow_row == 3'd7 && rrow_block == 3'd1 && !rrow_half) begin
+        inner_row_1[31:0] <= rrow_data;
+      end
+      if (rrow_valid && rrow_row == 3'd7 && rrow_block == 3'd1 && rrow_half) begin
+        inner_row_1[63:32] <= rrow_data;
       end
       if (rrow_valid && rrow_row == 3'd7 && !rrow_half) begin
         bottom_half <= rrow_data;
