@@ -218,8 +218,12 @@ Within a block, beat k holds row k / 2 (integer division) and columns
 4 (k mod 2) to 4 (k mod 2) + 3. Coefficient i of a beat is
 ``coef_data[16i+15:16i]``, signed, in raster order of the dequantized
 coefficient matrix (row = vertical frequency). The coefficient stream is
-matched to the parameter stream by order only, and may run ahead of or behind
-it.
+matched to the parameter stream by order only. The sender must offer each
+stream as its words become available and must never hold one stream back
+until the other has advanced, because ``mbrec`` buffers only a few
+macroblocks of either stream ahead of the other. A sender that waits, for
+example, for every parameter word of macroblock n + 2 before offering the
+coefficients of n can deadlock the unit on bi-predicted 8x8 macroblocks.
 
 Reference requests and data
 ===========================

@@ -304,8 +304,12 @@ module mbrec_tb;
           found = i;
       if (found < 0)
         fail($sformatf("request %h is not one that picture %0d needs", request, input_picture.index));
-      else
+      else begin
+        if (found > 0)
+          fail($sformatf("request %h out of order in picture %0d, %h is due first", request,
+                         input_picture.index, input_picture.requests[0]));
         input_picture.requests.delete(found);
+      end
     end
 
     latency = latency_min + int'(step_random(refreq_state) % (latency_max - latency_min + 1));
@@ -694,6 +698,11 @@ module mbrec_tb;
     latency_max = 70;
     send_picture(5, 3, MIX_WORKLOAD);
     send_picture(4, 2, MIX_WORKLOAD);
+    wait_idle();
+
+    // Coefficients far behind the parameters
+    coef_gap = 85;
+    send_picture(3, 2, MIX_BIPRED8);
     wait_idle();
   endtask
 
