@@ -174,6 +174,62 @@ That is 17 or 18 of the 282 tracks over a 256x64 macro (6.4% at most) and 13
 of the 153 over the 64x64 (8.5%), under the limit of 10%, because Metal5 is
 the only signal layer over a macro.
 
+Routing
+=======
+
+Signals are routed on Metal1 to Metal5, and clock nets on Metal3 to Metal5.
+Metal1 also holds the rails and the cells' pins, so it serves mostly over the
+halos and between rows. Metal2 is vertical and Metal3 horizontal, so a macro
+pin leaves on Metal2 and turns onto Metal3 just outside the pin edge.
+
+Every signal that leaves a channel for the spine crosses the channel's mouth
+on a horizontal layer, because no vertical layer is free over a macro. A mouth
+of 100 um holds 476 tracks on Metal3 and Metal5, and that is the tightest
+cross-section of the block. ``make congestion`` counts the horizontal wires of
+the global routes through a cut at each mouth and 100 um inside each column.
+On the current RTL the east mouth of channel B carries 430 wires on Metal3 and
+Metal5 (90%) and 49 on Metal1. Beside ``u_work`` channel A is 154 um high, and
+its east mouth is half full. The west mouths carry under half their tracks.
+The deblocking logic of the east line macros and the threshold fence fill the
+rows of channel B east, and their nets to the spine make up most of that
+traffic. At the macro pin edges the gcells hold 3 to 5 nets on Metal2 on
+average. Only at the west ends of ``u_line_y1`` and ``u_line_y2``, in the
+mouth, do they reach the full 15 Metal2 and 17 Metal3 tracks.
+
+The global router keeps a share of each layer's capacity back for detailed
+routing: 30% of Metal1 and 50% of Metal2, which carry the pin access, 15% of
+Metal4, and only 10% of Metal3 and 5% of Metal5, since the mouths need nearly
+all of their tracks. It still ends 51 tracks over that adjusted capacity on 41
+gcell edges, all at the east mouth of channel B and none over the physical
+tracks, and detailed routing finishes there without violations. We measured
+the alternatives on the same RTL:
+
+.. list-table:: Global route overflow at the east mouths
+   :header-rows: 1
+
+   * - Signal layers
+     - Channels
+     - Overflow (tracks)
+     - Setup after the last repairs (ns)
+   * - Metal2 to Metal5
+     - 100 um
+     - 215
+     - 0.08
+   * - Metal2 to Metal5
+     - 130 um
+     - 38
+     - -0.24
+   * - Metal1 to Metal5
+     - 100 um
+     - 18
+     - 0.13
+
+Routing on Metal1 nearly closes the mouths at no cost in timing, while wider
+channels move the overflow into channel A and lengthen the paths across the
+stack, so the channels stay at 100 um. The figures in the table come from runs
+before the flow held the SRAM outputs to their limit of 64 fF. The buffers that
+the limit adds raise the overflow from 18 to 51 tracks.
+
 ECO reserves
 ============
 
@@ -208,7 +264,9 @@ Checks
 ======
 
 ``make ci-flow`` runs synthesis and the flow through global placement, then
-``scripts/check_floorplan.tcl``. The stages stop on a constraint that matches
+``scripts/check_floorplan.tcl``. ``make ci-equiv`` proves the netlist of that
+placement equal to the RTL, and ``make ci-early`` has sign-off judge the
+constraints on its DEF. The stages stop on a constraint that matches
 nothing and on a macro that leaves the core or overlaps another, and the check
 fails on an unconstrained endpoint, a supply pin off its net or a broken grid.
 The check also holds the layout to the numbers above: outline and utilization,

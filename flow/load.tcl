@@ -12,9 +12,20 @@ if {$stage_in ne ""} {
         read_lef $lef
     }
 }
-read_liberty $::env(STDCELL_LIB)
-foreach lib $::env(MACRO_LIBS) {
-    read_liberty $lib
+# From the clock tree on, a stage times the slow and the fast corner, each with the macros' own views.
+if {[info exists ::both_corners] && $::both_corners} {
+    define_corners slow fast
+    foreach lib [concat $::env(STDCELL_LIB) $::env(MACRO_LIBS)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(STDCELL_LIB_FAST) $::env(MACRO_LIBS_FAST)] {
+        read_liberty -corner fast $lib
+    }
+} else {
+    read_liberty $::env(STDCELL_LIB)
+    foreach lib $::env(MACRO_LIBS) {
+        read_liberty $lib
+    }
 }
 if {$stage_in eq ""} {
     read_verilog $::env(NETLIST)
@@ -77,18 +88,58 @@ foreach query {get_ports get_clocks get_pins get_cells get_nets} {
         }]
     }
 }
-read_sdc $::env(SDC)
-# The flow times scan_en like any input, so that it gets a buffer tree and the shift paths get hold
-# repair. Sign-off holds it by case analysis in each mode.
-unset_case_analysis [get_ports $::scan_enable_port]
-# The ECO's offset add and clip go in ahead of the threshold index registers, so the flow bounds the
-# paths into them 2.5 ns under the period. This only tightens timing and stays out of the sign-off SDC.
-set core_period [get_property [get_clocks clk] period]
-set_max_delay [expr {$core_period - $::threshold_slack_min}] \
-    -to [get_pins -of_objects [get_cells $::threshold_index_registers] -filter "lib_pin_name == D"]
+# The stages after the tree read the constraints again once it stands, since port budgets count from
+# its mean arrival.
+proc read_constraints {} {
+    read_sdc $::env(SDC)
+    # The flow times scan_en like any input, so that it gets a buffer tree and the shift paths get hold
+    # repair. Sign-off holds it by case analysis in each mode.
+    unset_case_analysis [get_ports $::scan_enable_port]
+    # The ECO's offset add and clip go in ahead of the threshold index registers, so the flow bounds the
+    # paths into them 2.5 ns under the period. This only tightens timing and stays out of the sign-off SDC.
+    set core_period [get_property [get_clocks clk] period]
+    set_max_delay [expr {$core_period - $::threshold_slack_min}] \
+        -to [get_pins -of_objects [get_cells $::threshold_index_registers] -filter "lib_pin_name == D"]
+    # scan_en is a clk input, so the crossing bound would hold its paths into the ring node to one core
+    # period. It is constant in every mode that sign-off times, so only hold is kept there.
+    set_false_path -setup -from [get_ports $::scan_enable_port] -to [get_clocks ring_clk]
+}
+read_constraints
 
 # WIRES
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Extraction of the routes, for the stages after detailed routing. setRC.tcl writes its estimator's via
+# values over the cut resistances, so these are taken again from the technology LEF. The slow corner
+# reads the capacitance 12% up and the fast one 12% down, the spread of sign-off's extraction corners.
+proc extract_routes {stem} {
+    set file [open $::env(TECH_LEF)]
+    set text [read $file]
+    close $file
+    set cut 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            set cut 0
+        }
+    }
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    write_spef $stem.spef
+    foreach {corner scale} $::corner_capacitance {
+        set file [open $stem.spef]
+        set text [read $file]
+        close $file
+        regsub -line {^\*C_UNIT .*$} $text "*C_UNIT $scale PF" text
+        set file [open ${stem}_$corner.spef w]
+        puts -nonewline $file $text
+        close $file
+        read_spef -corner $corner ${stem}_$corner.spef
+    }
+}
 if {$stage_in ne ""} {
     set_routing_layers -signal $::signal_layers
 }

@@ -39,7 +39,7 @@ set ::macro_stripes {
 }
 
 # ROUTING
-set ::signal_layers Metal2-Metal5      ;# Metal1 holds the rails and cell pins
+set ::signal_layers Metal1-Metal5      ;# Metal1 also holds the rails and the cells' pins
 
 # SCAN
 set ::scan_swap {
@@ -65,3 +65,23 @@ set ::eco_fences {
 set ::threshold_index_registers {*threshold*index_*}
 set ::threshold_slack_min 2.5          ;# kept for the ECO's add and clip
 set ::timing_target_wns -0.37          ;# about 5% of the period, at placement
+
+# CLOCK TREE
+set ::clock_fanout_max 8               ;# the kit's Liberty limit, which binds clock nets too
+set ::clock_cluster_diameter 60.0
+set ::clock_skew_max 0.15              ;# between registers, at the slow corner
+set ::macro_clock_advance 0.5          ;# macros ahead of the registers of their wrappers
+set ::hold_margin 0.1                  ;# into the macros, whose hold the fast corner sets
+
+# GLOBAL ROUTE
+# Capacity held back on each layer. Metal1 and Metal2 carry the pin access and are kept light. The
+# horizontal layers give nearly all their tracks, because the east mouths of the channels need them.
+set ::route_adjustments {Metal1 0.3 Metal2 0.5 Metal3 0.1 Metal4 0.15 Metal5 0.05}
+set ::clock_layers Metal3-Metal5
+
+# ROUTING AND FINISH
+set ::corner_capacitance {slow 1.12 fast 0.88}   ;# routed capacitance against the nominal extraction
+set ::antenna_margin 10                ;# percent under the allowed ratios, on a repair
+set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set ::port_buffer sg13g2_buf_4
+set ::eco_setup_margin 0.05

@@ -2,9 +2,9 @@ include = "signoff/mbrec.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/mbrec.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "build/mbrec/synth/mbrec.v"
+def = "build/mbrec/mbrec_final.def"
+gds = "build/mbrec/mbrec.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
