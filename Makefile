@@ -3,6 +3,7 @@ BUILD := build/mbrec
 THREADS := 8
 
 include tools/tools.mk
+include tools/sim.mk
 
 # SOURCES
 # The file list of design.json wins; without it the package comes first and the rest follow by name.
@@ -251,3 +252,4 @@ outline: $(SUMS)/1_floorplan.out
 
 clean-flow:
 	rm -rf $(BUILD)
+include tests/tests.mk

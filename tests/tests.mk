@@ -68,7 +68,7 @@ xcheck-netlist: $(SUMS)/synth.out
 # SCAN SHIFT
 # The netlist is written from the last database after stitching. Chain lengths come from the stitch
 # report, and the scan flops of the netlist must add up to them.
-SCAN_DB := $(BUILD)/8_detail_place.odb
+SCAN_DB := $(BUILD)/14_eco.odb
 SCAN_NETLIST := $(TESTS)/$(TOP)_scan.v
 SCAN_CHAINS := 9
 SCAN_CELLS := sg13g2_sdf
