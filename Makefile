@@ -253,3 +253,4 @@ outline: $(SUMS)/1_floorplan.out
 clean-flow:
 	rm -rf $(BUILD)
 include tests/tests.mk
+include flow/views.mk

@@ -39,7 +39,11 @@ if {$mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views are written with VIEW_SDC set and without the driving cells, because a model writer can
+# count the clock port's driver into every arc. The chip's own drivers take their place.
+if {![info exists ::env(VIEW_SDC)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # PORT DELAYS

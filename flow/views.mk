@@ -1,0 +1,58 @@
+# HAND-OFF VIEWS
+# Everything is written from the final routed database into $(BUILD)/views, beside a link to the GDS.
+.PHONY: views signoff signoff-run
+VIEW_DIR := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+PHYSICAL_VIEWS := $(addprefix $(VIEW_DIR)/$(TOP),.v _physical.v .sdc .lef $(VIEW_CORNERS:%=_%.spef))
+TIMING_VIEWS := $(VIEW_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib)
+
+STDCELL_LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_LIBS_TYP := $(foreach macro,$(MACROS),$(MACRO_LIB_DIR)/$(macro)_typ_1p20V_25C.lib)
+
+$(PHYSICAL_VIEWS) &: $(SUMS)/14_eco.out flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEW_DIR) $(LOGS)
+	@echo "== views"
+	@STAGE_IN=$(BUILD)/14_eco.odb VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/views.tcl > $(LOGS)/views.log 2>&1 \
+		|| { tail -20 $(LOGS)/views.log; exit 1; }
+
+# Each corner's Liberty is written in a session of its own, from its own libraries and extraction.
+define timing_view
+$(VIEW_DIR)/$(TOP)_$(1).lib: $(VIEW_DIR)/$(TOP)_$(1).spef $(2) flow/timing_view.tcl flow/settings.tcl $(SDC)
+	@echo "== timing view, $(1)"
+	@STAGE_IN=$(BUILD)/14_eco.odb VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_SPEF=$$< VIEW_OUT=$$@ VIEW_SDC=1 \
+		$(PNR_RUN) flow/timing_view.tcl > $(LOGS)/timing_view_$(1).log 2>&1 \
+		|| { tail -20 $(LOGS)/timing_view_$(1).log; exit 1; }
+endef
+$(eval $(call timing_view,slow,$(STDCELL_LIB) $(MACRO_LIBS)))
+$(eval $(call timing_view,typ,$(STDCELL_LIB_TYP) $(MACRO_LIBS_TYP)))
+$(eval $(call timing_view,fast,$(STDCELL_LIB_FAST) $(MACRO_LIBS_FAST)))
+
+$(VIEW_DIR)/$(TOP).gds: $(FINAL_GDS)
+	@ln -f $< $@
+
+# Every corner's Liberty is read back by OpenROAD beside the abstract, and their pins must match.
+views: $(PHYSICAL_VIEWS) $(TIMING_VIEWS) $(VIEW_DIR)/$(TOP).gds scripts/check_views.tcl
+	@failed=0; \
+	for corner in $(VIEW_CORNERS); do \
+		echo "== view check, $$corner"; \
+		VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(VIEW_CHECK_RUN) scripts/check_views.tcl \
+			> $(LOGS)/check_view_$$corner.log 2>&1 || failed=1; \
+		grep -E '^(FIGURE|CHECK|view) ' $(LOGS)/check_view_$$corner.log; \
+	done; \
+	exit $$failed
+
+# SIGN-OFF
+# A clean build to GDS, then the sign-off command and the own checks. Both run even when the other fails,
+# so that one pass lists every miss.
+SIGNOFF_PARTS := signoff-run tests
+signoff:
+	$(MAKE) --no-print-directory clean-flow
+	$(MAKE) --no-print-directory final
+	@failures=""; \
+	for part in $(SIGNOFF_PARTS); do \
+		$(MAKE) --no-print-directory $$part || failures="$$failures $$part"; \
+	done; \
+	if [ -n "$$failures" ]; then echo "signoff failed in:$$failures"; exit 1; fi
+
+signoff-run:
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS) --out build/signoff/$(TOP)
