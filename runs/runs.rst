@@ -35,3 +35,13 @@ Runs
      - not run
      - 1.081 (synthesis)
      - 76,781
+   * - r03
+     - 10cf3f1 (RTL), ecd3885 (flow)
+     - GDS, whole sign-off
+     - +0.093 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - 51 tracks on 41 edges (global route)
+     - 0 router violations; kit deck not finished
+     - 1.382
+     - 81,518

@@ -1,0 +1,94 @@
+===================================
+r03: first routed layout and GDS
+===================================
+
+The placement of r02, taken through the clock tree, global and detailed
+routing, antenna repair, fill, a scripted ECO round and the GDS merge, and
+then through the whole sign-off in both modes. RTL of commit 10cf3f1, flow of
+commit ecd3885.
+
+Clock tree
+==========
+
+The tree puts the macros' clock pins on an earlier branch. Measured by
+``make clocks`` on the routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` sinks
+     - Insertion, mean (ns)
+     - Skew (ns)
+     - Macro offset (ns)
+     - ``ring_clk`` insertion, skew (ns)
+   * - slow
+     - 11,526
+     - 2.642
+     - 0.107
+     - -0.47 to -0.55
+     - 0.496, 0.004
+   * - fast
+     - 11,526
+     - 1.258
+     - 0.126
+     - -0.17 to -0.29
+     - 0.220, 0.006
+
+Fourteen clock leaves lie within 60 um of the threshold fence, with 28 free
+fanout slots among them (12 required).
+
+Routing
+=======
+
+Global routing ended with an overflow of 51 tracks on 41 gcell edges, all at
+the west edge of the east macro column between y = 115 and 200 um, where the
+read data of ``u_line_y1``, ``u_line_y2``, ``u_line_c0`` and ``u_work``
+meets at the mouth of channel B (90% of its tracks in use there, against
+43 to 59% at the other mouths). Detailed routing cleared it with no
+violation, so the run went on, but the rule of no overflow before detailed
+routing is not met. The next floorplan should widen that mouth or keep cells
+out of the last 20 um in front of the east column.
+
+.. code-block:: text
+
+   [INFO GRT-9038] Overflow: 51 tracks on 41 gcell edges, 0 edges short of tracks.
+   channel cut            x (um)  Metal1  Metal3  Metal5  tracks   usage
+   B east mouth           1677.4      49     225     205     476     90%
+
+The ECO stage found setup at -0.102 ns after extraction and resized three
+cells, which brought it to +0.059 ns.
+
+Sign-off
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flow
+     - Sign-off
+   * - Setup slack, func, slow (ns)
+     - 0.059
+     - 0.093
+   * - Hold slack, worst corner (ns)
+     - 0.065
+     - 0.059
+   * - Cells, utilization
+     - 81,518, 59.95%
+     - 81,518, 59.95%
+   * - Router violations
+     - 0
+     - 0
+   * - Slack into the threshold index (ns)
+     - 3.421
+     -
+
+Lock, design, size, bench, structure, placement, grid, antenna, coverage,
+crossings, macros, equiv, electrical, parasitics, slack, corners, power,
+clocks, sdc, gatesim, rtl, routing, LVS, IR drop and mutants passed. The
+exceptions check failed on line numbers, because the SDC was edited while the
+run read it, and passed in a separate run of that check (all 10 exceptions
+with reasons and matching paths) once the file was unchanged. DRC with the
+kit's extra rules had not finished when this record was written; its state is
+in the sign-off pending list.
