@@ -67,31 +67,31 @@ up at the slow corner and 12% down at the fast one, as sign-off takes it.
    * - ``clk``
      - slow
      - 11,526
-     - 2.109
-     - 2.214
-     - 2.334
-     - 0.225
+     - 2.501
+     - 2.606
+     - 2.769
+     - 0.268
    * - ``clk``
      - fast
      - 11,526
-     - 0.894
-     - 0.948
-     - 1.043
-     - 0.150
+     - 1.062
+     - 1.112
+     - 1.185
+     - 0.123
    * - ``ring_clk``
      - slow
      - 125
-     - 0.452
-     - 0.458
+     - 0.459
      - 0.462
-     - 0.011
+     - 0.466
+     - 0.007
    * - ``ring_clk``
      - fast
      - 125
-     - 0.185
-     - 0.192
-     - 0.197
-     - 0.012
+     - 0.195
+     - 0.199
+     - 0.204
+     - 0.009
 
 .. list-table:: Macro clock against its wrapper's registers (ns)
    :header-rows: 1
@@ -100,42 +100,90 @@ up at the slow corner and 12% down at the fast one, as sign-off takes it.
      - Slow
      - Fast
    * - ``u_fetch.u_win0``
-     - -0.502
-     - -0.184
+     - -0.492
+     - -0.204
    * - ``u_fetch.u_win1``
-     - -0.592
-     - -0.238
+     - -0.533
+     - -0.234
    * - ``u_intra.u_above_y``
-     - -0.570
-     - -0.245
+     - -0.486
+     - -0.204
    * - ``u_intra.u_above_c``
-     - -0.565
-     - -0.242
+     - -0.552
+     - -0.236
    * - ``u_recon.u_work``
-     - -0.526
-     - -0.222
+     - -0.488
+     - -0.205
    * - ``u_dbk.u_line_y0``
-     - -0.564
-     - -0.244
+     - -0.487
+     - -0.206
    * - ``u_dbk.u_line_y1``
-     - -0.483
-     - -0.186
+     - -0.474
+     - -0.187
    * - ``u_dbk.u_line_y2``
-     - -0.524
-     - -0.209
+     - -0.473
+     - -0.187
    * - ``u_dbk.u_line_c0``
-     - -0.563
-     - -0.225
+     - -0.528
+     - -0.214
    * - ``u_dbk.u_line_c1``
-     - -0.561
-     - -0.225
+     - -0.488
+     - -0.233
 
 The offset is built at the slow corner and shrinks with the cell delays at the
-fast one. On the placement estimates the tree stage measures 0.091 ns of skew
-on ``clk`` at the slow corner and a mean insertion delay of 2.261 ns. The
-routed wires are less even than the estimate, so the skew grows to 0.225 ns.
+fast one. On the placement estimates the tree stage measures 0.107 ns of skew
+on ``clk`` at the slow corner and a mean insertion delay of 2.642 ns. The
+routed wires are less even than the estimate, so the skew grows to 0.268 ns.
 Sign-off's clock checks pass on this layout, and setup at the slow corner
-meets with 0.08 ns to spare.
+meets with 0.09 ns to spare. The tree builder's own repair of a routed tree
+took the skew it counts (macros and clock gates included) from 0.73 to
+0.67 ns and gained 0.02 ns of setup for 0.01 ns of hold and 850 changed clock
+cells, so the flow does without it.
+
+Timing on the routes
+====================
+
+After detailed routing the flow extracts the wires with the kit's rules and
+the via resistances of its technology LEF. The slow corner then reads the
+capacitance 12% up and the fast one 12% down, as sign-off does. The last
+stage (``flow/eco.tcl``) repairs only what fails on that extraction: setup
+is taken to 0.05 ns, hold to 0, and every input port is left with a buffer
+as its only load. Only the nets that change are routed again.
+
+The stages estimate wires from the placement or the global routes, with the
+platform's per-layer values, and read long wires as faster than the
+extraction does. The last stage therefore found 4 ends up to 0.10 ns late and
+closed them by resizing 3 cells. The slack into the threshold index registers
+(``index_alpha`` and ``index_beta``) is the one that the ECO needs, at least
+2.5 ns at the slow corner.
+
+.. list-table:: Slow-corner setup, fast-corner hold and index slack by stage (ns)
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold
+     - Index slack
+   * - Detailed placement (ideal clock)
+     - 0.450
+     -
+     - 3.156
+   * - Clock tree
+     - 0.073
+     - 0.100
+     - 2.950
+   * - Global route
+     - 0.576
+     - 0.100
+     - 3.515
+   * - Final, extracted
+     - 0.059
+     - 0.065
+     - 3.421
+   * - Sign-off
+     - 0.093
+     - 0.059
+     -
 
 ECO provisions
 ==============
@@ -143,5 +191,5 @@ ECO provisions
 The ECO's ten flops join existing leaves of ``clk`` near the threshold logic.
 The report counts the leaf nets whose driver stands within 60 um of the
 threshold fence and the pins that each could still take under the limit of
-8. In this revision 16 such leaves have 46 free pins, against the 12 that the
+8. In this revision 14 such leaves have 28 free pins, against the 12 that the
 ECO needs.

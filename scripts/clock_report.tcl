@@ -73,6 +73,7 @@ foreach corner {slow fast} {
         say [format "  %-32s %8.3f %8.3f %8.3f" [get_full_name [$pin instance]] $time $mean [expr {$time - $mean}]]
     }
 }
+
 # ECO LEAVES
 # Free fanout on the leaf nets of clk whose driver stands within 60 um of the threshold fence, for the
 # ECO's new flops.

@@ -22,6 +22,10 @@ foreach {- count x1 y1 x2 y2} [regexp -all -inline \
     set key [expr {int(($x1 + $x2) / 2 / $bin)}],[expr {int(($y1 + $y2) / 2 / $bin)}]
     dict incr overflow $key $count
 }
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
 set columns [expr {int([$die xMax] / $dbu / $bin)}]
 set rows [expr {int([$die yMax] / $dbu / $bin)}]
 say "overflow by 50 um square: . under 5 tracks, o under 30, O under 100, # more; M marks a macro"
@@ -32,9 +36,7 @@ for {set row $rows} {$row >= 0} {incr row -1} {
         set x [expr {round(($column + 0.5) * $bin * $dbu)}]
         set y [expr {round(($row + 0.5) * $bin * $dbu)}]
         set mark " "
-        foreach inst [$block getInsts] {
-            if {![[$inst getMaster] isBlock]} continue
-            set box [$inst getBBox]
+        foreach box $macro_boxes {
             if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { set mark M }
         }
         if {$count >= 100} { set mark # } elseif {$count >= 30} { set mark O } elseif {$count >= 5} { set mark o } \
