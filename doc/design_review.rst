@@ -26,7 +26,8 @@ each finding names the test or run that covers it.
        filtered block by block during reconstruction, and n-1's rows leave
        ``u_work`` only when final. Peak occupancy is 56 words.
      - bench run ``test=deblock`` (bS 1 and 2 on every left edge, compared
-       with the model); the occupancy assertion in ``mbrec_recon``
+       with the model); the occupancy assertions in ``mbrec_dbk``, which every
+       bench run carries
    * - DR-2
      - At a bS 2 top edge the chroma filter tests abs(p2 - p0) < beta, so it
        needs chroma row 5 of the macroblock row above, which none of the five
@@ -62,8 +63,9 @@ each finding names the test or run that covers it.
      - A picture's first word is held until deblocking has finished the
        previous picture. Density reserve at the parameter input and along the
        spine, and about 30 repeaters counted in the change's 250 cells.
-     - the picture-hold assertion in the bench; in the changed revision, a
-       run whose offsets change at every picture
+     - the picture-hold assertion in the bench; the run whose offsets change
+       at every picture belongs to the changed revision, which does not exist
+       yet
    * - DR-6
      - The ring node cannot refuse a word, but a four-phase crossing makes it
        wait: a second write inside a transfer has nowhere to go, a core-only
@@ -97,5 +99,5 @@ each finding names the test or run that covers it.
      - medium
      - Only the fetch of n+1 overlaps. Reconstruction and deblocking take
        turns on ``u_work``, and the budget counts output reads.
-     - the throughput runs of DR-3 and DR-4 and the occupancy assertion of
+     - the throughput runs of DR-3 and DR-4 and the occupancy assertions of
        DR-1
