@@ -92,3 +92,39 @@ run read it, and passed in a separate run of that check (all 10 exceptions
 with reasons and matching paths) once the file was unchanged. DRC with the
 kit's extra rules had not finished when this record was written; its state is
 in the sign-off pending list.
+
+The sign-off run with ``--record`` on the same layout, every check but DRC,
+mutants and the record itself (``signoff run ... --only ... --record``):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 21 s
+   PASS  structure    6 of 6 items passed, 55 s
+   PASS  bench        14 of 14 items passed, 61 s
+   PASS  antenna      1 of 1 items passed, 149 s
+   PASS  crossings    7 of 7 items passed, 181 s
+   PASS  placement    3 of 3 items passed, 228 s
+   PASS  equiv        6 of 6 items passed, 231 s
+   PASS  grid         7 of 7 items passed, 266 s
+   PASS  coverage     3 of 3 items passed, 379 s
+   PASS  parasitics   3 of 3 items passed, 426 s
+   PASS  electrical   19 of 19 items passed, 426 s
+   PASS  slack        39 of 39 items passed, 430 s
+   PASS  corners      12 of 12 items passed, 430 s
+   PASS  macros       11 of 11 items passed, 516 s
+   PASS  exceptions   3 of 3 items passed, 788 s
+   PASS  clocks       16 of 16 items passed, 789 s
+   PASS  constrained  19 of 19 items passed, 789 s
+   PASS  sdc          21 of 21 items passed, 790 s
+   PASS  power        4 of 4 items passed, 1001 s
+   PASS  lvs          11 of 11 items passed, 1104 s
+   PASS  gatesim      20 of 20 items passed, 1138 s
+   PASS  routing      6 of 6 items passed, 1150 s
+   PASS  ir           2 of 2 items passed, 1317 s
+   PASS  rtl          7 of 7 items passed, 1354 s
+   PASS  goals        2 of 2 items passed, 0 s
+
+Its figures are in ``runs/signoff.csv``: 88.1 mW on the workload run at the
+typical corner, 5.02 m of signal wire, 66,660 cells synthesized.

@@ -33,7 +33,7 @@ commit ecd3885); the bench figures from the sign-off bench at commit 10cf3f1.
 | Slack into the threshold index registers | at least 2.5 ns | 3.421 ns (flow, slow corner) |
 | Static IR drop | 3% per rail | 0.10% on VDD and VSS (sign-off) |
 | Outline | 1.6:1, 52% starting utilization | 2461.92 x 1538.46 um, 51.9% at the floorplan, 59.95% routed |
-| Size | about 31,000 cells (estimate) | 66,808 synthesized, 81,518 routed (missed, see r01) |
+| Size | about 31,000 cells (estimate) | 66,660 synthesized at the frozen RTL, 81,518 routed (missed, see r01) |
 | DRC | no marker | not finished (pending) |
 | LVS, routing, antennas | clean | clean (sign-off) |
 
