@@ -397,6 +397,18 @@ and never end on a synchronizer's first stage. Scan flops are swapped in after
 the floorplan and stitched by location after the first global placement, so
 the RTL ties ``scan_out`` low.
 
+Floorplan
+=========
+
+The outline follows from the first synthesis of the frozen RTL: 1.080 mm2 of
+cells and 0.889 mm2 of macros over 52% utilization give 3.79 mm2, which at
+1.6:1 is 2461.92 x 1538.46 um. The macros stand in two columns flush with the
+west and east edges, in five rows below the north band, with the spine between
+the columns and channels A and B open at both ends. Pins are on the north edge
+(Metal4) and the north part of the west edge (Metal3). The derivation, the
+macro rows and orientations, the pin spans and the power grid are in
+*mbrec floorplan*, and the clock trees in *mbrec clocking*.
+
 Timing plan
 ===========
 
