@@ -36,17 +36,23 @@ the block has no ring, and its supply pins are the TopMetal1 stripes.
      - 2029.9 x 1270.1
      - 426.2
      - 441.0
-   * - Synthesis of the current RTL
+   * - First synthesis, eight pixels a cycle
      - 1,093,148
      - 889,114
      - 2470.1 x 1546.0
      - 702.1
      - 881.1
+   * - Frozen RTL, four pixels a cycle
+     - 1,080,003
+     - 889,114
+     - 2461.92 x 1538.46
+     -
+     -
 
-The current RTL synthesizes to 68,500 cells at ``PIXELS_PER_CYCLE`` = 8, more
-than twice the planned 31,000, so the outline is not frozen yet. Once the RTL
-is frozen, ``make outline`` copies the sides that the floorplan computed into
-``flow/outline.tcl``, and from then on the floorplan takes them from there.
+The frozen RTL synthesizes to 66,660 cells, more than twice the planned
+31,000. At RTL freeze ``make outline`` copied the sides that the floorplan
+computed into ``flow/outline.tcl``, and the floorplan now takes them from
+there.
 
 Macro rows
 ==========
