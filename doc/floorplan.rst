@@ -46,8 +46,8 @@ the block has no ring, and its supply pins are the TopMetal1 stripes.
      - 1,080,003
      - 889,114
      - 2461.92 x 1538.46
-     -
-     -
+     - 694.6
+     - 873.0
 
 The frozen RTL synthesizes to 66,660 cells, more than twice the planned
 31,000. At RTL freeze ``make outline`` copied the sides that the floorplan
