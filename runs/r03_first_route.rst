@@ -90,8 +90,16 @@ clocks, sdc, gatesim, rtl, routing, LVS, IR drop and mutants passed. The
 exceptions check failed on line numbers, because the SDC was edited while the
 run read it, and passed in a separate run of that check (all 10 exceptions
 with reasons and matching paths) once the file was unchanged. DRC with the
-kit's extra rules had not finished when this record was written; its state is
-in the sign-off pending list.
+kit's main and extra rules passed with no marker, after 107 minutes; it did
+not check density. The run's verdict was therefore SIGNOFF FAIL on
+exceptions alone, and a whole run on an unchanged tree is still owed.
+
+.. code-block:: text
+
+   FAIL  exceptions   1 of 3 items passed, 1064 s
+   PASS  drc          3 of 3 items passed, 6435 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL mbrec (not signed off): 29 passed; failed: exceptions
 
 The sign-off run with ``--record`` on the same layout, every check but DRC,
 mutants and the record itself (``signoff run ... --only ... --record``):

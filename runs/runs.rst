@@ -42,6 +42,6 @@ Runs
      - 0
      - +0.059 (sign-off)
      - 51 tracks on 41 edges (global route)
-     - 0 router violations; kit deck not finished
+     - 0 router violations, 0 DRC markers
      - 1.382
      - 81,518

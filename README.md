@@ -11,7 +11,10 @@ macros. The specification is in [doc/plan.rst](doc/plan.rst) and the ports in
 ![mbrec, routed](doc/images/mbrec_routed.png)
 
 The block is **not signed off**. It is routed to GDS, and the whole sign-off
-has run on it in both modes; what is still open stands in
+has run on it in both modes. Every check passed but one: the exceptions check
+failed on line numbers because the SDC was edited while that run read it,
+and it passed in a second run on the same layout with the file unchanged. A
+whole run on an unchanged tree is still owed. Other open items stand in
 [signoff/pending](signoff/pending). The RTL is frozen at commit 10cf3f1, and
 the outline with it. Later RTL changes need a reason from a report, a review
 or a failing test.
@@ -34,7 +37,7 @@ commit ecd3885); the bench figures from the sign-off bench at commit 10cf3f1.
 | Static IR drop | 3% per rail | 0.10% on VDD and VSS (sign-off) |
 | Outline | 1.6:1, 52% starting utilization | 2461.92 x 1538.46 um, 51.9% at the floorplan, 59.95% routed |
 | Size | about 31,000 cells (estimate) | 66,660 synthesized at the frozen RTL, 81,518 routed (missed, see r01) |
-| DRC | no marker | not finished (pending) |
+| DRC, main and extra rules | no marker | no marker (sign-off, r03) |
 | LVS, routing, antennas | clean | clean (sign-off) |
 
 Run records are in [runs/](runs/runs.rst).
