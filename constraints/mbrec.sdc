@@ -1,5 +1,5 @@
 # MODE
-# MODE is func (scan_en low, the default) or scan (shift, scan_en high).
+# MODE is func (scan_mode and scan_en low, the default) or scan (shift, both high).
 set mode func
 if {[info exists ::MODE]} {
     set mode $::MODE
@@ -30,11 +30,14 @@ set_timing_derate -late -net_delay 1.05
 
 # CASE ANALYSIS
 if {$mode eq "func"} {
-    # Functional mode: scan muxes select functional data and clock gates follow their enables.
+    # Functional mode: scan muxes select functional data, clock gates follow their enables and the
+    # resets come through their synchronizers.
+    set_case_analysis 0 [get_ports scan_mode]
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    # Shift: every scan flop takes its scan input, clock gates are held open and the wrappers keep
-    # the macros disabled.
+    # Shift: every scan flop takes its scan input, clock gates are held open, the wrappers keep the
+    # macros disabled and the resets come straight from the ports.
+    set_case_analysis 1 [get_ports scan_mode]
     set_case_analysis 1 [get_ports scan_en]
 }
 
@@ -92,7 +95,7 @@ set_output_delay {*}$ring_outside -max [dict get $budgets ring] [get_ports {ring
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Test ports, half of their own clock's period in both modes
-set core_test_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_test_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] $core_test_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_test_inputs
@@ -114,8 +117,8 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # RESETS
-# Both resets are asserted asynchronously and released through synchronizers, which shift bypasses so
-# that the ports reach every flop. The zero input delays only anchor the bounds below, which stand in for
+# Both resets are asserted asynchronously and released through synchronizers, which scan_mode bypasses
+# so that the ports reach every flop in shift and capture. The zero input delays only anchor the bounds below, which stand in for
 # recovery, and removal has no meaning for them.
 set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
 set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]

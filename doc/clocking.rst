@@ -41,6 +41,8 @@ need.
 buffer tree and the shift paths get hold repair. Its paths into the ring node
 would otherwise be held to one core period by the crossing bound, so the flow
 drops their setup check. Sign-off holds ``scan_en`` constant in both modes.
+``scan_mode`` stays under case analysis in the flow as well, low in ``func``
+and high in ``scan``, because it only selects the reset sources.
 
 Measured figures
 ================

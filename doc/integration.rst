@@ -47,5 +47,7 @@ Function
   reset. It shares ``rst_n`` with the block.
 * ``RING_NODE`` (default ``6'h15``) must be unique on the register ring.
 * Scan uses ``scan_en``, ``scan_in[8:0]`` and ``scan_out[8:0]``; chain 8 is on
-  ``ring_clk``, chains 0 to 7 on ``clk``. The chain lengths are in the scan
+  ``ring_clk``, chains 0 to 7 on ``clk``. ``scan_mode`` must be tied low in
+  functional operation and held high by the tester through every shift and
+  capture, since it selects the port resets. The chain lengths are in the scan
   stitch log of each build.

@@ -44,7 +44,12 @@ The ring ports are on ``ring_clk`` and have no ready (see `Register ring`_).
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable, low in functional mode
+     - scan shift enable, low in functional mode and in capture
+   * - ``scan_mode``
+     - in
+     - 1
+     - test mode, static: low in functional mode, high through every shift
+       and capture of a test
    * - ``scan_in``, ``scan_out``
      - in, out
      - 9

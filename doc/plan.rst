@@ -386,10 +386,14 @@ either domain alone does is stated in the interface note. The configuration
 registers live in the ring domain, and the core keeps a held copy taken
 through a toggle handshake. Status returns the same way.
 
-Mode ``func`` has ``scan_en`` low. Mode ``scan`` has ``scan_en`` high and both
-clocks at 50 MHz. Clock gates are ``sg13g2_slgcp_1`` behind
-``mbrec_clock_gate``, with their test enable on ``scan_en``. In shift the reset
-synchronizers are bypassed, so flop resets come straight from the ports.
+Mode ``func`` has ``scan_mode`` and ``scan_en`` low. Mode ``scan`` has both
+high and both clocks at 50 MHz. Clock gates are ``sg13g2_slgcp_1`` behind
+``mbrec_clock_gate``, with their test enable on ``scan_en``. The reset
+synchronizers are bypassed by the static ``scan_mode``, which the tester holds
+high through shift and capture, so flop resets come straight from the ports
+for the whole test. A bypass on ``scan_en`` would switch at the capture edge
+to a synchronizer stage that the pattern loaded with 0, and clear the pattern
+before it is captured.
 
 Full scan uses eight chains on ``clk``, balanced within one flop, and one on
 ``ring_clk`` (``scan_in[8:0]``, ``scan_out[8:0]``). Chains never cross a domain

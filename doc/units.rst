@@ -149,8 +149,8 @@ the next read. While ``scan_en`` is high the macro is not enabled.
 Module ports
 ============
 
-Every unit has ``clk`` and ``rst_n``. Units with macros, clock gates or a
-reset synchronizer also take ``scan_en``. The units that carry ``P`` wide
+Every unit has ``clk`` and ``rst_n``. Units with macros or clock gates also
+take ``scan_en``, and units with a reset synchronizer take ``scan_mode``. The units that carry ``P`` wide
 streams (``mbrec_interp``, ``mbrec_itx``, ``mbrec_intra`` and ``mbrec_recon``)
 take it as the parameter ``PIXELS_PER_CYCLE``.
 
@@ -202,9 +202,9 @@ take it as the parameter ``PIXELS_PER_CYCLE``.
    * - ``mbrec_sync``
      - parameter ``WIDTH``; ``clk``, ``rst_n``, ``d``, ``q``: two flops
    * - ``mbrec_reset_sync``
-     - ``clk``, ``rst_n`` (raw port), ``scan_en``, ``rst_n_out``: asserts
+     - ``clk``, ``rst_n`` (raw port), ``scan_mode``, ``rst_n_out``: asserts
        at once, releases after two edges, and passes the raw port through
-       while ``scan_en`` is high
+       while ``scan_mode`` is high
 
 The units contain the parts below, which are not used on their own.
 

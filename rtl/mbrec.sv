@@ -9,6 +9,7 @@ module mbrec #(
   input  logic         ring_clk,
   input  logic         ring_rst_n,
   input  logic         scan_en,
+  input  logic         scan_mode,   // static, high through shift and capture
   // Chains are stitched in the layout flow, so scan_in has no load here.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [8:0]   scan_in,
@@ -60,7 +61,7 @@ module mbrec #(
   mbrec_reset_sync u_reset_sync (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
     .rst_n_out (core_rst_n)
   );
 
@@ -80,7 +81,7 @@ module mbrec #(
     .rst_n            (core_rst_n),
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_rst_n),
-    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
     .ring_in_valid    (ring_in_valid),
     .ring_in_data     (ring_in_data),
     .ring_out_valid   (ring_out_valid),

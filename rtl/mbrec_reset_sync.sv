@@ -2,7 +2,7 @@
 module mbrec_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_en,
+  input  logic scan_mode,
   output logic rst_n_out
 );
 
@@ -20,13 +20,15 @@ module mbrec_reset_sync (
   end
 
   // SCAN BYPASS
-  // In shift the flops behind this reset are controlled from the port. The
-  // kit's mux cell is placed by hand because a mux built of gates can pulse
-  // when scan_en and the reset change together.
+  // The select is the static scan_mode and not scan_en. Both stages are scan
+  // flops, so a pattern can load a 0 into stage2, and a bypass that followed
+  // scan_en would hand that 0 to the domain at the capture edge and clear the
+  // loaded pattern. The kit's mux cell is placed by hand because a mux built
+  // of gates can pulse when the select and the reset change together.
   sg13g2_mux2_1 u_bypass (
     .A0 (stage2),
     .A1 (rst_n),
-    .S  (scan_en),
+    .S  (scan_mode),
     .X  (rst_n_out)
   );
 

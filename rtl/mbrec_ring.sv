@@ -6,7 +6,7 @@ module mbrec_ring #(
   input  logic        rst_n,
   input  logic        ring_clk,
   input  logic        ring_rst_n,
-  input  logic        scan_en,
+  input  logic        scan_mode,
   input  logic        ring_in_valid,
   input  logic [31:0] ring_in_data,
   output logic        ring_out_valid,
@@ -42,14 +42,14 @@ module mbrec_ring #(
   mbrec_reset_sync u_node_reset_sync (
     .clk       (ring_clk),
     .rst_n     (ring_rst_n),
-    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
     .rst_n_out (node_rst_n)
   );
 
   mbrec_reset_sync u_link_reset_sync (
     .clk       (clk),
     .rst_n     (ring_rst_n),
-    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
     .rst_n_out (link_rst_n)
   );
 

@@ -13,6 +13,7 @@ module scan_tb;
   logic ring_clk;
 
   // DESIGN UNDER TEST
+  logic       scan_en;
   logic [8:0] scan_in;
   logic [8:0] scan_out;
 
@@ -21,7 +22,8 @@ module scan_tb;
     .rst_n          (1'b1),
     .ring_clk       (ring_clk),
     .ring_rst_n     (1'b1),
-    .scan_en        (1'b1),
+    .scan_en        (scan_en),
+    .scan_mode      (1'b1),
     .scan_in        (scan_in),
     .scan_out       (scan_out),
     .coef_valid     (1'b0),
@@ -97,6 +99,58 @@ module scan_tb;
     return -1;
   endfunction
 
+  // CAPTURE
+  // Zeros are shifted into every chain, so the last stage of each reset synchronizer holds 0. With
+  // scan_en low for the capture edge, the resets must still come from the ports, which stay high,
+  // or the capture clears every flop with a reset instead of capturing the pattern.
+  logic [2:0] bypass_stage;
+  logic [2:0] bypass_out;
+  logic [2:0] bypass_low;
+
+  assign bypass_stage = {dut.\u_ring.u_node_reset_sync.u_bypass .A0,
+                         dut.\u_ring.u_link_reset_sync.u_bypass .A0,
+                         dut.\u_reset_sync.u_bypass .A0};
+  assign bypass_out   = {dut.\u_ring.u_node_reset_sync.u_bypass .X,
+                         dut.\u_ring.u_link_reset_sync.u_bypass .X,
+                         dut.\u_reset_sync.u_bypass .X};
+
+  task automatic capture_check();
+    scan_in = '0;
+    for (int t = 0; t < longest + MARGIN; t++) begin
+      #10;
+      clk = 1'b1;
+      ring_clk = 1'b1;
+      #10;
+      clk = 1'b0;
+      ring_clk = 1'b0;
+    end
+    $display("scan: synchronizer last stages after zeros %b, resets %b", bypass_stage, bypass_out);
+    bypass_low = ~bypass_out;
+    #5;
+    scan_en = 1'b0;
+    for (int step = 0; step < 4; step++) begin
+      #2;
+      bypass_low |= ~bypass_out;
+    end
+    clk = 1'b1;
+    ring_clk = 1'b1;
+    for (int step = 0; step < 4; step++) begin
+      #2;
+      bypass_low |= ~bypass_out;
+    end
+    clk = 1'b0;
+    ring_clk = 1'b0;
+    #2;
+    bypass_low |= ~bypass_out;
+    scan_en = 1'b1;
+    if (bypass_stage !== 3'b000)
+      $display("CHECK scan_capture FAIL (zeros did not reach the synchronizers: %b)", bypass_stage);
+    else if (bypass_low !== 3'b000)
+      $display("CHECK scan_capture FAIL (reset asserted in capture at %b: node, link, core)", bypass_low);
+    else
+      $display("CHECK scan_capture PASS (resets held high through a capture edge with zeros in every synchronizer)");
+  endtask
+
   // RUN
   int longest;
   int good;
@@ -107,6 +161,7 @@ module scan_tb;
   initial begin
     clk = 1'b0;
     ring_clk = 1'b0;
+    scan_en = 1'b1;
     scan_in = '0;
     longest = 0;
     flops = -1;
@@ -152,6 +207,8 @@ module scan_tb;
       $display("CHECK scan_shift PASS (%0d chains, longest %0d flops, %0d shifts)", CHAINS, longest, shifts);
     else
       $display("CHECK scan_shift FAIL (%0d of %0d chains intact, %0d of %0d flops)", good, CHAINS, chained, flops);
+
+    capture_check();
     $finish;
   end
 

@@ -91,4 +91,4 @@ SCAN_SHIFT = $(call four_state_gates,$(TESTS)/scan,scan_tb,\
 	$(SCAN_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tests/scan_tb.sv,$(MODEL_DEFINES),$(shell cat $(TESTS)/scan_lengths))
 
 scan-shift: $(TESTS)/scan_lengths
-	$(call run_check,scan shift through every chain,$(SCAN_SHIFT),$(TESTS)/scan.log,scan_shift)
+	$(call run_check,scan shift through every chain and one capture,$(SCAN_SHIFT),$(TESTS)/scan.log,scan_shift,'CHECK scan_capture PASS')

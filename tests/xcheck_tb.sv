@@ -55,6 +55,7 @@ module xcheck_tb;
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
     .scan_en        (1'b0),
+    .scan_mode      (1'b0),
     .scan_in        (9'd0),
     .scan_out       (scan_out),
     .coef_valid     (coef_valid),
