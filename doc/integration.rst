@@ -44,7 +44,8 @@ Function
   (*mbrec port interface*, section Coefficients).
 * The frame-store arbiter answers requests in order, edge-replicates samples
   outside the picture, and drops the answers of requests taken before a core
-  reset. It shares ``rst_n`` with the block.
+  reset, beats already queued included. It shares ``rst_n`` with the block.
+  It may serve reference answers and pixel writes one transfer at a time.
 * ``RING_NODE`` (default ``6'h15``) must be unique on the register ring.
 * Scan uses ``scan_en``, ``scan_in[8:0]`` and ``scan_out[8:0]``; chain 8 is on
   ``ring_clk``, chains 0 to 7 on ``clk``. ``scan_mode`` must be tied low in

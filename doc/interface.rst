@@ -280,7 +280,13 @@ beat. Bytes past the row's end are ignored.
      - 5
 
 Answers come in request order. The arbiter may take any number of requests
-before answering; ``mbrec`` keeps at most eight outstanding. For a partition at
+before answering; ``mbrec`` keeps at most eight outstanding. A request is
+offered only when the windows have room for all of its beats, so ``mbrec``
+takes the answers without waiting for any transfer on another port.
+``refrd_ready`` can fall for a few cycles while the window fill catches up,
+but never waits on ``pix_ready``, ``coef_valid`` or ``param_valid``. A frame
+store may therefore serve reference answers and pixel writes one transfer at
+a time. For a partition at
 luma position (px, py) of size S with vector (mvx, mvy), ``mbrec`` requests the
 luma window at x = px + (mvx >> 2) - 1, y = py + (mvy >> 2) - 1, and the chroma
 windows at x = px / 2 + (mvx >> 3), y = py / 2 + (mvy >> 3) (arithmetic
@@ -455,7 +461,10 @@ Core reset alone (``rst_n`` low, ring running):
 * Every picture and macroblock in progress is abandoned. After the reset the
   upstream starts again with a ``PIC`` word, and the frame-store arbiter drops
   the answers of requests taken before the reset (both sit on the same reset in
-  the SoC).
+  the SoC). While ``rst_n`` is low the arbiter must discard every request of
+  this port that it has taken and every beat of them not yet transferred. The
+  port carries no tag and ``mbrec`` forgets its requests in the reset, so an
+  old beat offered afterwards would be taken as data of a new window.
 * The ring node keeps forwarding words and taking register writes. After the
   reset the core asks for a fresh configuration copy, and ``param_ready`` stays
   low until that copy has arrived.
@@ -503,3 +512,7 @@ Shared resources
    * - pixel output
      - beats of one picture
      - order free, each address once
+   * - frame store (outside ``mbrec``)
+     - reference answers and pixel writes
+     - may be served one transfer at a time; ``mbrec`` takes every answer
+       without waiting on ``pix_ready``

@@ -310,7 +310,7 @@ Intra macroblocks are held to these figures, half of the 559 cycles that
 1080i30 allows. For inter macroblocks the window macros set the pace, at most
 416 cycles for bi-predicted 8x8 partitions. The reconstruction phase runs
 while interpolation reads the windows, about 128 cycles, and the own phase
-while the next windows fill, about 288 cycles with the frame store's latency,
+while the next windows fill, about 230 cycles with the frame store's latency,
 so the buffer schedule fits inside the window loop. In the same unit-level run
 with the prediction stream paced at 416 cycles a macroblock, a macroblock took
 420.6 cycles at P = 8 and 422.5 at P = 4. The few cycles over are the Cr rows
@@ -327,13 +327,14 @@ cycles a macroblock over 8,160 macroblocks.
 
    * - Figure
      - Goal
-     - P = 8
      - P = 4
    * - ``mb_cycles`` (workload)
      - 559
-     - 297
-     - 301
+     - 309
    * - ``bipred8_mb_cycles``
      - 480
-     - 353
-     - 354
+     - 385
+
+Before the reference requests waited for the windows' release, the same runs
+gave 301 and 354 cycles at P = 4, and 297 and 353 at P = 8. P = 8 has not been
+measured since.

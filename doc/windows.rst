@@ -7,10 +7,10 @@ reference windows of a macroblock from the frame-store arbiter and writes them
 into the window macros, list 0 into ``u_win0`` and list 1 into ``u_win1``.
 ``mbrec_interp`` reads them back and sends the prediction to reconstruction in
 the pixel-stream order of *mbrec unit ports*. The windows hold one macroblock
-at a time, so each macroblock is filled and then read, and the next one's
-beats wait until the read is over. The requests of the next macroblock go out
-while the windows are read, so the arbiter's latency is hidden behind the
-read.
+at a time, so each macroblock is filled and then read. The requests of the
+next macroblock go out only once the read is over, so every beat of an
+accepted request finds room in the windows at once and the fill never waits
+on another port. The arbiter's latency is paid once a macroblock.
 
 The same macros keep chroma row 5 of the macroblock row above for the
 deblocking filter (Cb in ``u_win0``, Cr in ``u_win1``), in words 128 to 247.
@@ -73,9 +73,15 @@ front of ``refreq`` to the acceptance of its last beat.
 
 The fetch command stays offered on ``fcmd`` while its requests go out and is
 taken with the last request. A command's requests start only when the
-previous macroblock's description has been handed to interpolation, which
-happens when its windows are full. ``mbrec_fetch`` keeps no copy of the
-command.
+previous macroblock's description has been handed to interpolation and
+interpolation has released the windows with its last read. ``mbrec_fetch``
+keeps no copy of the command.
+
+Requesting earlier would hide the latency, but the beats of the next
+macroblock would then wait behind the full windows, and the windows empty only
+as fast as the pixel output drains ``u_work``. A frame store that finishes a
+read answer before it takes a pixel write would then never see the answer
+taken, and the unit would hang.
 
 Fill
 ====
@@ -261,29 +267,20 @@ consumer always ready. Per macroblock:
   a queue entry (the reservation loop is 9 cycles at L = 3), plus 1 cycle for
   each row 5 access, about 2 a macroblock.
 
-That is 192 + 3 + 128 + 4 + 2 = 329 cycles. The next macroblock's beats are
-ready when its fill starts, because its first 8 requests went out at the
-start of the read, 128 cycles earlier. During the fill any 7 consecutive
-requests hold at least 47 beats, more than the 34 cycles from a request's
-last beat to the first beat of the request that takes its place, so the
-stream has no gaps.
+* Latency: the first request leaves 2 cycles after the release through the
+  request skid buffer, its first beat comes 32 cycles later, and it reaches
+  the macro through the beat skid buffer 1 cycle after that (35 cycles).
 
-Measured on fetch and interpolation alone, with a behavioural arbiter and
-macro model (100 macroblocks in steady state, wrapper latency 3, about two
-row 5 accesses a macroblock):
+That is 192 + 3 + 128 + 4 + 2 + 35 = 364 cycles. During the fill any 7
+consecutive requests hold at least 47 beats, more than the 34 cycles from a
+request's last beat to the first beat of the request that takes its place, so
+the stream has no gaps after the first beat.
 
-.. list-table:: Cycles per macroblock at the prediction output
-   :header-rows: 1
-
-   * - Macroblocks
-     - P = 8
-     - P = 4
-   * - bi-predicted 8x8
-     - 328 (at most 333)
-     - 328 (at most 334)
-   * - bi-predicted 16x16
-     - 296
-     - 296
+The top-level testbench measures 385 cycles a macroblock over whole
+bi-predicted 8x8 pictures at P = 4 (run ``bipred8``), which includes the
+stalls of the other units. A unit-level run of fetch and interpolation alone
+gave 328 cycles when the requests still went out at the start of the read; it
+has not been repeated since.
 
 Without the tail queues every 11-sample row would take two cycles, and the
 fill would take 256 cycles.

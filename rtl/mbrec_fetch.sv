@@ -177,8 +177,8 @@ module mbrec_fetch
   assign {head_list, head_pair, head_tail, head_addr_low, head_addr_high, head_last, head_data} = head;
 
   // MACROBLOCK PHASES
-  // The windows hold one macroblock. Fill stops at its last beat, and the
-  // next macroblock's beats wait in the skid until interpolation releases.
+  // The windows hold one macroblock. The read starts when its last beat and
+  // both tail queues are written, and ends with interpolation's release.
   logic reading;
   logic done_pending;
   logic r5_go;
@@ -401,7 +401,10 @@ module mbrec_fetch
   // DESCRIPTOR
   // Filled when the command is taken with its last request, emptied when
   // interpolation starts on the macroblock. The next command's requests
-  // wait for the slot, which is free while the windows are read.
+  // wait until the windows are also released, so every beat they bring has
+  // room at once. A beat held back behind a full window could stall an
+  // arbiter that serves pixel writes only after the read, and the pixel
+  // output is what frees the windows.
   logic                  desc_valid;
   logic [3:0][1:0][2:0]  cmd_mvx_frac;
   logic [3:0][1:0][2:0]  cmd_mvy_frac;
@@ -415,7 +418,7 @@ module mbrec_fetch
     end
   end
 
-  assign cmd_space = ~desc_valid;
+  assign cmd_space = ~desc_valid & ~reading;
   assign win_valid = reading & desc_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -13,7 +13,7 @@ module mbrec_fetch_request
   input  logic             cmd_part8x8,
   input  logic [3:0][1:0]  cmd_lists,     // lists used per partition
   input  mv_t  [3:0][1:0]  cmd_mv,
-  input  logic             cmd_space,     // the descriptor slot is free
+  input  logic             cmd_space,     // descriptor slot and windows are free
 
   // REQUESTS
   output logic             req_valid,
