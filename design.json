@@ -72,6 +72,7 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=ring_reset",
+      "+test=shared_store",
       "+test=ring",
       "+test=edges",
       "+test=wide"

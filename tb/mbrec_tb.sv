@@ -21,6 +21,8 @@ module mbrec_tb;
     int           width;
     int           height;
     logic [7:0]   base;
+    logic [7:0]   other_base;            // also allowed when other_base_allowed
+    bit           other_base_allowed;
     logic [31:0]  addr [];
     logic [127:0] data [];
     bit           seen [];
@@ -84,6 +86,7 @@ module mbrec_tb;
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
     .scan_en        (1'b0),
+    .scan_mode      (1'b0),
     .scan_in        (9'd0),
     .scan_out       (scan_out),
     .coef_valid     (coef_valid),
@@ -135,8 +138,16 @@ module mbrec_tb;
   logic [127:0]   answer_beats [$];
   longint         answer_times [$];
   bit             answer_last [$];       // the beat ends its request's answer
+  int             answer_resets [$];     // core resets before the request was taken
   int             requests_taken;
-  int             requests_open;         // taken and not yet fully answered
+  int             requests_open;         // taken and not yet fully answered, since the last core reset
+  int             core_resets;
+  int             full_resets;           // core resets with eight requests open and beats undelivered
+  bit             answer_started;        // first beat of the head answer offered
+  int             head_beats_taken;
+  bit             arbiter_keeps_answers; // breaks the interface, to show that the bench notices
+  bit             shared_store;          // pixel beats wait while an answer is in progress
+  int             config_copies;         // configuration copies since the last ring reset
 
   // Flow control knobs, percentages
   int             param_gap;
@@ -237,6 +248,8 @@ module mbrec_tb;
   // Each request is answered in order, its first beat latency cycles after
   // it was taken and then one beat a cycle. Bytes past a row's end carry
   // noise, since the design must ignore them.
+  // The arbiter is not reset with the unit. It drops this port's requests
+  // and undelivered beats while rst_n is low and keeps running otherwise.
   always @(posedge clk) begin
     if (refreq_valid && refreq_ready) begin
       last_progress = cycle;
@@ -246,22 +259,47 @@ module mbrec_tb;
 
     if (refrd_valid && refrd_ready) begin
       last_progress = cycle;
+      if (answer_resets[0] != core_resets)
+        fail("the arbiter delivered a beat of a request taken before the core reset, which it must drop");
+      else if (answer_last[0])
+        requests_open--;
+      head_beats_taken++;
+      if (answer_last[0]) begin
+        answer_started = 1'b0;
+        head_beats_taken = 0;
+      end
       void'(answer_beats.pop_front());
       void'(answer_times.pop_front());
-      if (answer_last.pop_front())
-        requests_open--;
+      void'(answer_last.pop_front());
+      void'(answer_resets.pop_front());
     end
-    if (!rst_n) begin
+
+    if (!rst_n && !arbiter_keeps_answers) begin
+      answer_beats = {};
+      answer_times = {};
+      answer_last = {};
+      answer_resets = {};
+      answer_started = 1'b0;
+      head_beats_taken = 0;
       refrd_valid <= 1'b0;
     end else if (!(refrd_valid && !refrd_ready)) begin
       if (answer_beats.size() > 0 && answer_times[0] <= cycle && !roll(refrd_state, refrd_gap)) begin
         refrd_valid <= 1'b1;
         refrd_data <= answer_beats[0];
+        answer_started = 1'b1;
       end else begin
         refrd_valid <= 1'b0;
         refrd_data <= {4{step_random(refrd_state)}};
       end
     end
+
+    // Shared store
+    // One transfer at a time: pixel beats are taken only while no answer is
+    // between its first offered beat and the acceptance of its last.
+    if (shared_store && answer_started)
+      pix_ready <= 1'b0;
+    else
+      pix_ready <= roll(pix_state, pix_ready_rate);
   end
 
   task automatic take_request(logic [31:0] request);
@@ -327,6 +365,7 @@ module mbrec_tb;
         answer_beats.push_back(beat);
         answer_times.push_back(start);
         answer_last.push_back(row == size - 1 && (part == 1 || size != 19));
+        answer_resets.push_back(core_resets);
         start++;
       end
   endtask
@@ -337,7 +376,6 @@ module mbrec_tb;
       last_progress = cycle;
       check_beat(pix_addr, pix_data);
     end
-    pix_ready <= roll(pix_state, pix_ready_rate);
   end
 
   task automatic check_beat(logic [31:0] address, logic [127:0] data);
@@ -349,6 +387,11 @@ module mbrec_tb;
       return;
     end
     record = pending[0];
+    if (record.received == 0 && record.other_base_allowed && address[29:22] === record.other_base) begin
+      record.base = record.other_base;
+      foreach (record.addr[i])
+        record.addr[i][29:22] = record.other_base;
+    end
     index = beat_index(address, record.width, record.height);
     if (index < 0 || $isunknown(address)) begin
       fail($sformatf("pixel address %h is outside picture %0d (%0dx%0d)", address, record.index,
@@ -390,9 +433,9 @@ module mbrec_tb;
                                || refreq_valid !== 1'b0 || pix_valid !== 1'b0))
       fail("a port offers or takes a transfer during core reset");
     if (checking && rst_n && core_edges_since_release <= 2
-        && ((coef_valid && coef_ready) || (param_valid && param_ready) || (refrd_valid && refrd_ready)
-            || (refreq_valid && refreq_ready) || (pix_valid && pix_ready)))
-      fail("a transfer in the two cycles that the reset synchronizer holds");
+        && (coef_ready !== 1'b0 || param_ready !== 1'b0 || refrd_ready !== 1'b0
+            || refreq_valid !== 1'b0 || pix_valid !== 1'b0))
+      fail("a port offers or takes a transfer in the two cycles that the reset synchronizer holds");
     if (checking && rst_n && core_edges_since_release > 2
         && $isunknown({coef_ready, param_ready, refrd_ready, refreq_valid, pix_valid}))
       fail("a control output is unknown after reset");
@@ -582,14 +625,12 @@ module mbrec_tb;
       @(negedge clk);
   endtask
 
-  // Drops everything that a core reset abandons.
+  // Drops everything that a core reset abandons. The arbiter drops its
+  // answers by itself.
   task automatic abandon_core_traffic();
     param_words = {};
     param_tags = {};
     coef_beats = {};
-    answer_beats = {};
-    answer_times = {};
-    answer_last = {};
     requests_open = 0;
     pending = {};
     input_picture = null;
@@ -597,7 +638,11 @@ module mbrec_tb;
 
   task automatic core_reset(int cycles);
     @(negedge clk);
+    if (requests_open == 8 && answer_beats.size() > 0)
+      full_resets++;
     rst_n = 1'b0;
+    core_resets++;
+    config_copies++;                     // the node answers the fresh-copy request
     abandon_core_traffic();
     wait_cycles(cycles);
   endtask
@@ -733,33 +778,60 @@ module mbrec_tb;
     ring_read(REG_SCRATCH);
     wait_idle();
 
-    // Reset early in a picture, while windows are being fetched
-    latency_min = 20;
+    // Reset with eight requests open and an answer partly delivered
+    latency_min = 40;
     latency_max = 40;
     send_picture(3, 2, MIX_BIPRED8);
-    wait_cycles(120);
+    wait_full_arbiter(2000);
     core_reset(5);
     @(negedge clk);
     rst_n = 1'b1;
-    send_picture(2, 2, MIX_WORKLOAD);
+    send_picture(2, 2, MIX_BIPRED8);
     wait_idle();
+    $display("core_reset: %0d of %0d core resets fell with eight requests open and beats undelivered",
+             full_resets, core_resets);
+    if (full_resets == 0)
+      fail("no core reset fell while the arbiter held eight requests with beats undelivered");
+  endtask
+
+  task automatic wait_full_arbiter(int limit);
+    repeat (limit) begin
+      if (requests_open == 8 && head_beats_taken > 0)
+        return;
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic run_shared_store();
+    longint cycles;
+    int     mbs;
+
+    shared_store = 1'b1;
+    send_picture(4, 2, MIX_BIPRED8);
+    send_picture(4, 3, MIX_WORKLOAD);
+    send_picture(3, 2, MIX_BIPRED8);
+    wait_idle();
+    mbs = 4 * 2 + 4 * 3 + 3 * 2;
+    cycles = finished[finished.size() - 1].done_cycle - finished[0].first_word_cycle + 1;
+    $display("shared_store: %0d macroblocks in %0d cycles, %0d cycles per macroblock", mbs, cycles,
+             (cycles + mbs - 1) / mbs);
   endtask
 
   task automatic run_ring_reset();
-    ring_write(REG_CTRL, 16'h0003);
-    ring_write(REG_PIX_BASE, 16'h00a1);
-    ring_settle();
+    picture_record record;
+
+    // Odd count of copies, reset in the middle of a picture
+    config_write(REG_CTRL, 16'h0003);
+    config_write(REG_PIX_BASE, 16'h00a1);
     config_base = 8'ha1;
     config_deblock_off = 1'b1;
-
-    // Reset in the middle of a picture, with words arriving during it
     send_picture(5, 3, MIX_WORKLOAD);
     wait_beats(100);
     for (int i = 0; i < 12; i++)
       ring_words.push_back(ring_word(i % 4 == 3 ? 2 : 0, i % 2 == 0 ? NODE : 6'h2a, REG_SCRATCH, 16'(i)));
     wait_ring(6);
     @(negedge ring_clk);
-    ring_rst_n = 1'b0;
+    ring_reset_in_picture(3);
     ring_write(REG_PIX_BASE, 16'h0099);
     ring_write(REG_CTRL, 16'h0000);
     wait_ring(8);
@@ -773,25 +845,88 @@ module mbrec_tb;
     ring_read(REG_PIX_BASE);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
-    wait_idle();
 
-    // The core keeps its copy until the next write
-    send_picture(3, 2, MIX_WORKLOAD);
-    wait_beats(40);
-    ring_write(REG_PIX_BASE, 16'h0066);
-    wait_ring(2);
+    // Even count of copies, the last one with enable 0
+    send_picture(4, 2, MIX_WORKLOAD);
+    wait_picture_start(pictures_sent - 1);
+    config_write(REG_PIX_BASE, 16'h00b6);
+    config_write(REG_CTRL, 16'h0002);
     @(negedge ring_clk);
-    ring_rst_n = 1'b0;
-    wait_ring(3);
+    ring_reset_in_picture(2);
+    wait_ring(4);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
-    wait_idle();
-    ring_write(REG_PIX_BASE, 16'h0044);
+    wait_ring(4);
+
+    // The kept copy holds the next picture until a write enables it
+    config_base = 8'hc4;
+    config_deblock_off = 1'b0;
+    pic_accept_forbidden = 1'b1;
+    send_picture(3, 2, MIX_WORKLOAD);
+    while (pending.size() > 1)
+      @(negedge clk);
+    wait_cycles(400);
+    if (input_picture != null && input_picture.index == pictures_sent - 1)
+      fail("picture started after a ring reset although the core's copy holds enable 0");
+    ring_write(REG_PIX_BASE, 16'h00c4);
+    while (ring_words.size() > 0)
+      @(negedge ring_clk);
+    pic_accept_forbidden = 1'b0;
     ring_settle();
+    config_copies++;
+
+    // Reset during a copy
+    // The reset falls three ring cycles after the write enters the node,
+    // well inside the crossing bound, so the copy is still on its way. Either
+    // the old or the written base is allowed, never the reset value.
+    wait_picture_start(pictures_sent - 1);
+    config_write(REG_CTRL, 16'h0003);
+    ring_write(REG_PIX_BASE, 16'h00d8);
+    while (ring_words.size() > 0)
+      @(negedge ring_clk);
+    wait_ring(3);
+    ring_reset_in_picture(2);
+    wait_ring(4);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    wait_ring(4);
+    config_base = 8'hc4;
+    config_deblock_off = 1'b1;
+    send_picture(2, 2, MIX_WORKLOAD);
+    record = pending[pending.size() - 1];
+    record.other_base = 8'hd8;
+    record.other_base_allowed = 1'b1;
+    wait_idle();
+    $display("ring_reset: the picture after the reset during a copy used PIX_BASE %h", record.base);
+
+    // The next write sends CTRL with its reset value
+    config_write(REG_PIX_BASE, 16'h0044);
     config_base = 8'h44;
     config_deblock_off = 1'b0;
     send_picture(2, 2, MIX_WORKLOAD);
     wait_idle();
+  endtask
+
+  // One write to CTRL or PIX_BASE, given time to make exactly one copy
+  task automatic config_write(logic [7:0] register, logic [15:0] data);
+    ring_write(register, data);
+    ring_settle();
+    config_copies++;
+  endtask
+
+  task automatic wait_picture_start(int index);
+    while (input_picture == null || input_picture.index < index)
+      @(negedge clk);
+  endtask
+
+  // Asserts the ring reset and checks that the run set up what it meant to
+  task automatic ring_reset_in_picture(int copies);
+    if (config_copies != copies)
+      fail($sformatf("ring reset after %0d configuration copies, the run meant %0d", config_copies, copies));
+    if (pending.size() == 0 || input_picture != pending[0])
+      fail("ring reset with no picture in progress");
+    ring_rst_n = 1'b0;
+    config_copies = 0;
   endtask
 
   task automatic run_ring();
@@ -960,8 +1095,15 @@ module mbrec_tb;
     answer_beats = {};
     answer_times = {};
     answer_last = {};
+    answer_resets = {};
     requests_taken = 0;
     requests_open = 0;
+    core_resets = 0;
+    full_resets = 0;
+    answer_started = 1'b0;
+    head_beats_taken = 0;
+    shared_store = 1'b0;
+    config_copies = 1;                   // the fresh copy that follows the first core reset
     ring_words = {};
     ring_expect = {};
     ring_expect_status = {};
@@ -983,6 +1125,9 @@ module mbrec_tb;
     void'($value$plusargs("test=%s", test_name));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    arbiter_keeps_answers = $test$plusargs("arbiter_keeps_answers");
+    if (arbiter_keeps_answers)
+      $display("the arbiter keeps its answers across core resets, against the interface");
     param_state = hash32(seed + 1);
     coef_state = hash32(seed + 2);
     pix_state = hash32(seed + 3);
@@ -1017,6 +1162,7 @@ module mbrec_tb;
       "backpressure": run_backpressure();
       "core_reset":   run_core_reset();
       "ring_reset":   run_ring_reset();
+      "shared_store": run_shared_store();
       "ring":         run_ring();
       "edges":        run_edges();
       "wide":         run_wide();
