@@ -356,6 +356,12 @@ foreach region [$block getRegions] {
 foreach name [dict keys $::eco_fences] {
     if {[$block findRegion $name] eq "NULL"} { check eco.$name 0 "no fence" }
 }
+# The ECO gives alpha and beta offsets of their own, so each needs its own index register. With zero
+# offsets the two are equal, and a merge would leave the ECO short of six flops.
+foreach table {alpha beta} {
+    set bits [llength [get_cells -quiet *threshold*index_${table}*]]
+    check eco.index_$table [expr {$bits == 6}] "$bits index flops"
+}
 
 # SCAN
 set plain {}
