@@ -101,3 +101,78 @@ each finding names the test or run that covers it.
        turns on ``u_work``, and the budget counts output reads.
      - the throughput runs of DR-3 and DR-4 and the occupancy assertions of
        DR-1
+
+Second review
+=============
+
+A second reading of the plan against the requirements gave five more cases.
+Each was worked on the design as it stood, with the test or run named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-10
+     - ``rst_n`` alone is pulsed while the arbiter holds eight accepted
+       requests. The unit forgets them, and since answers carry no tag, old
+       beats would fill the next macroblock's windows and shift every later
+       window. A bench arbiter reset together with the unit hides this.
+     - high
+     - Already in the interface: the arbiter sits on ``rst_n`` and drops the
+       requests taken before a core reset. The rule now names the queued
+       beats, and the integration notes repeat it. No RTL change.
+     - bench run ``test=core_reset``, whose arbiter is not reset but drops
+       its queue while ``rst_n`` is low, with two resets landing on eight
+       open requests; the same run with an arbiter that keeps them fails
+   * - DR-11
+     - The next macroblock's requests went out while its windows still held
+       the current one, so their beats waited with ``refrd_ready`` low until
+       interpolation had read the windows. A frame store that finishes a read
+       answer before it takes a pixel write then holds ``pix_ready`` low,
+       ``u_work`` never drains, the windows are never read and the unit hangs.
+     - high
+     - Fixed in ``mbrec_fetch``: a macroblock's requests start only when the
+       windows are released. The latency is now paid once a macroblock, and
+       the bi-predicted 8x8 figure rose from 354 to 385 cycles.
+     - bench run ``test=shared_store``, whose arbiter holds ``pix_ready`` low
+       while an answer is in progress; it hangs on the earlier RTL
+   * - DR-12
+     - One index register ahead of both tables cannot hold separate alpha
+       and beta indexes once the offsets differ (QP 30, offsets +5 and -5),
+       and two registers in the RTL are equal with zero offsets, so synthesis
+       may merge them. The ECO would need 16 flops instead of 10.
+     - medium
+     - Already handled: ``index_alpha`` and ``index_beta`` are separate
+       registers, and synthesis keeps every register of the RTL. No change.
+     - the floorplan check, which fails unless both registers have six
+       flops in the placed design; their slack in every run record
+   * - DR-13
+     - The reset synchronizers were bypassed while ``scan_en`` was high. A
+       pattern that loads 0 into a synchronizer's last stage has its whole
+       domain reset when ``scan_en`` falls for capture, so the pattern is
+       lost. Shift simulation and scan-mode timing keep ``scan_en`` high and
+       miss it.
+     - high
+     - Fixed: a static ``scan_mode`` input, high through shift and capture,
+       selects the port resets. Sign-off holds it low in ``func`` and high in
+       ``scan``.
+     - the scan check, which shifts zeros into every chain and requires the
+       three reset nets to stay high through a capture edge; it fails on the
+       netlist of the earlier layout
+   * - DR-14
+     - With toggles that idle at either level, ``ring_rst_n`` alone returns
+       the request toggle to 0. After an odd number of transfers the core
+       would see a change and copy the ring's reset values, against the rule
+       that a ring reset leaves the core's copy in place.
+     - high
+     - Already handled: both halves of each handshake sit on the ring reset,
+       the core half through its own synchronizer on ``clk``, so the toggles
+       always return to 0 together. No RTL change.
+     - bench run ``test=ring_reset``: ring resets after an odd and an even
+       number of copies and during a copy, each checked at the ports of the
+       next pictures
