@@ -45,3 +45,23 @@ Runs
      - 0 router violations, 0 DRC markers
      - 1.382
      - 81,518
+   * - r04
+     - 834acb4
+     - GDS, whole sign-off
+     - +0.170 (sign-off)
+     - 0
+     - +0.070 (sign-off)
+     - 25 tracks on 19 edges (global route)
+     - 0 router violations, 0 DRC markers
+     - 1.375
+     - 81,092
+   * - r04, smaller route reserves
+     - 834acb4, Metal2 0.4 and Metal4 0.1
+     - GDS, sign-off timing only
+     - -0.028 (sign-off)
+     - -0.033 (sign-off)
+     - +0.071 (sign-off)
+     - 3 tracks on 3 edges (global route)
+     - 0 router violations, DRC not run
+     - 1.382
+     - 82,180
