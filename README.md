@@ -10,35 +10,37 @@ macros. The specification is in [doc/plan.rst](doc/plan.rst) and the ports in
 
 ![mbrec, routed](doc/images/mbrec_routed.png)
 
-The block is **not signed off**. It is routed to GDS, and the whole sign-off
-has run on it in both modes. Every check passed but one: the exceptions check
-failed on line numbers because the SDC was edited while that run read it,
-and it passed in a second run on the same layout with the file unchanged. A
-whole run on an unchanged tree is still owed. Other open items stand in
-[signoff/pending](signoff/pending). The RTL is frozen at commit 10cf3f1, and
-the outline with it. Later RTL changes need a reason from a report, a review
-or a failing test.
+The block is **signed off** at its targets: the whole sign-off gave SIGNOFF
+PASS on the routed layout of run r04, in both modes at every corner, and the
+project's own checks passed on it. Two items of the specification stay open
+in [signoff/pending](signoff/pending): the global router still reports 25
+tracks of overflow (detailed routing clears them), and the design has about
+81,000 cells against the estimate of 31,000. The RTL was frozen at commit
+10cf3f1 and has changed since only for two faults of the second design review
+(DR-11 and DR-13). The outline is unchanged. The ECO revision has not been
+built.
 
 ## Targets and results
 
-Figures of the routed layout come from run r03 (RTL of commit 10cf3f1, flow of
-commit ecd3885); the bench figures from the sign-off bench at commit 10cf3f1.
+Figures of the routed layout come from run r04 (RTL and flow of commit
+834acb4), and the bench figures from the sign-off bench of that commit.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock, setup, slow corner with OCV | 7.299 ns | +0.093 ns slack (sign-off, func) |
-| Hold, every corner and mode | 0 ns | +0.059 ns slack (sign-off, func, fast) |
+| Core clock, setup, slow corner with OCV | 7.299 ns | +0.170 ns slack (sign-off, func) |
+| Hold, every corner and mode | 0 ns | +0.070 ns slack (sign-off, func, fast) |
 | Ring clock and scan shift | 20 ns | met (sign-off, slack check passes in both modes) |
 | Port budgets and port register skew | the limits' budgets | met (sign-off sdc and clocks checks) |
-| Sustained throughput (1080i30) | at most 559 cycles a macroblock | 301 |
-| Bi-predicted 8x8 macroblocks | at most 480 cycles | 354 |
+| Sustained throughput (1080i30) | at most 559 cycles a macroblock | 309 |
+| Bi-predicted 8x8 macroblocks | at most 480 cycles | 385 |
 | Intra turnaround | at most 5 cycles | 3 (`make turnaround`) |
-| Slack into the threshold index registers | at least 2.5 ns | 3.421 ns (flow, slow corner) |
-| Static IR drop | 3% per rail | 0.10% on VDD and VSS (sign-off) |
-| Outline | 1.6:1, 52% starting utilization | 2461.92 x 1538.46 um, 51.9% at the floorplan, 59.95% routed |
-| Size | about 31,000 cells (estimate) | 66,660 synthesized at the frozen RTL, 81,518 routed (missed, see r01) |
-| DRC, main and extra rules | no marker | no marker (sign-off, r03) |
+| Slack into the threshold index registers | at least 2.5 ns | 3.420 ns (flow, slow corner, routed) |
+| Static IR drop | 3% per rail | 0.22% on VDD, 0.13% on VSS (sign-off) |
+| Outline | 1.6:1, 52% starting utilization | 2461.92 x 1538.46 um, 51.9% at the floorplan, 59.8% routed |
+| Size | about 31,000 cells (estimate) | 66,820 synthesized, 81,092 routed (missed, see r01) |
+| DRC, main and extra rules | no marker | no marker (sign-off; density not checked) |
 | LVS, routing, antennas | clean | clean (sign-off) |
+| Scan shift and capture, four-state reset | every chain intact, no unknown | 9 chains intact, reset nets held through capture, 0 unknowns (`make tests`) |
 
 Run records are in [runs/](runs/runs.rst).
 
@@ -59,7 +61,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow up to that stage; each stage keeps its database in `build/mbrec` |
-| `make tests` | own checks: intra turnaround, four-state reset, scan shift through every chain |
+| `make tests` | own checks: intra turnaround, four-state reset, scan shift through every chain and one capture |
 | `make views` | hand-off views: netlist, SDC, LEF, SPEF and Liberty per corner |
 | `make signoff` | a clean rebuild to GDS, the whole sign-off and the own checks |
 | `make clocks`, `congestion`, `picture` | clock-tree figures, channel usage, layout picture |
