@@ -43,8 +43,8 @@ each finding names the test or run that covers it.
        256 cycles, and the loop 416.
      - medium
      - Budget restated at 416 at either lane count, requests issued ahead of
-       the windows' release, a fill buffer per direction if the margin is
-       short.
+       the windows' release (withdrawn by DR-11), a fill buffer per direction
+       if the margin is short.
      - bench run ``test=bipred8``, ``FIGURE bipred8_mb_cycles`` at most 480,
        at ``PIXELS_PER_CYCLE`` 8 and 4
    * - DR-4

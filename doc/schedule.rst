@@ -327,14 +327,18 @@ cycles a macroblock over 8,160 macroblocks.
 
    * - Figure
      - Goal
+     - P = 8
      - P = 4
    * - ``mb_cycles`` (workload)
      - 559
+     - 305
      - 309
    * - ``bipred8_mb_cycles``
      - 480
+     - 384
      - 385
 
-Before the reference requests waited for the windows' release, the same runs
-gave 301 and 354 cycles at P = 4, and 297 and 353 at P = 8. P = 8 has not been
-measured since.
+The P = 8 figures come from the same bench in Verilator, on a copy of the RTL
+whose top defaults to 8. Before the reference requests waited for the
+windows' release, the runs gave 297 and 353 cycles at P = 8, and 301 and 354
+at P = 4.
