@@ -114,6 +114,13 @@ module scan_tb;
                          dut.\u_ring.u_link_reset_sync.u_bypass .X,
                          dut.\u_reset_sync.u_bypass .X};
 
+  task automatic watch_resets(int steps);
+    for (int step = 0; step < steps; step++) begin
+      #2;
+      bypass_low |= ~bypass_out;
+    end
+  endtask
+
   task automatic capture_check();
     scan_in = '0;
     for (int t = 0; t < longest + MARGIN; t++) begin
@@ -128,20 +135,13 @@ module scan_tb;
     bypass_low = ~bypass_out;
     #5;
     scan_en = 1'b0;
-    for (int step = 0; step < 4; step++) begin
-      #2;
-      bypass_low |= ~bypass_out;
-    end
+    watch_resets(4);
     clk = 1'b1;
     ring_clk = 1'b1;
-    for (int step = 0; step < 4; step++) begin
-      #2;
-      bypass_low |= ~bypass_out;
-    end
+    watch_resets(4);
     clk = 1'b0;
     ring_clk = 1'b0;
-    #2;
-    bypass_low |= ~bypass_out;
+    watch_resets(1);
     scan_en = 1'b1;
     if (bypass_stage !== 3'b000)
       $display("CHECK scan_capture FAIL (zeros did not reach the synchronizers: %b)", bypass_stage);
