@@ -110,10 +110,12 @@ expected type and sets the sticky ``param_error`` status bit.
      - picture height in macroblocks, 1 to 68
    * - [13:9]
      - ``alpha_offset``
-     - signed; reserved for the deblocking offset, ignored by this revision
+     - signed, -16 to 15; ignored by the base revision, added to the alpha
+       and clip index in the ECO revision
    * - [8:4]
      - ``beta_offset``
-     - signed; reserved for the deblocking offset, ignored by this revision
+     - signed, -16 to 15; ignored by the base revision, added to the beta
+       index in the ECO revision
    * - [3:0]
      - reserved
      - 0

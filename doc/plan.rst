@@ -272,7 +272,7 @@ edge and p on the left or upper side.
 
 QP of an edge: (qp + qp_left + 1) >> 1 on a left macroblock edge,
 (qp + qp_above + 1) >> 1 on a top one, qp on an inner edge. Chroma uses the
-same QP. The threshold index is clip3(0, 63, QP) and gives
+same QP. In the base revision the threshold index is clip3(0, 63, QP) and gives
 alpha = ALPHA[index], beta = BETA[index] and C = CLIP[index] from the
 standard's loop-filter tables:
 
@@ -290,6 +290,15 @@ standard's loop-filter tables:
           0  0  0  0  0  0  1  1  1  1  1  1  1  1  1  1
           1  2  2  2  2  2  2  2  2  3  3  3  3  3  3  3
           4  4  4  5  5  5  6  6  6  7  7  7  8  8  9  9
+
+The ECO revision uses the picture's offsets from its ``PIC`` word, signed
+5-bit values from -16 to 15. It forms two indexes,
+index_a = clip3(0, 63, QP + alpha_offset) and
+index_b = clip3(0, 63, QP + beta_offset), and takes alpha = ALPHA[index_a],
+C = CLIP[index_a] and beta = BETA[index_b]. A picture's offsets hold for all of
+its edges and for no edge of another picture. After a core reset both are 0
+until the next ``PIC`` word is taken, and a ring reset leaves them. With both
+offsets 0 the two revisions give the same pixels.
 
 A line is filtered only if abs(p0 - q0) < alpha, abs(p1 - p0) < beta and
 abs(q1 - q0) < beta. With ap = abs(p2 - p0) < beta, aq = abs(q2 - q0) < beta
