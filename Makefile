@@ -254,3 +254,4 @@ clean-flow:
 	rm -rf $(BUILD)
 include tests/tests.mk
 include flow/views.mk
+include eco/eco.mk
