@@ -1,12 +1,15 @@
 # ECO REVISION
 # The frozen RTL and bench stay as they are. The ECO's changes to them are patches, applied here to a copy
 # with a design file of its own, and the ECO itself is a script on the base revision's routed database.
-.PHONY: eco-src
+.PHONY: eco-src eco-synth eco
 ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
+ECO_SUMS := $(ECO_BUILD)/sums
+ECO_LOGS := $(ECO_BUILD)/logs
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
-$(ECO_SRC)/design.json: $(ECO_PATCHES) design.json $(RTL_FILES) $(BENCH_FILES)
+$(ECO_SRC)/design.json $(ECO_RTL_FILES) &: $(ECO_PATCHES) design.json $(RTL_FILES) $(BENCH_FILES)
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	@cp -r rtl tb design.json $(ECO_SRC)
 	@for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
@@ -15,7 +18,133 @@ $(ECO_SRC)/design.json: $(ECO_PATCHES) design.json $(RTL_FILES) $(BENCH_FILES)
 		design["files"] = [sys.argv[2] + "/" + name for name in design["files"]]; \
 		design["bench"]["files"] = [sys.argv[2] + "/" + name for name in design["bench"]["files"]]; \
 		design["model"] = sys.argv[2] + "/" + design["model"]; \
-		json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(ECO_SRC)
+		json.dump(design, open(sys.argv[1], "w"), indent=2)' $(ECO_SRC)/design.json $(ECO_SRC)
 	@echo "eco sources: $(ECO_SRC)"
 
 eco-src: $(ECO_SRC)/design.json
+
+# SYNTHESIS OF THE CHANGED RTL
+# The same script and settings as the base revision. Its netlist is the reference of the ECO's equivalence
+# checks, and the source of the logic that the ECO copies into the layout.
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+
+$(ECO_SUMS)/synth.in: stamp_words += $(PARAMETERS) $(SYNTH_RUN)
+$(ECO_SUMS)/synth.in: $(ECO_RTL_FILES) tools/synth.tcl $(SDC) $(MACRO_LIBS) $(MACRO_LIBS_FAST) FORCE
+	$(stamp)
+
+$(ECO_NETLIST) &: $(ECO_SUMS)/synth.in
+	@mkdir -p $(ECO_LOGS)
+	@echo "== synthesis of the ECO revision"
+	@start=$$(date +%s); \
+	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) NETLIST=$@ SYNTH_SUMMARY=$(ECO_SYNTH_DIR)/summary.rpt \
+		$(SYNTH_RUN) > $(ECO_LOGS)/synth.log 2>&1 || { tail -40 $(ECO_LOGS)/synth.log; exit 1; }; \
+	echo "   synthesis: $$(( $$(date +%s) - start )) s"
+	@cat $(ECO_SYNTH_DIR)/summary.rpt
+
+eco-synth: $(ECO_NETLIST)
+
+# THE PATCH
+# The base revision's routed database is the start. Its netlist and the changed RTL's are compared
+# function by function, and only the logic that the layout lacks is added.
+ECO_START := $(BUILD)/14_eco.odb
+ECO_REGISTERS = $(shell echo 'source flow/eco_settings.tcl; puts $$::eco_changed_registers' | tclsh)
+
+$(ECO_BUILD)/base_layout.v: $(SUMS)/14_eco.out scripts/write_netlist.tcl
+	@mkdir -p $(ECO_LOGS)
+	@STAGE_IN=$(ECO_START) NETLIST_OUT=$@ $(PNR_RUN) scripts/write_netlist.tcl > $(ECO_LOGS)/base_layout.log 2>&1 \
+		|| { tail $(ECO_LOGS)/base_layout.log; exit 1; }
+
+$(ECO_BUILD)/cones.tcl: $(ECO_NETLIST) $(ECO_BUILD)/base_layout.v scripts/eco_cones.py flow/eco_settings.tcl
+	@echo "== ECO logic"
+	@python3 scripts/eco_cones.py --netlist $(ECO_NETLIST) --layout $(ECO_BUILD)/base_layout.v \
+		--liberty $(STDCELL_LIB) $(MACRO_LIBS) --registers $(ECO_REGISTERS) --out $@
+
+$(ECO_SUMS)/15_patch.in: $(SUMS)/14_eco.out $(ECO_BUILD)/cones.tcl flow/eco_patch.tcl flow/eco_settings.tcl \
+		$(FLOW_COMMON) FORCE
+	$(stamp)
+$(ECO_BUILD)/15_patch.odb: $(ECO_SUMS)/15_patch.in
+	@echo "== ECO patch"
+	@start=$$(date +%s); \
+	STAGE_IN=$(ECO_START) STAGE_OUT=$@ ECO_CONES=$(ECO_BUILD)/cones.tcl REPORT_DIR=$(ECO_BUILD)/reports \
+		$(PNR_RUN) flow/eco_patch.tcl > $(ECO_LOGS)/eco_patch.log 2>&1 \
+		|| { tail -40 $(ECO_LOGS)/eco_patch.log; echo "ECO patch failed, see $(ECO_LOGS)/eco_patch.log"; exit 1; }; \
+	echo "   ECO patch: $$(( $$(date +%s) - start )) s"
+	@grep -E '^eco: ' $(ECO_LOGS)/eco_patch.log
+$(ECO_SUMS)/15_patch.out: $(ECO_BUILD)/15_patch.odb FORCE
+	$(stamp)
+
+# FINAL VIEWS OF THE ECO REVISION
+ECO_FINAL := $(ECO_BUILD)/15_patch.odb
+ECO_DEF := $(ECO_BUILD)/$(TOP)_final.def
+ECO_GDS := $(ECO_BUILD)/$(TOP).gds
+
+$(ECO_DEF): $(ECO_SUMS)/15_patch.out flow/export_def.tcl
+	@STAGE_IN=$(ECO_FINAL) DEF_OUT=$@ $(PNR_RUN) flow/export_def.tcl > $(ECO_LOGS)/export_def_final.log 2>&1
+
+$(ECO_GDS): $(ECO_DEF) scripts/merge_gds.py
+	@echo "== GDS merge of the ECO revision"
+	@klayout -zz -rd design=$(TOP) -rd def_file=$< -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt \
+		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" \
+		-rd cell_gds="$(CELL_GDS)" -rd allow_empty='$(EMPTY_CELLS)' -r scripts/merge_gds.py > $(ECO_LOGS)/merge_gds.log 2>&1 \
+		|| { tail $(ECO_LOGS)/merge_gds.log; exit 1; }
+	@tail -1 $(ECO_LOGS)/merge_gds.log
+
+eco: $(ECO_GDS)
+
+# EQUIVALENCE OF THE ECO LAYOUT WITH THE CHANGED RTL
+# The proof runs in a make of its own with the ECO's sources and folders, so that no base stage sees them.
+.PHONY: eco-equiv eco-equiv-run eco-scan-shift eco-xcheck eco-tests
+eco-equiv: $(ECO_SUMS)/15_patch.out $(ECO_NETLIST)
+	@$(MAKE) --no-print-directory eco-equiv-run RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) NETLIST=$(NETLIST) \
+		EQUIV_DIR=$(ECO_BUILD)/equiv LOGS=$(ECO_LOGS) EQUIV_START=$(ECO_FINAL)
+
+eco-equiv-run:
+	@echo "== equivalence of the ECO layout with the changed RTL"
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in $(LOGS)
+	@STAGE_IN=$(EQUIV_START) NETLIST_OUT=$(EQUIV_DIR)/in/netlist.v $(PNR_RUN) \
+		scripts/equiv_netlist.tcl > $(LOGS)/equiv_netlist.log 2>&1 || { tail $(LOGS)/equiv_netlist.log; exit 1; }
+	@$(EQUIV_REF_RUN) > $(LOGS)/equiv_reference.log 2>&1 || { tail $(LOGS)/equiv_reference.log; exit 1; }
+	@$(EQUIV_HINTS)
+	@$(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	@start=$$(date +%s); \
+	( $(EQUIV_RUN) ) > $(LOGS)/equiv.log 2>&1; status=$$?; \
+	grep -i verdict $(LOGS)/equiv.log | tail -1; \
+	echo "   equivalence: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+# OWN CHECKS ON THE ECO REVISION
+# The scan shift and the four-state reset check, as for the base, on the patched layout and RTL. The chain
+# lengths come from the patch stage's count.
+ECO_TESTS := $(ECO_BUILD)/tests
+ECO_SCAN_NETLIST := $(ECO_TESTS)/$(TOP)_scan.v
+
+$(ECO_SCAN_NETLIST): $(ECO_SUMS)/15_patch.out scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	@STAGE_IN=$(ECO_FINAL) NETLIST_OUT=$@ $(PNR_RUN) scripts/write_netlist.tcl > $(ECO_LOGS)/write_netlist.log 2>&1 \
+		|| { tail -20 $(ECO_LOGS)/write_netlist.log; echo "CHECK scan_shift FAIL (no netlist)"; exit 1; }
+
+$(ECO_TESTS)/scan_lengths: $(ECO_SCAN_NETLIST)
+	@sed -n 's/^scan: chain \([0-9]*\), \([0-9]*\) flops$$/+length_\1=\2/p' $(ECO_LOGS)/eco_patch.log > $@ \
+		|| { echo "CHECK scan_shift FAIL (no chain count)"; rm -f $@; exit 1; }
+	@if [ $$(wc -l < $@) -ne $(SCAN_CHAINS) ]; then \
+		echo "CHECK scan_shift FAIL (the patch stage counts $$(wc -l < $@) chains, not $(SCAN_CHAINS))"; \
+		rm -f $@; exit 1; \
+	fi
+	@echo "+flops=$$(grep -c '^ *$(SCAN_CELLS)' $(ECO_SCAN_NETLIST))" >> $@
+
+ECO_SCAN_SHIFT = $(call four_state_gates,$(ECO_TESTS)/scan,scan_tb,\
+	$(ECO_SCAN_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tests/scan_tb.sv,$(MODEL_DEFINES),$(shell cat $(ECO_TESTS)/scan_lengths))
+
+eco-scan-shift: $(ECO_TESTS)/scan_lengths
+	$(call run_check,scan shift of the ECO layout,$(ECO_SCAN_SHIFT),$(ECO_TESTS)/scan.log,scan_shift,'CHECK scan_capture PASS')
+
+ECO_XCHECK_RTL = $(call four_state_run,$(ECO_TESTS)/xcheck_rtl,xcheck_tb,\
+	$(ECO_RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) tests/xcheck_tb.sv,$(MODEL_DEFINES),+view=rtl)
+ECO_XCHECK_NETLIST = $(call four_state_gates,$(ECO_TESTS)/xcheck_netlist,xcheck_tb,\
+	$(ECO_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tests/xcheck_tb.sv,$(MODEL_DEFINES),+view=netlist)
+
+eco-xcheck: $(ECO_NETLIST) $(ECO_RTL_FILES)
+	$(call run_check,four-state reset check on the changed RTL,$(ECO_XCHECK_RTL),$(ECO_TESTS)/xcheck_rtl.log,xcheck_rtl)
+	$(call run_check,four-state reset check on the changed netlist,$(ECO_XCHECK_NETLIST),$(ECO_TESTS)/xcheck_netlist.log,xcheck_netlist)
+
+eco-tests: eco-scan-shift eco-xcheck

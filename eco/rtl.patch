@@ -115,7 +115,7 @@ index fb6ae98..ac71846 100644
    end
  
 diff --git a/rtl/mbrec_seq.sv b/rtl/mbrec_seq.sv
-index 961ad5f..e59c002 100644
+index 961ad5f..12b1f68 100644
 --- a/rtl/mbrec_seq.sv
 +++ b/rtl/mbrec_seq.sv
 @@ -28,6 +28,9 @@ module mbrec_seq
@@ -128,14 +128,15 @@ index 961ad5f..e59c002 100644
  
    // CONFIGURATION AND STATUS
    input  logic        cfg_valid,
-@@ -304,6 +307,13 @@ module mbrec_seq
+@@ -304,6 +307,14 @@ module mbrec_seq
  
    assign stat_busy = pic_open;
  
 +  // DEBLOCKING OFFSETS
 +  // The PIC word is in the input register while it is decoded, and the
-+  // threshold unit takes the offsets from there.
-+  assign pic_offset_load  = consume && is_pic;
++  // threshold unit takes the offsets from there. A held PIC word is always
++  // consumed in its first cycle, so the load needs no more of the decoder.
++  assign pic_offset_load  = param_full && is_pic;
 +  assign pic_alpha_offset = param_data_q[13:9];
 +  assign pic_beta_offset  = param_data_q[8:4];
 +

@@ -10,6 +10,48 @@ synth = "$build/eco/synth/mbrec.v"
 def = "$build/eco/mbrec_final.def"
 gds = "$build/eco/mbrec.gds"
 
+# The base revision's routed layout is the start. Macros, pins, the outline, the clock tree, every placed
+# cell and the top grid layer stay as they are.
+[frozen]
+start = "$build/mbrec_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["TopMetal1", "TopVia1"]
+# The ten offset flops join existing clock leaves, and the old index logic that the new cone replaces is
+# removed. Both lists are what the ECO stage reports.
+except = [
+    "u_threshold.offset_alpha*",
+    "u_threshold.offset_beta*",
+    "rebuffer6034",
+    "u_threshold._240_",
+    "u_threshold._241_",
+    "u_threshold._371_",
+    "u_threshold._372_",
+    "u_threshold._382_",
+    "u_threshold._383_",
+    "u_threshold._384_",
+    "u_threshold._400_",
+    "u_threshold._401_",
+    "u_threshold._402_",
+    "u_threshold._403_",
+    "u_threshold._404_",
+    "u_threshold._405_",
+    "u_threshold._406_",
+    "u_threshold._407_",
+    "u_threshold._408_",
+    "u_threshold._409_",
+    "u_threshold._410_",
+    "u_threshold._411_",
+    "u_threshold._412_",
+    "u_threshold._413_",
+    "u_threshold._414_",
+]
+reason = "functional ECO on the routed base revision: the offset flops are new clock sinks, and the cells removed are the threshold index logic that the offsets replace"
+
+[[goal]]
+figure = "eco_cells"               # cells added or moved by the ECO, at most 250
+value = "cells_added + cells_moved"
+max = 250
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 

@@ -1,0 +1,13 @@
+# FUNCTIONAL ECO
+# Registers whose next state the changed RTL alters or adds. Their logic is copied into the routed
+# database, and every other cell stays where it is.
+set ::eco_changed_registers {u_threshold.index_alpha* u_threshold.index_beta* u_threshold.offset_*}
+
+# New cells join the fence of the unit whose name they carry.
+set ::eco_cell_groups {u_threshold.* threshold}
+
+# New flops take the scan chain after this register, and clock, reset and scan enable from nets that
+# already feed the same pins nearby.
+set ::eco_chain_after {u_threshold.index_valid$_DFF_PN0_}
+set ::eco_fanout_max 8                 ;# the kit's Liberty limit
+set ::eco_search_radius 80.0           ;# for the clock leaves, resets and scan enables of new flops
