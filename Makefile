@@ -148,13 +148,18 @@ EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_ed
 $(FINAL_DEF): $(SUMS)/14_eco.out flow/export_def.tcl
 	@STAGE_IN=$(BUILD)/14_eco.odb DEF_OUT=$@ $(PNR_RUN) flow/export_def.tcl > $(LOGS)/export_def_final.log 2>&1
 
+# Arguments: DEF, GDS, log.
+define merge_gds
+	@klayout -zz -rd design=$(TOP) -rd def_file=$(1) -rd gds_file=$(2) -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt \
+		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" \
+		-rd cell_gds="$(CELL_GDS)" -rd allow_empty='$(EMPTY_CELLS)' -r scripts/merge_gds.py > $(3) 2>&1 \
+		|| { tail $(3); exit 1; }
+	@tail -1 $(3)
+endef
+
 $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 	@echo "== GDS merge"
-	@klayout -zz -rd design=$(TOP) -rd def_file=$< -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt \
-		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" \
-		-rd cell_gds="$(CELL_GDS)" -rd allow_empty='$(EMPTY_CELLS)' -r scripts/merge_gds.py > $(LOGS)/merge_gds.log 2>&1 \
-		|| { tail $(LOGS)/merge_gds.log; exit 1; }
-	@tail -1 $(LOGS)/merge_gds.log
+	$(call merge_gds,$<,$@,$(LOGS)/merge_gds.log)
 
 final: $(FINAL_GDS)
 
@@ -206,8 +211,14 @@ ci-function:
 EQUIV_DIR := $(BUILD)/equiv
 ci-equiv: $(SUMS)/6_global_place.out
 	@echo "== equivalence of global placement with the RTL"
+	@$(MAKE) --no-print-directory equiv-run EQUIV_START=$(BUILD)/6_global_place.odb
+
+# The proof itself, of the netlist of EQUIV_START against the RTL, with the synthesis stages as hints. It
+# has no prerequisites, so that a caller can give it other sources and folders.
+.PHONY: equiv-run
+equiv-run:
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in $(LOGS)
-	@STAGE_IN=$(BUILD)/6_global_place.odb NETLIST_OUT=$(EQUIV_DIR)/in/netlist.v $(PNR_RUN) \
+	@STAGE_IN=$(EQUIV_START) NETLIST_OUT=$(EQUIV_DIR)/in/netlist.v $(PNR_RUN) \
 		scripts/equiv_netlist.tcl > $(LOGS)/equiv_netlist.log 2>&1 || { tail $(LOGS)/equiv_netlist.log; exit 1; }
 	@$(EQUIV_REF_RUN) > $(LOGS)/equiv_reference.log 2>&1 || { tail $(LOGS)/equiv_reference.log; exit 1; }
 	@$(EQUIV_HINTS)

@@ -84,33 +84,17 @@ $(ECO_DEF): $(ECO_SUMS)/15_patch.out flow/export_def.tcl
 
 $(ECO_GDS): $(ECO_DEF) scripts/merge_gds.py
 	@echo "== GDS merge of the ECO revision"
-	@klayout -zz -rd design=$(TOP) -rd def_file=$< -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt \
-		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" \
-		-rd cell_gds="$(CELL_GDS)" -rd allow_empty='$(EMPTY_CELLS)' -r scripts/merge_gds.py > $(ECO_LOGS)/merge_gds.log 2>&1 \
-		|| { tail $(ECO_LOGS)/merge_gds.log; exit 1; }
-	@tail -1 $(ECO_LOGS)/merge_gds.log
+	$(call merge_gds,$<,$@,$(ECO_LOGS)/merge_gds.log)
 
 eco: $(ECO_GDS)
 
 # EQUIVALENCE OF THE ECO LAYOUT WITH THE CHANGED RTL
 # The proof runs in a make of its own with the ECO's sources and folders, so that no base stage sees them.
-.PHONY: eco-equiv eco-equiv-run eco-scan-shift eco-xcheck eco-tests
+.PHONY: eco-equiv eco-scan-shift eco-xcheck eco-tests
 eco-equiv: $(ECO_SUMS)/15_patch.out $(ECO_NETLIST)
-	@$(MAKE) --no-print-directory eco-equiv-run RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) NETLIST=$(NETLIST) \
-		EQUIV_DIR=$(ECO_BUILD)/equiv LOGS=$(ECO_LOGS) EQUIV_START=$(ECO_FINAL)
-
-eco-equiv-run:
 	@echo "== equivalence of the ECO layout with the changed RTL"
-	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in $(LOGS)
-	@STAGE_IN=$(EQUIV_START) NETLIST_OUT=$(EQUIV_DIR)/in/netlist.v $(PNR_RUN) \
-		scripts/equiv_netlist.tcl > $(LOGS)/equiv_netlist.log 2>&1 || { tail $(LOGS)/equiv_netlist.log; exit 1; }
-	@$(EQUIV_REF_RUN) > $(LOGS)/equiv_reference.log 2>&1 || { tail $(LOGS)/equiv_reference.log; exit 1; }
-	@$(EQUIV_HINTS)
-	@$(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
-	@start=$$(date +%s); \
-	( $(EQUIV_RUN) ) > $(LOGS)/equiv.log 2>&1; status=$$?; \
-	grep -i verdict $(LOGS)/equiv.log | tail -1; \
-	echo "   equivalence: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+	@$(MAKE) --no-print-directory equiv-run RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) NETLIST=$(NETLIST) \
+		EQUIV_DIR=$(ECO_BUILD)/equiv LOGS=$(ECO_LOGS) EQUIV_START=$(ECO_FINAL)
 
 # OWN CHECKS ON THE ECO REVISION
 # The scan shift and the four-state reset check, as for the base, on the patched layout and RTL. The chain
@@ -124,13 +108,7 @@ $(ECO_SCAN_NETLIST): $(ECO_SUMS)/15_patch.out scripts/write_netlist.tcl
 		|| { tail -20 $(ECO_LOGS)/write_netlist.log; echo "CHECK scan_shift FAIL (no netlist)"; exit 1; }
 
 $(ECO_TESTS)/scan_lengths: $(ECO_SCAN_NETLIST)
-	@sed -n 's/^scan: chain \([0-9]*\), \([0-9]*\) flops$$/+length_\1=\2/p' $(ECO_LOGS)/eco_patch.log > $@ \
-		|| { echo "CHECK scan_shift FAIL (no chain count)"; rm -f $@; exit 1; }
-	@if [ $$(wc -l < $@) -ne $(SCAN_CHAINS) ]; then \
-		echo "CHECK scan_shift FAIL (the patch stage counts $$(wc -l < $@) chains, not $(SCAN_CHAINS))"; \
-		rm -f $@; exit 1; \
-	fi
-	@echo "+flops=$$(grep -c '^ *$(SCAN_CELLS)' $(ECO_SCAN_NETLIST))" >> $@
+	$(call chain_lengths,$(ECO_LOGS)/eco_patch.log,$(ECO_SCAN_NETLIST))
 
 ECO_SCAN_SHIFT = $(call four_state_gates,$(ECO_TESTS)/scan,scan_tb,\
 	$(ECO_SCAN_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tests/scan_tb.sv,$(MODEL_DEFINES),$(shell cat $(ECO_TESTS)/scan_lengths))
@@ -148,3 +126,23 @@ eco-xcheck: $(ECO_NETLIST) $(ECO_RTL_FILES)
 	$(call run_check,four-state reset check on the changed netlist,$(ECO_XCHECK_NETLIST),$(ECO_TESTS)/xcheck_netlist.log,xcheck_netlist)
 
 eco-tests: eco-scan-shift eco-xcheck
+
+# HAND-OFF VIEWS OF THE ECO REVISION
+# The base revision's view rules, on the patched database and in a folder of its own.
+.PHONY: eco-views
+eco-views: $(ECO_SUMS)/15_patch.out $(ECO_GDS)
+	@$(MAKE) --no-print-directory views VIEW_DIR=$(ECO_BUILD)/views VIEW_DB=$(ECO_FINAL) \
+		VIEW_DB_STAMP=$(ECO_SUMS)/15_patch.out VIEW_GDS=$(ECO_GDS) LOGS=$(ECO_LOGS)
+
+# SIGN-OFF OF THE ECO REVISION
+# The whole sign-off of the patched layout, and the ECO's own proof and checks, join make signoff. CI runs
+# the ECO revision's bench on its patched sources.
+.PHONY: eco-signoff-run ci-eco
+eco-signoff-run: $(ECO_SRC)/design.json $(ECO_GDS)
+	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -j $(THREADS) --out build/signoff/$(TOP)_eco
+SIGNOFF_PARTS += eco-signoff-run eco-equiv eco-tests
+
+ci-eco: $(ECO_SRC)/design.json
+	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -j $(THREADS) --only lock,design,bench \
+		--out build/signoff/ci-eco
+CI_PARTS += ci-eco

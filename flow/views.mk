@@ -2,6 +2,9 @@
 # Everything is written from the final routed database into $(BUILD)/views, beside a link to the GDS.
 .PHONY: views signoff signoff-run
 VIEW_DIR := $(BUILD)/views
+VIEW_DB := $(BUILD)/14_eco.odb
+VIEW_DB_STAMP := $(SUMS)/14_eco.out
+VIEW_GDS := $(FINAL_GDS)
 VIEW_CORNERS := slow typ fast
 PHYSICAL_VIEWS := $(addprefix $(VIEW_DIR)/$(TOP),.v _physical.v .sdc .lef $(VIEW_CORNERS:%=_%.spef))
 TIMING_VIEWS := $(VIEW_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib)
@@ -9,17 +12,17 @@ TIMING_VIEWS := $(VIEW_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib)
 STDCELL_LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 MACRO_LIBS_TYP := $(foreach macro,$(MACROS),$(MACRO_LIB_DIR)/$(macro)_typ_1p20V_25C.lib)
 
-$(PHYSICAL_VIEWS) &: $(SUMS)/14_eco.out flow/views.tcl $(FLOW_COMMON)
+$(PHYSICAL_VIEWS) &: $(VIEW_DB_STAMP) flow/views.tcl $(FLOW_COMMON)
 	@mkdir -p $(VIEW_DIR) $(LOGS)
 	@echo "== views"
-	@STAGE_IN=$(BUILD)/14_eco.odb VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/views.tcl > $(LOGS)/views.log 2>&1 \
+	@STAGE_IN=$(VIEW_DB) VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/views.tcl > $(LOGS)/views.log 2>&1 \
 		|| { tail -20 $(LOGS)/views.log; exit 1; }
 
 # Each corner's Liberty is written in a session of its own, from its own libraries and extraction.
 define timing_view
 $(VIEW_DIR)/$(TOP)_$(1).lib: $(VIEW_DIR)/$(TOP)_$(1).spef $(2) flow/timing_view.tcl flow/settings.tcl $(SDC)
 	@echo "== timing view, $(1)"
-	@STAGE_IN=$(BUILD)/14_eco.odb VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_SPEF=$$< VIEW_OUT=$$@ VIEW_SDC=1 \
+	@STAGE_IN=$(VIEW_DB) VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_SPEF=$$< VIEW_OUT=$$@ VIEW_SDC=1 \
 		$(PNR_RUN) flow/timing_view.tcl > $(LOGS)/timing_view_$(1).log 2>&1 \
 		|| { tail -20 $(LOGS)/timing_view_$(1).log; exit 1; }
 endef
@@ -27,7 +30,7 @@ $(eval $(call timing_view,slow,$(STDCELL_LIB) $(MACRO_LIBS)))
 $(eval $(call timing_view,typ,$(STDCELL_LIB_TYP) $(MACRO_LIBS_TYP)))
 $(eval $(call timing_view,fast,$(STDCELL_LIB_FAST) $(MACRO_LIBS_FAST)))
 
-$(VIEW_DIR)/$(TOP).gds: $(FINAL_GDS)
+$(VIEW_DIR)/$(TOP).gds: $(VIEW_GDS)
 	@ln -f $< $@
 
 # Every corner's Liberty is read back by OpenROAD beside the abstract, and their pins must match.

@@ -78,14 +78,19 @@ $(SCAN_NETLIST): $(SUMS)/8_detail_place.out scripts/write_netlist.tcl
 	@STAGE_IN=$(SCAN_DB) NETLIST_OUT=$@ $(PNR_RUN) scripts/write_netlist.tcl > $(LOGS)/write_netlist.log 2>&1 \
 		|| { tail -20 $(LOGS)/write_netlist.log; echo "CHECK scan_shift FAIL (no netlist)"; exit 1; }
 
-$(TESTS)/scan_lengths: $(SCAN_NETLIST)
-	@sed -n 's/^scan: chain \([0-9]*\), \([0-9]*\) flops$$/+length_\1=\2/p' $(LOGS)/scan_stitch.log > $@ \
-		|| { echo "CHECK scan_shift FAIL (no stitch report)"; rm -f $@; exit 1; }
+# Plusargs of the scan check from a log's chain lines. Arguments: log, netlist.
+define chain_lengths
+	@sed -n 's/^scan: chain \([0-9]*\), \([0-9]*\) flops$$/+length_\1=\2/p' $(1) > $@ \
+		|| { echo "CHECK scan_shift FAIL (no chain report)"; rm -f $@; exit 1; }
 	@if [ $$(wc -l < $@) -ne $(SCAN_CHAINS) ]; then \
-		echo "CHECK scan_shift FAIL (the stitch report lists $$(wc -l < $@) chains, not $(SCAN_CHAINS))"; \
+		echo "CHECK scan_shift FAIL ($(1) lists $$(wc -l < $@) chains, not $(SCAN_CHAINS))"; \
 		rm -f $@; exit 1; \
 	fi
-	@echo "+flops=$$(grep -c '^ *$(SCAN_CELLS)' $(SCAN_NETLIST))" >> $@
+	@echo "+flops=$$(grep -c '^ *$(SCAN_CELLS)' $(2))" >> $@
+endef
+
+$(TESTS)/scan_lengths: $(SCAN_NETLIST)
+	$(call chain_lengths,$(LOGS)/scan_stitch.log,$(SCAN_NETLIST))
 
 SCAN_SHIFT = $(call four_state_gates,$(TESTS)/scan,scan_tb,\
 	$(SCAN_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tests/scan_tb.sv,$(MODEL_DEFINES),$(shell cat $(TESTS)/scan_lengths))
