@@ -63,9 +63,9 @@ each finding names the test or run that covers it.
      - A picture's first word is held until deblocking has finished the
        previous picture. Density reserve at the parameter input and along the
        spine, and about 30 repeaters counted in the change's 250 cells.
-     - the picture-hold assertion in the bench; the run whose offsets change
-       at every picture belongs to the changed revision, which does not exist
-       yet
+     - the picture-hold assertion in the bench; in the ECO revision the bench
+       run ``offsets``, whose offsets change at every picture, compared with
+       the model (run r05); the patch took 29 repair buffers on its long nets
    * - DR-6
      - The ring node cannot refuse a word, but a four-phase crossing makes it
        wait: a second write inside a transfer has nowhere to go, a core-only
@@ -83,7 +83,9 @@ each finding names the test or run that covers it.
      - The threshold index is registered in its own stage, and the path into
        it keeps at least 2.5 ns of slack at the slow corner.
      - slack into ``index_alpha`` and ``index_beta``, reported in every
-       placed and routed run record
+       placed and routed run record; in the ECO revision the add and clip
+       took about 3.1 ns of the 3.42 ns that r04 left, and the index paths
+       still meet setup (run r05)
    * - DR-8
      - The locked cell limit of 62,000 lets synthesis reach 93,000 cells,
        three times the 31,000 estimate.

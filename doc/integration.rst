@@ -4,7 +4,11 @@ mbrec integration notes
 
 ``mbrec`` is delivered as a hard block with its netlist, routed database, GDS,
 LEF abstract, Liberty views for the slow, typical and fast corners, SPEF and
-the SDC it was closed with (``make views``). These notes list what the chip
+the SDC it was closed with (``make views``). The ECO revision, which adds the
+picture-level deblocking offsets, comes with the same set (``make eco-views``,
+in the ``eco/views`` folder of the build). Its pins, outline, grid and clock
+tree equal the base revision's, so its abstract can replace the base one
+without a change at the top. These notes list what the chip
 must provide and what it must know about the block. The ports and their
 behaviour are specified in *mbrec port interface*.
 
@@ -51,4 +55,5 @@ Function
   ``ring_clk``, chains 0 to 7 on ``clk``. ``scan_mode`` must be tied low in
   functional operation and held high by the tester through every shift and
   capture, since it selects the port resets. The chain lengths are in the scan
-  stitch log of each build.
+  stitch log of each build. In the ECO revision chain 0 is ten flops longer
+  (1,450 against 1,441), and the ECO stage's log gives every length.

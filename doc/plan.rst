@@ -457,3 +457,38 @@ added or moved. The base revision prepares for it:
   north band and along the spine;
 * clock leaves within 60 um of the threshold logic keep at least 12 free
   fanout slots, and the scan chain through it can take ten more flops.
+
+ECO revision
+============
+
+The ECO revision is built from the frozen base and never replaces it. Its RTL
+and bench changes are patches in ``eco/``, which make applies to a copy of the
+sources. The change to the design is small:
+
+* ``mbrec_seq`` passes the offset fields of its input register to the
+  threshold unit, with a load strobe that is high while the held word is a
+  ``PIC`` word. A held ``PIC`` word is always decoded in its first cycle, so
+  the strobe needs only the register's full flag and the decoder state.
+* ``mbrec_dbk_threshold`` holds the two offsets in ten flops, reset to 0, and
+  forms each index as the averaged QP plus its offset, clipped to 0 to 63,
+  ahead of the existing ``index_alpha`` and ``index_beta`` registers.
+
+The layout change is a script on the base revision's routed database. The
+changed RTL is synthesized with the base settings. Both netlists are then
+simulated over the same random values of every register, port and macro
+output, with ones at four different rates so that rare conditions occur, and
+each net gets a signature of its function. The script walks back from the data
+pin of each changed register in the new netlist and stops at every net whose
+signature and register support the layout already has, and at registers and
+ports. Only the cells behind that frontier are added, in the threshold fence,
+and the old index logic that then drives nothing is removed. The signatures
+only choose what to reuse. The equivalence proof of the patched layout against
+the changed RTL decides, and it failed once on a reused net whose function
+differed from the new one in a rare case, which the support test now rejects.
+
+Every base cell is locked while the new cells are legalized, and repair may
+buffer only the patch's own nets. A new flop takes its clock from a leaf with
+a free slot near it, and its reset and scan enable from nets of the same
+source as its twin, an existing register that the new netlist clocks and
+resets alike. The ten flops follow ``index_valid`` in chain 0, which becomes
+ten flops longer than the others. Run r05 gives the figures.

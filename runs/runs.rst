@@ -65,3 +65,13 @@ Runs
      - 0 router violations, DRC not run
      - 1.382
      - 82,180
+   * - r05 (ECO revision on r04)
+     - 00a8da5
+     - GDS, whole sign-off
+     - +0.172 (sign-off)
+     - 0
+     - +0.070 (sign-off)
+     - 17 tracks on 16 edges (incremental global route)
+     - 0 router violations, 0 DRC markers
+     - 1.376
+     - 81,211
