@@ -13,14 +13,20 @@ index de243e6..b247024 100644
    },
    "spec": "doc/plan.rst",
 diff --git a/tb/README.rst b/tb/README.rst
-index 87a6b3b..5802e04 100644
+index 2a54e42..5802e04 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -21,7 +21,29 @@ design once, as ``dut``, with default parameters.
+@@ -20,12 +20,30 @@ design once, as ``dut``, with default parameters.
+   the runs.
  
  Stimulus comes from a small xorshift generator seeded per run, not from
- ``$urandom``, so a run gives the same pictures in every simulator and from
--every start state.
+-``$urandom``, so a run gives the same pictures from every start state. It does
+-not give the same pictures in every simulator: the stimulus draws both
+-components of a motion vector as arguments of one call, and the two
+-simulators evaluate those arguments in opposite orders. Both pass, but the
+-four-state simulator checks other pictures than the sign-off bench does. The
+-ECO revision's bench draws them in separate statements.
++``$urandom``, so a run gives the same pictures in every simulator and from
 +every start state. Each draw is a statement of its own, because simulators
 +evaluate the arguments of a call in different orders.
 +
@@ -47,7 +53,7 @@ index 87a6b3b..5802e04 100644
  
  What every run checks
  =====================
-@@ -152,10 +174,20 @@ must fail. It is not in the sign-off list.
+@@ -156,10 +174,20 @@ must fail. It is not in the sign-off list.
       - 120x2 workload picture
       - the full above-row and line-buffer width
       - 71,800
@@ -70,7 +76,7 @@ index 87a6b3b..5802e04 100644
  
  .. list-table::
     :header-rows: 1
-@@ -172,6 +204,22 @@ Two of the checks were run once against a fault to show that they fail:
+@@ -176,6 +204,22 @@ Two of the checks were run once against a fault to show that they fail:
         macroblock's requests before the windows are free
       - ``BENCH FAIL`` by the watchdog, no transfer for 5000 cycles with three
         pictures due
@@ -93,7 +99,7 @@ index 87a6b3b..5802e04 100644
  
  Running the bench alone
  =======================
-@@ -198,7 +246,8 @@ Surviving mutants
+@@ -202,7 +246,8 @@ Surviving mutants
  =================
  
  The mutant check passes (28 of 30 caught overall, 18 of 20 in control
