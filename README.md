@@ -16,7 +16,8 @@ The ECO revision, which adds the picture-level deblocking offsets, is a script
 on that routed database (run r05): 142 cells added, none moved, macros, pins,
 grid and clock tree unchanged. Its layout is proved equal to the changed RTL
 and gave SIGNOFF PASS at the same targets. The project's own checks passed on
-both. Two items of the specification stay open in
+both, except the intra turnaround, which the ECO does not touch and which ran
+on the base only. Two items of the specification stay open in
 [signoff/pending](signoff/pending): the global router still reports 25 tracks
 of overflow on the base layout (detailed routing clears them), and the design
 has about 81,000 cells against the estimate of 31,000. The RTL was frozen at
