@@ -86,3 +86,9 @@ max = 559                          # 137 MHz over 8,160 macroblocks at 30 frames
 [[goal]]
 figure = "bench_bipred8_mb_cycles" # bi-predicted 8x8 partitions, cycles per macroblock
 max = 480
+
+# Outline, fixed at RTL freeze: 1.6:1 at 52% starting utilization, 2461.92 x 1538.46 um
+[[goal]]
+figure = "die_area_um2"
+min = 3787500
+max = 3787600
