@@ -135,12 +135,15 @@ eco-views: $(ECO_SUMS)/15_patch.out $(ECO_GDS)
 		VIEW_DB_STAMP=$(ECO_SUMS)/15_patch.out VIEW_GDS=$(ECO_GDS) LOGS=$(ECO_LOGS)
 
 # SIGN-OFF OF THE ECO REVISION
-# The whole sign-off of the patched layout, and the ECO's own proof and checks, join make signoff. CI runs
-# the ECO revision's bench on its patched sources.
+# The whole sign-off of the patched layout runs beside the base revision's, and the ECO's own proof and
+# checks join the own checks of make signoff. CI runs the ECO revision's bench on its patched sources.
 .PHONY: eco-signoff-run ci-eco
+signoff-build: $(ECO_SRC)/design.json $(ECO_GDS)
 eco-signoff-run: $(ECO_SRC)/design.json $(ECO_GDS)
-	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -j $(THREADS) --out build/signoff/$(TOP)_eco
-SIGNOFF_PARTS += eco-signoff-run eco-equiv eco-tests
+	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+		--out build/signoff/$(TOP)_eco
+SIGNOFF_RUNS += eco-signoff-run
+SIGNOFF_PARTS += eco-equiv eco-tests
 
 ci-eco: $(ECO_SRC)/design.json
 	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -j $(THREADS) --only lock,design,bench \

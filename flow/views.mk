@@ -45,17 +45,33 @@ views: $(PHYSICAL_VIEWS) $(TIMING_VIEWS) $(VIEW_DIR)/$(TOP).gds scripts/check_vi
 	exit $$failed
 
 # SIGN-OFF
-# A clean build to GDS, then the sign-off command and the own checks. Both run even when the other fails,
-# so that one pass lists every miss.
-SIGNOFF_PARTS := signoff-run tests
+# A clean build to GDS of both revisions, then the two sign-off runs side by side, then the own checks and
+# the ECO's proof. The runs take their own thread count, because THREADS is an input of every stage and a
+# change to it would rebuild them. Every part runs even when another fails, so that one pass lists every
+# miss. The checksums of the databases, netlists, DEFs and GDS are taken after the build and compared at
+# the end, so that a pass belongs to exactly the layouts that were built.
+SIGNOFF_THREADS := 7
+SIGNOFF_FLAGS := --release --record
+SIGNOFF_BUILT = $(BUILD)/*.odb $(BUILD)/eco/*.odb $(NETLIST) $(ECO_NETLIST) $(FINAL_DEF) $(ECO_DEF) \
+	$(FINAL_GDS) $(ECO_GDS)
+SIGNOFF_RUNS := signoff-run
+SIGNOFF_PARTS := tests
+.PHONY: signoff-build signoff-runs
 signoff:
 	$(MAKE) --no-print-directory clean-flow
-	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory signoff-build
+	@md5sum $(SIGNOFF_BUILT) > build/signoff.md5
 	@failures=""; \
+	$(MAKE) --no-print-directory -j 2 signoff-runs || failures=" signoff-runs"; \
 	for part in $(SIGNOFF_PARTS); do \
 		$(MAKE) --no-print-directory $$part || failures="$$failures $$part"; \
 	done; \
-	if [ -n "$$failures" ]; then echo "signoff failed in:$$failures"; exit 1; fi
+	md5sum --quiet -c build/signoff.md5 || failures="$$failures checksums"; \
+	if [ -n "$$failures" ]; then echo "signoff failed in:$$failures"; exit 1; fi; \
+	echo "signoff: every part passed"
+
+signoff-build: final
+signoff-runs: $(SIGNOFF_RUNS)
 
 signoff-run:
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS) --out build/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
