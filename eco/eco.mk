@@ -141,7 +141,7 @@ eco-views: $(ECO_SUMS)/15_patch.out $(ECO_GDS)
 signoff-build: $(ECO_SRC)/design.json $(ECO_GDS)
 eco-signoff-run: $(ECO_SRC)/design.json $(ECO_GDS)
 	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
-		--out build/signoff/$(TOP)_eco
+		--out $(SIGNOFF_OUT)/$(TOP)_eco
 SIGNOFF_RUNS += eco-signoff-run
 SIGNOFF_PARTS += eco-equiv eco-tests
 

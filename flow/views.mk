@@ -49,24 +49,27 @@ views: $(PHYSICAL_VIEWS) $(TIMING_VIEWS) $(VIEW_DIR)/$(TOP).gds scripts/check_vi
 # the ECO's proof. The runs take their own thread count, because THREADS is an input of every stage and a
 # change to it would rebuild them. Every part runs even when another fails, so that one pass lists every
 # miss. The checksums of the databases, netlists, DEFs and GDS are taken after the build and compared at
-# the end, so that a pass belongs to exactly the layouts that were built.
+# the end, so that a pass belongs to exactly the layouts that were built. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_THREADS := 7
-SIGNOFF_FLAGS := --release --record
+SIGNOFF_FLAGS :=
+SIGNOFF_OUT := build/signoff
+SIGNOFF_SUMS := build/signoff.md5
 SIGNOFF_BUILT = $(BUILD)/*.odb $(BUILD)/eco/*.odb $(NETLIST) $(ECO_NETLIST) $(FINAL_DEF) $(ECO_DEF) \
 	$(FINAL_GDS) $(ECO_GDS)
 SIGNOFF_RUNS := signoff-run
 SIGNOFF_PARTS := tests
-.PHONY: signoff-build signoff-runs
+.PHONY: signoff-build signoff-runs release
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory signoff-build
-	@md5sum $(SIGNOFF_BUILT) > build/signoff.md5
+	@md5sum $(SIGNOFF_BUILT) > $(SIGNOFF_SUMS)
 	@failures=""; \
 	$(MAKE) --no-print-directory -j 2 signoff-runs || failures=" signoff-runs"; \
 	for part in $(SIGNOFF_PARTS); do \
 		$(MAKE) --no-print-directory $$part || failures="$$failures $$part"; \
 	done; \
-	md5sum --quiet -c build/signoff.md5 || failures="$$failures checksums"; \
+	md5sum --quiet -c $(SIGNOFF_SUMS) || failures="$$failures checksums"; \
 	if [ -n "$$failures" ]; then echo "signoff failed in:$$failures"; exit 1; fi; \
 	echo "signoff: every part passed"
 
@@ -74,4 +77,16 @@ signoff-build: final
 signoff-runs: $(SIGNOFF_RUNS)
 
 signoff-run:
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
+
+# RELEASE
+# The release bars, on exactly the layouts that make signoff built and checked. A release compares the
+# figures with the committed record and can't write it, so the record comes from a plain run before.
+release:
+	@md5sum --quiet -c $(SIGNOFF_SUMS) || { echo "release: the build is not the one that make signoff checked"; exit 1; }
+	@failures=""; \
+	$(MAKE) --no-print-directory -j 2 signoff-runs SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/release \
+		|| failures=" signoff-runs"; \
+	md5sum --quiet -c $(SIGNOFF_SUMS) || failures="$$failures checksums"; \
+	if [ -n "$$failures" ]; then echo "release failed in:$$failures"; exit 1; fi; \
+	echo "release: both revisions passed"
