@@ -65,7 +65,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-build
 	@md5sum $(SIGNOFF_BUILT) > $(SIGNOFF_SUMS)
 	@failures=""; \
-	$(MAKE) --no-print-directory -j 2 signoff-runs || failures=" signoff-runs"; \
+	$(MAKE) --no-print-directory signoff-runs || failures=" signoff-runs"; \
 	for part in $(SIGNOFF_PARTS); do \
 		$(MAKE) --no-print-directory $$part || failures="$$failures $$part"; \
 	done; \
@@ -74,7 +74,19 @@ signoff:
 	echo "signoff: every part passed"
 
 signoff-build: final
-signoff-runs: $(SIGNOFF_RUNS)
+# The runs go side by side as background jobs, each in a make of its own. Under make -j the sign-off
+# command's own builds inherited the jobserver and took its free slot, so the second run never started.
+signoff-runs:
+	@mkdir -p $(SIGNOFF_OUT)
+	@pids=""; \
+	for run in $(SIGNOFF_RUNS); do \
+		$(MAKE) --no-print-directory $$run > $(SIGNOFF_OUT)/$$run.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for run in $(SIGNOFF_RUNS); do echo "== $$run"; cat $(SIGNOFF_OUT)/$$run.log; done; \
+	exit $$status
 
 signoff-run:
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
@@ -85,7 +97,7 @@ signoff-run:
 release:
 	@md5sum --quiet -c $(SIGNOFF_SUMS) || { echo "release: the build is not the one that make signoff checked"; exit 1; }
 	@failures=""; \
-	$(MAKE) --no-print-directory -j 2 signoff-runs SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/release \
+	$(MAKE) --no-print-directory signoff-runs SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/release \
 		|| failures=" signoff-runs"; \
 	md5sum --quiet -c $(SIGNOFF_SUMS) || failures="$$failures checksums"; \
 	if [ -n "$$failures" ]; then echo "release failed in:$$failures"; exit 1; fi; \
