@@ -249,10 +249,21 @@ $(BUILD)/$(TOP)_placed.def: $(SUMS)/8_detail_place.out
 	@STAGE_IN=$(BUILD)/8_detail_place.odb DEF_OUT=$@ $(PNR_RUN) flow/export_def.tcl > $(LOGS)/export_def.log 2>&1
 def: $(BUILD)/$(TOP)_placed.def
 
+# Pictures of the routed layout for the README and the floorplan note, drawn at two widths from one
+# reading of the DEF, and a larger one of the placement
+ROUTED_PICTURES := doc/images/$(TOP)_routed.png doc/images/$(TOP)_routed_large.png
+$(ROUTED_PICTURES) &: $(FINAL_DEF) scripts/picture.tcl
+	@DEF=$< PICTURES="$(word 1,$(ROUTED_PICTURES)) 800 $(word 2,$(ROUTED_PICTURES)) 2000" \
+		$(PICTURE_RUN) scripts/picture.tcl > $(LOGS)/picture_routed.log 2>&1 \
+		|| { tail $(LOGS)/picture_routed.log; exit 1; }
+	@echo "pictures: $(ROUTED_PICTURES)"
+
 $(BUILD)/$(TOP)_placed.png: $(BUILD)/$(TOP)_placed.def scripts/picture.tcl
-	@DEF=$< PICTURE=$@ $(PICTURE_RUN) scripts/picture.tcl > $(LOGS)/picture.log 2>&1
+	@DEF=$< PICTURES="$@ 2000" $(PICTURE_RUN) scripts/picture.tcl > $(LOGS)/picture_placed.log 2>&1 \
+		|| { tail $(LOGS)/picture_placed.log; exit 1; }
 	@echo "picture: $@"
-picture: $(BUILD)/$(TOP)_placed.png
+
+picture: $(ROUTED_PICTURES) $(BUILD)/$(TOP)_placed.png
 
 early: $(BUILD)/$(TOP)_placed.def
 	signoff run signoff/$(TOP).toml --early $<
