@@ -128,11 +128,12 @@ eco-xcheck: $(ECO_NETLIST) $(ECO_RTL_FILES)
 eco-tests: eco-scan-shift eco-xcheck
 
 # HAND-OFF VIEWS OF THE ECO REVISION
-# The base revision's view rules, on the patched database and in a folder of its own.
+# The base revision's view rules and check, on the patched database and in a folder of its own.
 .PHONY: eco-views
-eco-views: $(ECO_SUMS)/15_patch.out $(ECO_GDS)
+eco-views: $(ECO_SUMS)/15_patch.out $(ECO_DEF) $(ECO_GDS)
 	@$(MAKE) --no-print-directory views VIEW_DIR=$(ECO_BUILD)/views VIEW_DB=$(ECO_FINAL) \
-		VIEW_DB_STAMP=$(ECO_SUMS)/15_patch.out VIEW_GDS=$(ECO_GDS) LOGS=$(ECO_LOGS)
+		VIEW_DB_STAMP=$(ECO_SUMS)/15_patch.out VIEW_DEF=$(ECO_DEF) VIEW_GDS=$(ECO_GDS) VIEW_REVISION=eco \
+		LOGS=$(ECO_LOGS)
 
 # SIGN-OFF OF THE ECO REVISION
 # The whole sign-off of the patched layout runs beside the base revision's, and the ECO's own proof and

@@ -1,26 +1,64 @@
 # HAND-OFF VIEWS
-# Everything is written from the final routed database into $(BUILD)/views, beside a link to the GDS.
-.PHONY: views signoff signoff-run
+# Each revision goes to the chip as one folder, written from its final routed database. The folder is
+# then read back file by file. check-views runs that check alone, on the folder as it stands, so that a
+# package can be checked without make rebuilding a file that has gone missing.
+.PHONY: views check-views signoff signoff-run
 VIEW_DIR := $(BUILD)/views
+VIEW_WORK = $(dir $(VIEW_DIR))view_work
 VIEW_DB := $(BUILD)/14_eco.odb
 VIEW_DB_STAMP := $(SUMS)/14_eco.out
+VIEW_DEF := $(FINAL_DEF)
 VIEW_GDS := $(FINAL_GDS)
+VIEW_REVISION := base
+RUN := unnamed
 VIEW_CORNERS := slow typ fast
-PHYSICAL_VIEWS := $(addprefix $(VIEW_DIR)/$(TOP),.v _physical.v .sdc .lef $(VIEW_CORNERS:%=_%.spef))
-TIMING_VIEWS := $(VIEW_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib)
+VIEW_MODES := func scan
+REPORT_CORNERS := slow fast
+VIEW := $(VIEW_DIR)/$(TOP)
 
 STDCELL_LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 MACRO_LIBS_TYP := $(foreach macro,$(MACROS),$(MACRO_LIB_DIR)/$(macro)_typ_1p20V_25C.lib)
 
-$(PHYSICAL_VIEWS) &: $(VIEW_DB_STAMP) flow/views.tcl $(FLOW_COMMON)
+VIEW_NETLISTS := $(VIEW).v $(VIEW)_physical.v
+VIEW_LAYOUT := $(VIEW).odb $(VIEW).def $(VIEW).gds
+VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEW)_%.spef)
+VIEW_LIBS := $(VIEW_CORNERS:%=$(VIEW)_%.lib)
+VIEW_SDCS := $(VIEW_MODES:%=$(VIEW)_%.sdc)
+VIEW_TIMING := $(foreach mode,$(VIEW_MODES),$(REPORT_CORNERS:%=$(VIEW)_timing_$(mode)_%.rpt))
+VIEW_REPORTS := $(VIEW_TIMING) $(VIEW)_timing.rpt $(VIEW)_clocks.rpt
+VIEW_FILES := $(VIEW_NETLISTS) $(VIEW_LAYOUT) $(VIEW).lef $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_REPORTS)
+VIEW_MANIFEST := $(VIEW)_manifest.md5
+
+# NETLISTS, ABSTRACT, PARASITICS
+$(VIEW_NETLISTS) $(VIEW).lef $(VIEW_SPEFS) &: $(VIEW_DB_STAMP) flow/views.tcl $(FLOW_COMMON)
 	@mkdir -p $(VIEW_DIR) $(LOGS)
 	@echo "== views"
 	@STAGE_IN=$(VIEW_DB) VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/views.tcl > $(LOGS)/views.log 2>&1 \
 		|| { tail -20 $(LOGS)/views.log; exit 1; }
 
+# LAYOUT
+# Copies, so that the folder stands alone and a later build cannot change a file under its checksum.
+$(VIEW).odb: $(VIEW_DB_STAMP)
+	@mkdir -p $(@D)
+	@cp $(VIEW_DB) $@
+$(VIEW).def: $(VIEW_DEF)
+	@mkdir -p $(@D)
+	@cp $< $@
+$(VIEW).gds: $(VIEW_GDS)
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# CONSTRAINTS
+# One SDC for each mode, from the sign-off SDC on the final database with the tree built.
+$(VIEW)_%.sdc: $(VIEW)_slow.spef $(VIEW)_fast.spef flow/view_sdc.tcl $(SDC)
+	@echo "== constraints, $*"
+	@STAGE_IN=$(VIEW_DB) VIEW_MODE=$* VIEW_SPEF_SLOW=$(VIEW)_slow.spef VIEW_SPEF_FAST=$(VIEW)_fast.spef SDC_OUT=$@ \
+		$(PNR_RUN) flow/view_sdc.tcl > $(LOGS)/view_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/view_sdc_$*.log; exit 1; }
+
+# LIBERTY
 # Each corner's Liberty is written in a session of its own, from its own libraries and extraction.
 define timing_view
-$(VIEW_DIR)/$(TOP)_$(1).lib: $(VIEW_DIR)/$(TOP)_$(1).spef $(2) flow/timing_view.tcl flow/settings.tcl $(SDC)
+$(VIEW)_$(1).lib: $(VIEW)_$(1).spef $(2) flow/timing_view.tcl flow/settings.tcl $(SDC)
 	@echo "== timing view, $(1)"
 	@STAGE_IN=$(VIEW_DB) VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_SPEF=$$< VIEW_OUT=$$@ VIEW_SDC=1 \
 		$(PNR_RUN) flow/timing_view.tcl > $(LOGS)/timing_view_$(1).log 2>&1 \
@@ -30,19 +68,79 @@ $(eval $(call timing_view,slow,$(STDCELL_LIB) $(MACRO_LIBS)))
 $(eval $(call timing_view,typ,$(STDCELL_LIB_TYP) $(MACRO_LIBS_TYP)))
 $(eval $(call timing_view,fast,$(STDCELL_LIB_FAST) $(MACRO_LIBS_FAST)))
 
-$(VIEW_DIR)/$(TOP).gds: $(VIEW_GDS)
-	@ln -f $< $@
+# TIMING REPORTS
+# Each mode at the slow and the fast corner, one corner a session, with the sign-off SDC and the
+# package's own SPEF. Arguments: mode, corner, libraries.
+define timing_report
+$(VIEW)_timing_$(1)_$(2).rpt: $(VIEW)_$(2).spef $(3) flow/timing_report.tcl $(SDC)
+	@echo "== timing report, $(1) at $(2)"
+	@STAGE_IN=$(VIEW_DB) REPORT_MODE=$(1) REPORT_CORNER=$(2) REPORT_LIBS="$(3)" REPORT_SPEF=$$< REPORT_OUT=$$@ \
+		$(PNR_RUN) flow/timing_report.tcl > $(LOGS)/timing_report_$(1)_$(2).log 2>&1 \
+		|| { tail -20 $(LOGS)/timing_report_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call timing_report,$(mode),slow,$(STDCELL_LIB) $(MACRO_LIBS))))
+$(foreach mode,$(VIEW_MODES),$(eval $(call timing_report,$(mode),fast,$(STDCELL_LIB_FAST) $(MACRO_LIBS_FAST))))
 
-# Every corner's Liberty is read back by OpenROAD beside the abstract, and their pins must match.
-views: $(PHYSICAL_VIEWS) $(TIMING_VIEWS) $(VIEW_DIR)/$(TOP).gds scripts/check_views.tcl
-	@failed=0; \
-	for corner in $(VIEW_CORNERS); do \
-		echo "== view check, $$corner"; \
-		VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(VIEW_CHECK_RUN) scripts/check_views.tcl \
-			> $(LOGS)/check_view_$$corner.log 2>&1 || failed=1; \
-		grep -E '^(FIGURE|CHECK|view) ' $(LOGS)/check_view_$$corner.log; \
-	done; \
-	exit $$failed
+$(VIEW)_timing.rpt: $(VIEW_TIMING)
+	@{ grep -h -m 1 '^check ' $<; grep -h -E '^(setup|hold) ' $^; } > $@
+	@cat $@
+
+# The project's clock script, on the final database. It extracts the routes itself and leaves its SPEFs
+# beside its report, so it writes into the work folder and only the report is kept.
+$(VIEW)_clocks.rpt: $(VIEW_DB_STAMP) scripts/clock_report.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEW_WORK)
+	@echo "== clock report"
+	@STAGE_IN=$(VIEW_DB) PARASITICS=extracted CLOCK_REPORT=$(VIEW_WORK)/clocks.rpt $(PNR_RUN) scripts/clock_report.tcl \
+		> $(LOGS)/view_clocks.log 2>&1 || { tail -20 $(LOGS)/view_clocks.log; exit 1; }
+	@cp $(VIEW_WORK)/clocks.rpt $@
+	@rm -f $(VIEW_WORK)/clocks*.spef
+
+# MANIFEST
+# Written on every call, so that it names the commit and run of the last make that vouched for the files.
+$(VIEW_MANIFEST): $(VIEW_FILES) scripts/write_manifest.tcl FORCE
+	@echo "== manifest, run $(RUN)"
+	@VIEW_DIR=$(VIEW_DIR) VIEW_REVISION=$(VIEW_REVISION) RUN=$(RUN) tclsh scripts/write_manifest.tcl \
+		$(notdir $(VIEW_FILES)) > $@
+	@grep '^# ' $@
+
+# CHECK
+# Every file is read back by the tool that the chip uses for it: OpenROAD for the netlists, abstract,
+# Liberty, SDC, DEF and SPEF, the router for its database and KLayout for the GDS. The last part checks
+# the reports and the manifest. A part fails on a non-zero exit or a log without its PASS line, so that
+# a crash or a lost line fails it as surely as a FAIL line does.
+VIEW_CHECK_SECONDS := 1200
+VIEW_CHECK_ENV = VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) STDCELL_LIB_TYP=$(STDCELL_LIB_TYP) \
+	MACRO_LIBS_TYP="$(MACRO_LIBS_TYP)" VIEW_FILES="$(notdir $(VIEW_FILES))"
+
+# Arguments: part, its own variables, command.
+define view_check
+	echo "== view check, $(1)"; \
+	$(VIEW_CHECK_ENV) $(2) timeout $(VIEW_CHECK_SECONDS) $(3) > $(VIEW_WORK)/check_$(1).log 2>&1; status=$$?; \
+	grep -E '^(FIGURE|CHECK|view) ' $(VIEW_WORK)/check_$(1).log; \
+	if [ $$status -ne 0 ] || ! grep -q '^CHECK view_$(1) PASS' $(VIEW_WORK)/check_$(1).log; then \
+		grep -q '^CHECK view_$(1) FAIL' $(VIEW_WORK)/check_$(1).log || echo "CHECK view_$(1) FAIL (exit $$status)"; \
+		failed="$$failed $(1)"; \
+	fi;
+endef
+
+define check_views
+	@mkdir -p $(VIEW_WORK); rm -f $(VIEW_WORK)/check_*.log; failed=""; \
+	$(foreach corner,$(VIEW_CORNERS),$(call view_check,abstract_$(corner),VIEW_CORNER=$(corner),$(VIEW_CHECK_RUN) scripts/check_views.tcl)) \
+	$(foreach part,netlist physical,$(call view_check,$(part),VIEW_PART=$(part),$(VIEW_CHECK_RUN) scripts/check_view_netlist.tcl)) \
+	$(foreach mode,$(VIEW_MODES),$(call view_check,sdc_$(mode),VIEW_MODE=$(mode),$(VIEW_CHECK_RUN) scripts/check_view_sdc.tcl)) \
+	$(call view_check,layout,,$(VIEW_CHECK_RUN) scripts/check_view_layout.tcl) \
+	$(call view_check,database,,$(PNR_RUN) scripts/check_view_database.tcl) \
+	$(call view_check,gds,,klayout -zz -rd design=$(TOP) -rd gds_file=$(VIEW).gds -r scripts/check_view_gds.py) \
+	$(call view_check,package,,tclsh scripts/check_view_package.tcl) \
+	if [ -n "$$failed" ]; then echo "view check failed in:$$failed"; exit 1; fi; \
+	echo "view check: every part passed"
+endef
+
+views: $(VIEW_MANIFEST)
+	$(check_views)
+
+check-views: $(MACRO_LIBS) $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYP)
+	$(check_views)
 
 # SIGN-OFF
 # A clean build to GDS of both revisions, then the two sign-off runs side by side, then the own checks and

@@ -9,9 +9,6 @@ file mkdir $views
 write_verilog -remove_cells $::fill_cells $views/$top.v
 write_verilog -include_pwr_gnd $views/${top}_physical.v
 
-# CONSTRAINTS
-write_sdc -no_timestamp $views/$top.sdc
-
 # ABSTRACT
 # The writer blocks every layer that holds a shape, TopMetal1 too. Its obstruction there is taken out
 # again, because it would cover the supply stripes, which are the block's only supply pins.

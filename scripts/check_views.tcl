@@ -4,6 +4,14 @@ set top $::env(TOP)
 set corner $::env(VIEW_CORNER)
 set failures {}
 
+foreach file [list $views/$top.lef $views/${top}_$corner.lib $views/${top}_func.sdc] {
+    if {![file readable $file]} {
+        puts "view abstract_$corner: $file is missing or unreadable"
+        puts "CHECK view_abstract_$corner FAIL (missing file)"
+        exit 1
+    }
+}
+
 # ABSTRACT
 read_lef $::env(TECH_LEF)
 read_lef $views/$top.lef
@@ -76,7 +84,7 @@ dict for {name direction} $lef_pins {
     }
     dict set directions $bus $direction
 }
-set wrapper $::env(REPORT_DIR)/view_top_$corner.v
+set wrapper $::env(VIEW_WORK)/view_top_$corner.v
 set file [open $wrapper w]
 puts $file "module view_top ([join [dict keys $widths] {, }]);"
 dict for {bus width} $widths {
@@ -88,7 +96,7 @@ close $file
 read_verilog $wrapper
 link_design view_top
 
-set file [open $views/$top.sdc]
+set file [open $views/${top}_func.sdc]
 foreach line [split [read $file] "\n"] {
     if {[string match "create_clock *" $line]} {
         eval $line
@@ -107,10 +115,10 @@ report_checks -path_delay min -group_path_count 3 -format end
 
 # RESULT
 foreach failure $failures {
-    puts "view $corner: $failure"
+    puts "view abstract_$corner: $failure"
 }
 if {[llength $failures]} {
-    puts "CHECK view_$corner FAIL ([llength $failures] faults)"
+    puts "CHECK view_abstract_$corner FAIL ([llength $failures] faults)"
     exit 1
 }
-puts "CHECK view_$corner PASS"
+puts "CHECK view_abstract_$corner PASS"

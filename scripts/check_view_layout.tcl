@@ -1,0 +1,72 @@
+set view_part layout
+source scripts/view_check.tcl
+set corners {slow typ fast}
+set def $views/$top.def
+need_files $def {*}[lmap corner $corners { string cat $views/${top}_$corner.spef }]
+
+# DEF
+read_lef $::env(TECH_LEF)
+read_lef $::env(STDCELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+read_cleanly [file tail $def] {
+    read_def $def
+}
+set block [ord::get_db_block]
+if {$block eq "NULL" || [$block getName] ne $top} {
+    lappend failures "[file tail $def] holds no design $top"
+    finish
+}
+set unplaced 0
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+        incr unplaced
+    }
+}
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1
+        && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+puts "FIGURE view_layout_instances [llength [$block getInsts]]"
+puts "FIGURE view_layout_nets [llength [$block getNets]]"
+puts "FIGURE view_layout_unrouted_nets $unrouted"
+if {$unplaced} {
+    lappend failures "$unplaced instances are not placed"
+}
+if {$unrouted} {
+    lappend failures "$unrouted signal nets have no wires"
+}
+
+# PARASITICS
+# Each corner's SPEF onto the design of the DEF, with that corner's libraries. Every driver must be
+# annotated.
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib [corner_libraries $corner] {
+        read_liberty -corner $corner $lib
+    }
+}
+foreach corner $corners {
+    set spef $views/${top}_$corner.spef
+    read_cleanly [file tail $spef] {
+        read_spef -name $corner -corner $corner $spef
+    }
+    set annotation [read_cleanly "annotation of [file tail $spef]" {
+        report_parasitic_annotation -name $corner
+    }]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        lappend failures "no annotation count for [file tail $spef]"
+        continue
+    }
+    puts "FIGURE view_spef_${corner}_unannotated_drivers [expr {$missing + $partial}]"
+    if {$missing + $partial} {
+        lappend failures "[file tail $spef] leaves $missing drivers unannotated and $partial in part"
+    }
+}
+
+finish

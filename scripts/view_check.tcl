@@ -1,0 +1,63 @@
+set views $::env(VIEW_DIR)
+set top $::env(TOP)
+set failures {}
+
+# A part stops at once when one of its files is missing or unreadable.
+proc need_files {args} {
+    foreach file $args {
+        if {![file readable $file] || [file size $file] == 0} {
+            puts "view $::view_part: $file is missing, empty or unreadable"
+            puts "CHECK view_$::view_part FAIL (missing file)"
+            exit 1
+        }
+    }
+}
+
+# Runs a reading step with its messages caught. An error, or a warning from the reader, is a fault,
+# because a reader goes on without the constraint, pin or parasitic that the warning names. OpenROAD's
+# with_output_to_variable returns an error as its result instead of raising it, so the step is caught
+# here.
+proc read_cleanly {what body} {
+    sta::redirect_string_begin
+    set status [catch {uplevel 1 $body} result]
+    set messages [sta::redirect_string_end]
+    if {$status} {
+        lappend ::failures "$what: $result"
+    }
+    foreach line [split $messages "\n"] {
+        if {[regexp {WARNING|ERROR|Error} $line]} {
+            lappend ::failures "$what: $line"
+        }
+    }
+    return $messages
+}
+
+proc read_libraries {corner} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(STDCELL_LEF)
+    foreach lef $::env(MACRO_LEFS) {
+        read_lef $lef
+    }
+    foreach lib [corner_libraries $corner] {
+        read_liberty $lib
+    }
+}
+
+proc corner_libraries {corner} {
+    switch $corner {
+        slow { concat $::env(STDCELL_LIB) $::env(MACRO_LIBS) }
+        typ { concat $::env(STDCELL_LIB_TYP) $::env(MACRO_LIBS_TYP) }
+        fast { concat $::env(STDCELL_LIB_FAST) $::env(MACRO_LIBS_FAST) }
+    }
+}
+
+proc finish {} {
+    foreach failure $::failures {
+        puts "view $::view_part: $failure"
+    }
+    if {[llength $::failures]} {
+        puts "CHECK view_$::view_part FAIL ([llength $::failures] faults)"
+        exit 1
+    }
+    puts "CHECK view_$::view_part PASS"
+}
