@@ -31,5 +31,6 @@ comma := ,
 # Layout hooks: the steps whose options are laypnr's own, sourced by the stages in flow/.
 export CLOCK_TREE_HOOK := tools/hooks/clock_tree.tcl
 
-# View checks: OpenROAD reads the hand-off abstract and Liberty back, as the chip's flow will.
+# View checks: OpenROAD reads the package's abstract, Liberty, netlists, SDC, DEF and SPEF back, as the
+# chip's flow will.
 VIEW_CHECK_RUN = openroad -exit -no_init
