@@ -13,33 +13,7 @@ foreach lef $::env(MACRO_LEFS) {
 read_cleanly [file tail $def] {
     read_def $def
 }
-set block [ord::get_db_block]
-if {$block eq "NULL" || [$block getName] ne $top} {
-    lappend failures "[file tail $def] holds no design $top"
-    finish
-}
-set unplaced 0
-foreach inst [$block getInsts] {
-    if {![$inst isPlaced]} {
-        incr unplaced
-    }
-}
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1
-        && [$net getWire] eq "NULL"} {
-        incr unrouted
-    }
-}
-puts "FIGURE view_layout_instances [llength [$block getInsts]]"
-puts "FIGURE view_layout_nets [llength [$block getNets]]"
-puts "FIGURE view_layout_unrouted_nets $unrouted"
-if {$unplaced} {
-    lappend failures "$unplaced instances are not placed"
-}
-if {$unrouted} {
-    lappend failures "$unrouted signal nets have no wires"
-}
+check_routed_design [file tail $def]
 
 # PARASITICS
 # Each corner's SPEF onto the design of the DEF, with that corner's libraries. Every driver must be
