@@ -199,4 +199,4 @@ release:
 		|| failures=" signoff-runs"; \
 	md5sum --quiet -c $(SIGNOFF_SUMS) || failures="$$failures checksums"; \
 	if [ -n "$$failures" ]; then echo "release failed in:$$failures"; exit 1; fi; \
-	echo "release: both revisions passed"
+	echo "release: every run passed ($(SIGNOFF_RUNS))"
