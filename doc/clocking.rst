@@ -52,7 +52,7 @@ at every register clock pin, midway between early and late arrival, at each
 corner. Clock gates are left out, because they are branch points of the
 tree. A macro's offset is its own arrival less the mean arrival of the
 registers of its wrapper, which drive its inputs and capture its output. The
-figures below are from the final routed database. Its parasitics are
+figures below are from the final routed database of run r06. Its parasitics are
 extracted with the kit's via resistances, and the capacitance is taken 12%
 up at the slow corner and 12% down at the fast one, as sign-off takes it.
 
@@ -69,31 +69,31 @@ up at the slow corner and 12% down at the fast one, as sign-off takes it.
    * - ``clk``
      - slow
      - 11,526
-     - 2.501
-     - 2.606
-     - 2.769
-     - 0.268
+     - 2.015
+     - 2.144
+     - 2.292
+     - 0.277
    * - ``clk``
      - fast
      - 11,526
-     - 1.062
-     - 1.112
-     - 1.185
-     - 0.123
+     - 0.878
+     - 0.943
+     - 1.044
+     - 0.166
    * - ``ring_clk``
      - slow
      - 125
-     - 0.459
-     - 0.462
-     - 0.466
-     - 0.007
+     - 0.493
+     - 0.497
+     - 0.500
+     - 0.008
    * - ``ring_clk``
      - fast
      - 125
-     - 0.195
-     - 0.199
-     - 0.204
-     - 0.009
+     - 0.221
+     - 0.225
+     - 0.228
+     - 0.007
 
 .. list-table:: Macro clock against its wrapper's registers (ns)
    :header-rows: 1
@@ -102,42 +102,43 @@ up at the slow corner and 12% down at the fast one, as sign-off takes it.
      - Slow
      - Fast
    * - ``u_fetch.u_win0``
-     - -0.492
-     - -0.204
+     - -0.571
+     - -0.251
    * - ``u_fetch.u_win1``
-     - -0.533
-     - -0.234
+     - -0.362
+     - -0.099
    * - ``u_intra.u_above_y``
-     - -0.486
-     - -0.204
+     - -0.512
+     - -0.221
    * - ``u_intra.u_above_c``
-     - -0.552
-     - -0.236
+     - -0.540
+     - -0.229
    * - ``u_recon.u_work``
-     - -0.488
-     - -0.205
+     - -0.549
+     - -0.237
    * - ``u_dbk.u_line_y0``
-     - -0.487
-     - -0.206
+     - -0.536
+     - -0.229
    * - ``u_dbk.u_line_y1``
-     - -0.474
-     - -0.187
+     - -0.545
+     - -0.232
    * - ``u_dbk.u_line_y2``
-     - -0.473
-     - -0.187
+     - -0.543
+     - -0.231
    * - ``u_dbk.u_line_c0``
-     - -0.528
-     - -0.214
+     - -0.592
+     - -0.270
    * - ``u_dbk.u_line_c1``
-     - -0.488
-     - -0.233
+     - -0.594
+     - -0.271
 
 The offset is built at the slow corner and shrinks with the cell delays at the
-fast one. On the placement estimates the tree stage measures 0.107 ns of skew
-on ``clk`` at the slow corner and a mean insertion delay of 2.642 ns. The
-routed wires are less even than the estimate, so the skew grows to 0.268 ns.
-Sign-off's clock checks pass on this layout, and setup at the slow corner
-meets with 0.09 ns to spare. The tree builder's own repair of a routed tree
+fast one. On the placement estimates the tree stage measures 0.091 ns of skew
+on ``clk`` at the slow corner and a mean insertion delay of 2.201 ns. The
+routed wires are less even than the estimate, so the skew grows to 0.277 ns.
+``u_fetch.u_win1`` keeps the smallest offset (-0.362 ns at slow), and its
+read paths still pass. Sign-off's clock checks pass on this layout, and setup
+at the slow corner meets with 0.170 ns to spare. The tree builder's own repair of a routed tree
 took the skew it counts (macros and clock gates included) from 0.73 to
 0.67 ns and gained 0.02 ns of setup for 0.01 ns of hold and 850 changed clock
 cells, so the flow does without it.
@@ -154,12 +155,13 @@ as its only load. Only the nets that change are routed again.
 
 The stages estimate wires from the placement or the global routes, with the
 platform's per-layer values, and read long wires as faster than the
-extraction does. The last stage therefore found 4 ends up to 0.10 ns late and
-closed them by resizing 3 cells. The slack into the threshold index registers
+extraction does. In r03 the last stage therefore found 4 ends up to 0.10 ns
+late and closed them by resizing 3 cells. In r06 it found none, and only put
+a buffer in front of the loads of one input port. The slack into the threshold index registers
 (``index_alpha`` and ``index_beta``) is the one that the ECO needs, at least
 2.5 ns at the slow corner.
 
-.. list-table:: Slow-corner setup, fast-corner hold and index slack by stage (ns)
+.. list-table:: Slow-corner setup, fast-corner hold and index slack by stage, run r06 (ns)
    :header-rows: 1
 
    * - Stage
@@ -167,24 +169,24 @@ closed them by resizing 3 cells. The slack into the threshold index registers
      - Hold
      - Index slack
    * - Detailed placement (ideal clock)
-     - 0.450
+     - 0.404
      -
-     - 3.156
+     - 3.085
    * - Clock tree
-     - 0.073
+     - 0.480
      - 0.100
-     - 2.950
+     - 3.180
    * - Global route
-     - 0.576
+     - 0.617
      - 0.100
-     - 3.515
+     - 3.591
    * - Final, extracted
-     - 0.059
-     - 0.065
-     - 3.421
+     - 0.222
+     - 0.073
+     - 3.420
    * - Sign-off
-     - 0.093
-     - 0.059
+     - 0.170
+     - 0.070
      -
 
 ECO provisions
@@ -193,5 +195,5 @@ ECO provisions
 The ECO's ten flops join existing leaves of ``clk`` near the threshold logic.
 The report counts the leaf nets whose driver stands within 60 um of the
 threshold fence and the pins that each could still take under the limit of
-8. In this revision 14 such leaves have 28 free pins, against the 12 that the
+8. In r06, 17 such leaves have 52 free pins, against the 12 that the
 ECO needs.

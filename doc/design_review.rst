@@ -178,3 +178,70 @@ Each was worked on the design as it stood, with the test or run named below.
      - bench run ``test=ring_reset``: ring resets after an odd and an even
        number of copies and during a copy, each checked at the ports of the
        next pictures
+
+Coverage on release 1.0
+=======================
+
+Each case is covered on the release commit by the test or run below. The
+results are those of run r06, the release run, in which ``make signoff`` and
+``make release`` ran both revisions from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Id
+     - Test or run
+     - Result in r06
+   * - DR-1
+     - bench run ``deblock`` and the occupancy assertions of ``mbrec_dbk``,
+       which every bench run carries
+     - passed in the sign-off bench of both revisions
+   * - DR-2
+     - bench run ``deblock``
+     - passed in both revisions
+   * - DR-3
+     - bench run ``bipred8``, judged by the sign-off goal of at most 480
+       cycles
+     - 385 cycles in both revisions; the figure at eight pixels a cycle (384)
+       was measured on a copy of the RTL and not again
+   * - DR-4
+     - bench run ``workload``, judged by the sign-off goal of at most 559
+       cycles
+     - 309 cycles in both revisions
+   * - DR-5
+     - the picture-hold assertion of the bench; the ECO revision's bench run
+       ``offsets``
+     - passed; ``offsets`` passed in the ECO revision's sign-off bench
+   * - DR-6
+     - bench runs ``ring``, ``core_reset`` and ``ring_reset``
+     - passed in both revisions
+   * - DR-7
+     - slack into ``index_alpha`` and ``index_beta``, reported by the last
+       flow stage and by the ECO stage
+     - 3.420 ns in the base, 0.271 ns with the ECO's add and clip in place
+   * - DR-8
+     - the cell count of synthesis and of the routed layout, and the
+       sign-off size check
+     - 66,820 and 81,092 cells; size check passed; the estimate stays an
+       open item
+   * - DR-9
+     - the runs of DR-3 and DR-4, and the occupancy assertions of DR-1
+     - as above
+   * - DR-10
+     - bench run ``core_reset``
+     - passed in both revisions
+   * - DR-11
+     - bench run ``shared_store``
+     - passed in both revisions
+   * - DR-12
+     - the floorplan check (``make check-floorplan``), which requires six
+       flops in each index register
+     - passed on the placed base layout
+   * - DR-13
+     - the scan check of ``make tests`` and ``make eco-tests``, with a
+       capture edge after zeros in every synchronizer
+     - passed on both routed layouts
+   * - DR-14
+     - bench run ``ring_reset``
+     - passed in both revisions

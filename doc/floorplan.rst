@@ -12,6 +12,16 @@ sections *Memories* and *ECO provisions* give the reasons, and this note
 derives the sizes. The figures below come from the flow's scripts, which find
 every object by query and take no size typed in.
 
+.. figure:: images/mbrec_routed_large.png
+
+   The routed layout of run r06, drawn by ``make picture`` without wires and
+   supply grid. Macro rows R1 to R5 stand in the west and east columns, with
+   channel A above R3 and channel B above R5. Cells are coloured by unit.
+   Only flops, ties and clock gates keep their unit in their name, so every
+   other cell is drawn in the unit of the nearest named cell on its signal
+   nets, and the borders between units are approximate. Clock-tree buffers
+   are grey.
+
 Outline
 =======
 

@@ -2,15 +2,87 @@
 mbrec integration notes
 =========================
 
-``mbrec`` is delivered as a hard block with its netlist, routed database, GDS,
-LEF abstract, Liberty views for the slow, typical and fast corners, SPEF and
-the SDC it was closed with (``make views``). The ECO revision, which adds the
-picture-level deblocking offsets, comes with the same set (``make eco-views``,
-in the ``eco/views`` folder of the build). Its pins, outline, grid and clock
-tree equal the base revision's, so its abstract can replace the base one
-without a change at the top. These notes list what the chip
-must provide and what it must know about the block. The ports and their
-behaviour are specified in *mbrec port interface*.
+``mbrec`` is delivered as a hard block in two revisions. The base revision
+filters with zero deblocking offsets. The ECO revision adds the picture-level
+alpha and beta offsets and was made as a script on the base revision's routed
+database. Its pins, outline, grid and clock tree equal the base revision's,
+so its abstract can replace the base one without a change at the top. These
+notes list what the chip must provide and what it must know about the block.
+The ports and their behaviour are specified in *mbrec port interface*.
+
+Every figure below comes from run r06, the release run, and holds for both
+revisions unless a revision is named.
+
+Package
+=======
+
+Each revision is one folder, written from its final routed database by
+``make views`` (base, ``views`` in the build folder) or ``make eco-views``
+(ECO revision, ``eco/views``). ``make check-views`` reads every file back and
+fails on a missing or unreadable one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``mbrec.v``
+     - gate netlist, without fill cells and supplies
+   * - ``mbrec_physical.v``
+     - gate netlist with fill cells and the VDD and VSS connections
+   * - ``mbrec.odb``, ``mbrec.def``
+     - the routed database of the router, and the same layout as DEF for
+       OpenROAD and other readers
+   * - ``mbrec.gds``
+     - merged layout, top cell ``mbrec``
+   * - ``mbrec.lef``
+     - abstract: signal pins, obstructions on Metal1 to Metal5, supply pins
+       on the TopMetal1 stripes
+   * - ``mbrec_slow.lib``, ``mbrec_typ.lib``, ``mbrec_fast.lib``
+     - timing models, one corner each, functional mode, written without
+       driving cells
+   * - ``mbrec_slow.spef``, ``mbrec_typ.spef``, ``mbrec_fast.spef``
+     - extracted parasitics for each corner
+   * - ``mbrec_func.sdc``, ``mbrec_scan.sdc``
+     - the constraints of each mode, standing alone, with the port budgets
+       written as plain delays against the clock tree as built
+   * - ``mbrec_timing_func_slow.rpt`` and the other three of mode and corner
+     - worst slack, total negative slack and failing endpoints, then the ten
+       worst setup and ten worst hold paths
+   * - ``mbrec_timing.rpt``
+     - the setup and hold rows of the four reports in one table
+   * - ``mbrec_clocks.rpt``
+     - insertion delay, skew and the macros' early clock at both corners
+   * - ``mbrec_manifest.md5``
+     - revision, run, commit and the checksum of every other file
+
+The timing reports and the timing models use the flow's extraction, whose
+slow and fast corners scale its capacitance by 1.12 and 0.88. Sign-off
+extracts the layout itself, so its slacks differ by a few tens of
+picoseconds. The signed-off figures are those of the run record.
+
+Revisions
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - ECO revision
+   * - PIC word ``alpha_offset`` [13:9], ``beta_offset`` [8:4]
+     - ignored, thresholds from the unchanged index
+     - signed offsets, held for the picture and added to each index before
+       the clip to 0 to 63 (*mbrec port interface*)
+   * - Scan chain 0
+     - 1,440 flops
+     - 1,450 flops, the ten offset flops added
+   * - Chains 1 to 7 on ``clk``, chain 8 on ``ring_clk``
+     - 1,441 flops (chain 4: 1,440), 125 flops
+     - unchanged
+   * - Cells
+     - 81,092
+     - 81,211 (142 added, 23 removed, none moved)
 
 Physical
 ========
@@ -19,9 +91,10 @@ Physical
   pinned on Metal4 along the north edge and on Metal3 along the north part of
   the west edge. TopMetal2 is left to the chip.
 * VDD and VSS are pinned on the block's TopMetal1 stripes, which the chip
-  joins from TopMetal2. Static drop inside the block was 0.10% on each rail
-  with every stripe fed (run r03), so almost all of the 3% budget is left to
-  the chip's grid.
+  joins from TopMetal2. The static drop inside the block was 0.22% on VDD and
+  0.13% on VSS at the workload's power (87.3 mW, typical corner), with every
+  stripe fed, so almost all of the 3% budget is left to the chip's grid. The
+  chip's own drop adds to these.
 * The grid's stripes and rails reach 0.63 um past the north and south edges of
   the die, and the abstract's supply pins and obstructions follow them. The
   chip's placement must keep that margin clear of other supply shapes.
@@ -32,11 +105,14 @@ Timing
 * The Liberty views were written one corner per session, from the SDC without
   its driving cells, and time the block in functional mode only. The bounds
   between ``clk`` and ``ring_clk`` are not in them, because the model writer
-  leaves out exceptions with ``-to``; the chip must keep its own bound on
+  leaves out exceptions with ``-to``. The chip must keep its own bound on
   those two clocks.
-* Insertion delay of ``clk`` inside the block is about 2.64 ns at the slow
-  corner and 1.26 ns at the fast one, and of ``ring_clk`` 0.50 and 0.22 ns.
-  The port budgets count from the mean arrival at the registers.
+* Insertion delay of ``clk`` from the port to the register clock pins is
+  2.144 ns mean and 2.292 ns maximum at the slow corner, and 0.943 ns mean and
+  1.044 ns maximum at the fast one. The macros are clocked 0.36 to 0.59 ns
+  ahead of the registers at the slow corner. ``ring_clk`` has 0.497 ns at slow
+  and 0.225 ns at fast, with under 0.01 ns of skew. The port budgets count
+  from the mean arrival at the registers.
 * Every input was closed as driven by ``sg13g2_buf_4`` and every output
   loaded with 20 fF.
 
@@ -54,6 +130,6 @@ Function
 * Scan uses ``scan_en``, ``scan_in[8:0]`` and ``scan_out[8:0]``; chain 8 is on
   ``ring_clk``, chains 0 to 7 on ``clk``. ``scan_mode`` must be tied low in
   functional operation and held high by the tester through every shift and
-  capture, since it selects the port resets. The chain lengths are in the scan
-  stitch log of each build. In the ECO revision chain 0 is ten flops longer
-  (1,450 against 1,441), and the ECO stage's log gives every length.
+  capture, since it selects the port resets. The chain lengths are in the
+  table above, and in the scan stitch log and the ECO stage's log of each
+  build.

@@ -78,6 +78,39 @@ the macroblock schedule in *mbrec macroblock schedule*.
 reconstruction and deblocking datapaths. It is set once, after the first
 synthesis, to the value whose cell count comes nearest 31,000.
 
+Size
+----
+
+The first estimate was about 31,000 cells. The first synthesis (run r01) gave
+67,907 cells at eight pixels a cycle and 66,808 at four, so
+``PIXELS_PER_CYCLE`` is 4, and the planned size is the measured one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at four pixels a cycle
+     - Cells
+     - Run
+   * - Synthesized, frozen RTL with the second-review fixes
+     - 66,820 (11,651 flops, 141 clock gates, 1.079 mm2)
+     - r04, r06
+   * - Placed and routed, with scan, clock tree, repair and antenna cells
+     - 81,092 (1.375 mm2)
+     - r04, r06
+   * - Routed ECO revision
+     - 81,211
+     - r05, r06
+
+Unit syntheses of r01 put the inverse transform at about 13,000 cells (2,400
+flops), interpolation at 13,000, deblocking at 15,600, intra prediction at
+8,500 and reference fetch at 6,600. The lane count moves the total by less
+than 2%, because interpolation keeps four filter lanes a list and deblocking
+two at either setting. Flops are about 11,650 of the cells and half of the
+cell area. The sign-off size bar, 1.5 times the locked 62,000 cells, is met.
+The estimate of about 31,000 is missed by a factor of 2.2 and stays an open
+item with this cause. Nothing is added to reach a size or cut to meet the
+estimate.
+
 Throughput
 ----------
 

@@ -75,3 +75,13 @@ Runs
      - 0 router violations, 0 DRC markers
      - 1.376
      - 81,211
+   * - r06 (release, both revisions)
+     - 4f56755
+     - GDS, whole sign-off and release bars
+     - +0.170, +0.172 (sign-off)
+     - 0
+     - +0.070 (sign-off)
+     - 25 tracks on 19 edges (global route)
+     - 0 router violations, 0 DRC markers
+     - 1.375, 1.376
+     - 81,092, 81,211
