@@ -16,45 +16,6 @@ and the cells are coloured by unit. Only flops, ties and clock gates keep
 their unit in their name, so every other cell is drawn in the unit of the
 nearest named cell on its nets. The clock tree is grey.*
 
-## Release 1.0
-
-Release 1.0 is commit 798305b. Both revisions are **signed off** at
-their targets. The base revision filters with zero deblocking offsets. The
-ECO revision adds the picture-level offsets as a script on the base
-revision's routed database, with 142 cells added and none moved, and macros,
-pins, grid and clock tree unchanged. The RTL was frozen at commit 10cf3f1
-and has changed since only for two faults of the second design review (DR-11
-and DR-13). The ECO's RTL and bench changes are patches in [eco/](eco/),
-applied by make to a copy, so the frozen sources stay as they are.
-
-The figures come from run r06 ([record](runs/r06_release.rst)). A
-`make signoff` on a clean checkout of commit 4f56755 rebuilt both revisions
-to GDS, ran the whole sign-off of each (SIGNOFF PASS for both), the project's
-own checks (all passed) and the ECO's equivalence proof (passed).
-`make release` then ran both revisions again at the sign-off command's
-release bars, which compare every figure with the record, and both gave
-SIGNOFF PASS again. Later commits up to the release change only the hand-off packages, the
-layout picture and the documents, and rebuild no stage of the flow. The
-packages of both revisions were built from r06's databases at the release
-commit and read back (see [integration notes](doc/integration.rst)).
-
-Open at this release, each with its figure and cause:
-
-- `global_route_overflow` in [signoff/pending](signoff/pending): the global
-  router ends on 25 tracks of overflow on the spine's east edge beside the
-  pin edges of `u_line_y0`, `u_line_y1` and `u_win1`. Every such edge has
-  free tracks, and detailed routing clears them with no violation. Three
-  attempts are recorded, and the one that removed it cost 0.2 ns of setup.
-- `cells_estimate` in the same file: 66,820 cells synthesized and 81,092
-  routed, against the first estimate of about 31,000. Flops are half of the
-  cell area, and the lane count moves the total by less than 2%
-  (specification, section Size). The sign-off size bar is met.
-- Four mutants of the sign-off draw survive. Applied by hand, none changes a
-  port transfer that the interface defines (bench notes, surviving mutants).
-- DRC does not check density, and the SRAM macros are black boxes to DRC and
-  LVS. The package's timing reports use the flow's extraction, not
-  sign-off's.
-
 ## Targets and results
 
 All figures are from run r06. Sign-off figures are the command's own, and
@@ -72,14 +33,53 @@ the others come from the project's scripts named beside them.
 | Slack into the threshold index registers | at least 2.5 ns in the base | 3.420 ns (flow, slow, routed) | 0.271 ns, the ECO's add and clip in place |
 | ECO disturbance | at most 250 cells added or moved | | 142 added, 0 moved (frozen and goals checks) |
 | Static IR drop | 3% per rail | 0.22% VDD, 0.13% VSS | 0.22%, 0.13% |
-| Outline | 1.6:1, 52% starting utilization, frozen | 2461.92 x 1538.46 um (goal met), 51.9% at the floorplan, 59.8% routed | unchanged, 59.8% |
-| Size | about 31,000 cells (estimate) | 66,820 synthesized, 81,092 routed (missed, see above) | 66,837, 81,211 |
+| Outline | 1.6:1, 52% starting utilization, frozen | 2461.92 x 1538.46 um (goal met), 52.0% at the floorplan, 59.8% routed | unchanged, 59.8% |
+| Size | about 31,000 cells (estimate) | 66,820 synthesized, 81,092 routed (missed, see Release 1.0) | 66,837, 81,211 |
 | DRC, main and extra rules | no marker | no marker (density not checked) | no marker |
 | LVS, routing, antennas | clean | clean | clean |
 | Equivalence with the RTL | proved | equiv and rtl checks | equiv and rtl checks, and `make eco-equiv` |
 | Scan shift and capture, four-state reset | every chain intact, no unknown | 9 chains intact, resets held through capture, 0 unknowns (`make tests`) | the same, chain 0 ten flops longer (`make eco-tests`) |
 
 Run records are in [runs/](runs/runs.rst).
+
+## Release 1.0
+
+Release 1.0 is commit 798305b. Both revisions are **signed off** at
+their targets. The base revision filters with zero deblocking offsets. The
+ECO revision adds the picture-level offsets as a script on the base
+revision's routed database, with 142 cells added and none moved, and macros,
+pins, grid and clock tree unchanged. The RTL was frozen at commit 10cf3f1
+and has changed since only for two faults of the second design review (DR-11
+and DR-13). The ECO's RTL and bench changes are patches in [eco/](eco/),
+applied by make to a copy, so the frozen sources stay as they are.
+
+The figures come from run r06 ([record](runs/r06_release.rst)). A
+`make signoff` on a clean checkout of commit 4f56755 rebuilt both revisions
+to GDS, ran the whole sign-off of each (SIGNOFF PASS for both), the project's
+own checks (all passed) and the ECO's equivalence proof (passed).
+`make release` then ran both revisions again at the sign-off command's
+release bars, which compare every figure with the record, and both gave
+SIGNOFF PASS again. Later commits up to the release change only the hand-off
+packages, the layout picture and the documents, and rebuild no stage of the
+flow. The packages of both revisions were built from r06's databases at the
+release commit and read back (see [integration notes](doc/integration.rst)).
+
+Open at this release, each with its figure and cause:
+
+- `global_route_overflow` in [signoff/pending](signoff/pending): the global
+  router ends on 25 tracks of overflow on the spine's east edge beside the
+  pin edges of `u_line_y0`, `u_line_y1` and `u_win1`. Every such edge has
+  free tracks, and detailed routing clears them with no violation. Three
+  attempts are recorded, and the one that removed it cost 0.2 ns of setup.
+- `cells_estimate` in the same file: 66,820 cells synthesized and 81,092
+  routed, against the first estimate of about 31,000. Flops are half of the
+  cell area, and the lane count moves the total by less than 2%
+  (specification, section Size). The sign-off size bar is met.
+- Four mutants of the sign-off draw survive. Applied by hand, none changes a
+  port transfer that the interface defines (bench notes, surviving mutants).
+- DRC does not check density, and the SRAM macros are black boxes to DRC and
+  LVS. The package's timing reports use the flow's extraction, not
+  sign-off's.
 
 ## Building and testing
 
