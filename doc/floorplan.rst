@@ -28,8 +28,31 @@ Outline
 The core area is the first synthesis's cell area plus the macros' area, over
 the starting utilization of 0.52. The height is the square root of that area
 over 1.6, rounded up to whole rows of 3.78 um, and the width is 1.6 times the
-unrounded height, rounded up to whole sites of 0.48 um. The die is the core:
-the block has no ring, and its supply pins are the TopMetal1 stripes.
+unrounded height, rounded up to whole sites of 0.48 um. These are the die's
+sides. The block has no ring, and its supply pins are the TopMetal1 stripes.
+
+The core stands inside the die by one row (3.78 um) north and south and by
+15 sites (7.2 um) west and east, so that the rails of the edge rows and their
+via stacks, the macros and the Metal5 stripes over them keep at least 3.15 um
+from the outline. The plan's section *Floorplan* derives the inset. The core
+is then 2447.52 x 1530.90 um, and the frozen RTL's cells and macros fill
+52.6% of it at the start.
+
+.. list-table:: Margin inside the outline, as routed
+   :header-rows: 1
+
+   * - Edge
+     - Nearest shape
+     - Distance (um)
+   * - North, south
+     - TopMetal1 pad of the edge row's via stack
+     - 3.15
+   * - West, east
+     - Metal1 rail end, macro edge
+     - 7.20
+   * - Every edge
+     - TopMetal1 supply stripes, signal pins
+     - 0 (on the edge)
 
 .. list-table:: Outline
    :header-rows: 1
@@ -37,7 +60,7 @@ the block has no ring, and its supply pins are the TopMetal1 stripes.
    * - Case
      - Cells (um2)
      - Macros (um2)
-     - Core (um)
+     - Outline (um)
      - North band (um)
      - Spine (um)
    * - Plan estimate

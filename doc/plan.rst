@@ -455,6 +455,37 @@ the columns and channels A and B open at both ends. Pins are on the north edge
 macro rows and orientations, the pin spans and the power grid are in
 *mbrec floorplan*, and the clock trees in *mbrec clocking*.
 
+The outline is the die, and every shape of the block lies inside it. The
+core, and with it the rows, the macros and the placement, stands inside the
+die by an inset in whole rows and sites, derived from the grid's own shapes:
+
+* The Metal1 rail of an edge row is centred on the core edge. Its via stack
+  up to a TopMetal1 stripe has a TopMetal1 pad that reaches 0.63 um beyond
+  the rail's centre line (half the rail is 0.22 um, the Metal5 pad 0.31 um).
+  With the core on the die, those shapes stood 0.63 um outside the north and
+  south edges.
+* Beyond that reach we keep TopMetal1's minimum spacing of 1.64 um, the
+  widest of any layer that the block draws, so that geometry which the chip
+  draws up to the outline keeps its spacing from ours without a margin of
+  its own. North and south that is 0.63 + 1.64 = 2.27 um, so one row of
+  3.78 um, which leaves 3.15 um.
+* At the west and east edges nothing reaches past the core edge, but the
+  rails end on it and the macros stand flush with it, so the core edge needs
+  the 1.64 um alone, 4 sites. We take 15 sites (7.2 um), one global-routing
+  cell, so that the inner edges of both macro columns keep their places on
+  the router's grid. At 4 sites both fell inside a routing cell and the
+  overflow at the spine's east edge rose from 25 to 80 tracks.
+
+A macro edge never lies on the outline. A macro's obstructions on Metal1 to
+Metal4, its Metal4 supply pins and the Metal5 stripes over it reach its own
+edge, so on the outline they would stand at no spacing from anything that
+the chip or a neighbouring block draws there. The macros keep their rows and
+columns and move by the inset only. Beside each macro the margin is blocked
+for signal routing on Metal1 to Metal5, because with it open the router ran
+wires up the east margin past the macros and overflowed there. The channels
+stay open at both ends. The TopMetal1 stripes end on the die edge, where they
+are the block's supply pins, and the signal pins lie on it.
+
 Timing plan
 ===========
 

@@ -75,6 +75,25 @@ foreach inst $macros {
     }
 }
 
+# MARGIN
+# Beside each macro the strip between core and die takes no signal wire, so routes keep to the spine and
+# the channels, and the channels stay open at both ends.
+set die [$block getDieArea]
+set strips {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] == [$core xMin]} {
+        lappend strips [list [$die xMin] [$box yMin] [$core xMin] [$box yMax]]
+    } else {
+        lappend strips [list [$core xMax] [$box yMin] [$die xMax] [$box yMax]]
+    }
+}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    foreach strip $strips {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$strip
+    }
+}
+
 # KEEP-OUT
 cut_rows -halo_width_x $::macro_halo -halo_width_y $::macro_halo
 

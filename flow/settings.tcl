@@ -1,7 +1,9 @@
 # FLOORPLAN
-set ::core_utilization 0.52            ;# cells and macros over the core, from the first synthesis
+set ::core_utilization 0.52            ;# cells and macros over the die, from the first synthesis
 set ::core_aspect 1.6                  ;# width over height, long edge north
 set ::site CoreSite
+set ::core_inset_rows 1                ;# core inside the die, south and north
+set ::core_inset_sites 15              ;# core inside the die, west and east
 
 # MACROS
 set ::macro_halo 10.0
@@ -84,4 +86,4 @@ set ::corner_capacitance {slow 1.12 fast 0.88}   ;# routed capacitance against t
 set ::antenna_margin 10                ;# percent under the allowed ratios, on a repair
 set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set ::port_buffer sg13g2_buf_4
-set ::eco_setup_margin 0.05
+set ::eco_setup_margin 0.15            ;# sign-off read setup 0.05 ns under the flow in r06

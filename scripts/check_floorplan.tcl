@@ -17,6 +17,8 @@ proc um {value} { expr {$value / double($::dbu)} }
 # From the architecture's floorplan, macro, pin and scan plans.
 set target_utilization 0.52
 set target_aspect 1.6
+set inset_rows 1
+set inset_sites 15
 set halo 10.0
 set back_to_back 20.0
 set channel 100.0
@@ -45,12 +47,23 @@ set core_chains 8
 set ring_chain 8
 
 # OUTLINE
+# The frozen outline is the die. The core stands inside it by whole rows and sites.
+set die_width_um [um [$die dx]]
+set die_height_um [um [$die dy]]
 set width [um [$core dx]]
 set height [um [$core dy]]
-check outline.die_is_core [expr {[$die xMin] == [$core xMin] && [$die yMin] == [$core yMin] &&
-    [$die xMax] == [$core xMax] && [$die yMax] == [$core yMax]}] "die and core [format %.2f $width] x [format %.2f $height] um"
-check outline.aspect [expr {abs($width / $height - $target_aspect) < 0.01}] \
-    "width over height [format %.3f [expr {$width / $height}]], long edge north"
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+set inset_x [expr {$inset_sites * $site_width}]
+set inset_y [expr {$inset_rows * $row_height}]
+check outline.inset [expr {abs([um [expr {[$core xMin] - [$die xMin]}]] - $inset_x) < 0.001 &&
+    abs([um [expr {[$die xMax] - [$core xMax]}]] - $inset_x) < 0.001 &&
+    abs([um [expr {[$core yMin] - [$die yMin]}]] - $inset_y) < 0.001 &&
+    abs([um [expr {[$die yMax] - [$core yMax]}]] - $inset_y) < 0.001 &&
+    $::core_inset_rows == $inset_rows && $::core_inset_sites == $inset_sites}] \
+    "core [format %.2f $width] x [format %.2f $height] um, [format %.2f $inset_x] um inside the west and east edges, [format %.2f $inset_y] um inside the south and north"
+check outline.aspect [expr {abs($die_width_um / $die_height_um - $target_aspect) < 0.01}] \
+    "width over height [format %.3f [expr {$die_width_um / $die_height_um}]], long edge north"
 
 set summary [open $::env(SYNTH_SUMMARY)]
 set synthesis [read $summary]
@@ -61,15 +74,15 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
     }
 }
-set start_utilization [expr {([dict get $synthesis cell_area_um2] + $macro_area) / ($width * $height)}]
+set start_utilization [expr {([dict get $synthesis cell_area_um2] + $macro_area) / ($die_width_um * $die_height_um)}]
 if {[file exists flow/outline.tcl]} {
     source flow/outline.tcl
-    check outline.frozen [expr {abs($core_width - $width) < 0.001 && abs($core_height - $height) < 0.001}] \
-        "frozen at $core_width x $core_height um"
+    check outline.frozen [expr {abs($die_width - $die_width_um) < 0.001 && abs($die_height - $die_height_um) < 0.001}] \
+        "die frozen at $die_width x $die_height um"
 } else {
     check outline.utilization [expr {$start_utilization <= $target_utilization &&
         $start_utilization > $target_utilization - 0.005}] \
-        "synthesis cells and macros fill [format %.4f $start_utilization] of the core"
+        "synthesis cells and macros fill [format %.4f $start_utilization] of the die"
 }
 
 # UTILIZATION
@@ -176,6 +189,31 @@ foreach {name bottom top} $channels {
     check channel.$name [expr {$open_rows > 0 && ![llength $blocked]}] \
         "$open_rows full-width rows, blockages: [expr {[llength $blocked] ? $blocked : "none"}]"
 }
+
+# MARGIN
+# The margin beside each macro takes no signal wire on any signal layer.
+set strips {}
+foreach inst [dict values $macros] {
+    set box [$inst getBBox]
+    if {[$box xMin] == [$core xMin]} {
+        lappend strips [list [$die xMin] [$box yMin] [$core xMin] [$box yMax]]
+    } else {
+        lappend strips [list [$core xMax] [$box yMin] [$die xMax] [$box yMax]]
+    }
+}
+set obstructed {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend obstructed [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set open_strips 0
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    foreach strip $strips {
+        if {[list $layer {*}$strip] ni $obstructed} { incr open_strips }
+    }
+}
+check margin.routing [expr {$open_strips == 0}] \
+    "[llength $strips] strips on Metal1 to Metal5, $open_strips left open"
 
 # KEEP-OUTS
 # No row reaches into a macro's halo. Cells are held to it once they stand in the rows.
