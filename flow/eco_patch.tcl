@@ -401,6 +401,8 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 repair_design
+# The add and clip come in as small cells at the end of a long path, so setup is repaired on the patch too.
+repair_timing -setup -setup_margin $::eco_setup_margin
 detailed_placement
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
