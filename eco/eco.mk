@@ -125,15 +125,27 @@ eco-xcheck: $(ECO_NETLIST) $(ECO_RTL_FILES)
 	$(call run_check,four-state reset check on the changed RTL,$(ECO_XCHECK_RTL),$(ECO_TESTS)/xcheck_rtl.log,xcheck_rtl)
 	$(call run_check,four-state reset check on the changed netlist,$(ECO_XCHECK_NETLIST),$(ECO_TESTS)/xcheck_netlist.log,xcheck_netlist)
 
-eco-tests: eco-scan-shift eco-xcheck
+# The ECO package's abstract comes from the view rules in a make of their own, as for eco-views, asked
+# for that one file.
+.PHONY: eco-abstract eco-outline-shapes
+ECO_VIEW_SETTINGS = VIEW_DIR=$(ECO_BUILD)/views VIEW_DB=$(ECO_FINAL) VIEW_DB_STAMP=$(ECO_SUMS)/15_patch.out \
+	VIEW_DEF=$(ECO_DEF) VIEW_GDS=$(ECO_GDS) VIEW_REVISION=eco LOGS=$(ECO_LOGS)
+ECO_ABSTRACT := $(ECO_BUILD)/views/$(TOP).lef
+
+eco-abstract: $(ECO_SUMS)/15_patch.out
+	@$(MAKE) --no-print-directory $(ECO_ABSTRACT) $(ECO_VIEW_SETTINGS)
+
+eco-outline-shapes: $(ECO_DEF) $(ECO_GDS) eco-abstract
+	$(call run_check,DEF and abstract of the ECO revision inside the die,$(call OUTLINE_LAYOUT,$(ECO_DEF),$(ECO_ABSTRACT)),$(ECO_TESTS)/outline_layout.log,outline_shapes)
+	$(call run_check,GDS of the ECO revision inside the die,$(call OUTLINE_GDS,$(ECO_GDS),$(ECO_DEF)),$(ECO_TESTS)/outline_gds.log,outline_shapes)
+
+eco-tests: eco-scan-shift eco-xcheck eco-outline-shapes
 
 # HAND-OFF VIEWS OF THE ECO REVISION
 # The base revision's view rules and check, on the patched database and in a folder of its own.
 .PHONY: eco-views
 eco-views: $(ECO_SUMS)/15_patch.out $(ECO_DEF) $(ECO_GDS)
-	@$(MAKE) --no-print-directory views VIEW_DIR=$(ECO_BUILD)/views VIEW_DB=$(ECO_FINAL) \
-		VIEW_DB_STAMP=$(ECO_SUMS)/15_patch.out VIEW_DEF=$(ECO_DEF) VIEW_GDS=$(ECO_GDS) VIEW_REVISION=eco \
-		LOGS=$(ECO_LOGS)
+	@$(MAKE) --no-print-directory views $(ECO_VIEW_SETTINGS)
 
 # SIGN-OFF OF THE ECO REVISION
 # The whole sign-off of the patched layout runs beside the base revision's, and the ECO's own proof and

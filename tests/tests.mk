@@ -1,7 +1,7 @@
 # OWN CHECKS
 # Each prints FIGURE and CHECK lines and fails unless its log holds a PASS line from a clean exit.
-.PHONY: tests turnaround xcheck xcheck-rtl xcheck-netlist scan-shift
-tests: turnaround xcheck scan-shift
+.PHONY: tests turnaround xcheck xcheck-rtl xcheck-netlist scan-shift outline-shapes
+tests: turnaround xcheck scan-shift outline-shapes
 
 TESTS := $(BUILD)/tests
 TEST_SECONDS := 300
@@ -97,3 +97,17 @@ SCAN_SHIFT = $(call four_state_gates,$(TESTS)/scan,scan_tb,\
 
 scan-shift: $(TESTS)/scan_lengths
 	$(call run_check,scan shift through every chain and one capture,$(SCAN_SHIFT),$(TESTS)/scan.log,scan_shift,'CHECK scan_capture PASS')
+
+# OUTLINE
+# Every shape of the routed DEF, the abstract and the merged GDS lies inside the DEF's die, and a shape
+# on the edge counts as inside. Arguments: DEF and abstract, or GDS and DEF.
+OUTLINE_LAYOUT = OUTLINE_DEF=$(1) OUTLINE_LEF=$(2) $(VIEW_CHECK_RUN) scripts/check_outline.tcl
+OUTLINE_GDS = klayout -zz -rd design=$(TOP) -rd gds_file=$(1) -rd def_file=$(2) \
+	-rd layer_file=$(PLATFORM_DIR)/sg13g2.lyp -r scripts/check_outline_gds.py
+
+# The abstract is the hand-off package's, which flow/views.mk writes.
+OUTLINE_ABSTRACT := $(BUILD)/views/$(TOP).lef
+
+outline-shapes: $(FINAL_DEF) $(FINAL_GDS) $(OUTLINE_ABSTRACT)
+	$(call run_check,DEF and abstract inside the die,$(call OUTLINE_LAYOUT,$(FINAL_DEF),$(OUTLINE_ABSTRACT)),$(TESTS)/outline_layout.log,outline_shapes)
+	$(call run_check,GDS inside the die,$(call OUTLINE_GDS,$(FINAL_GDS),$(FINAL_DEF)),$(TESTS)/outline_gds.log,outline_shapes)
