@@ -21,7 +21,7 @@ layers = ["TopMetal1", "TopVia1"]
 except = [
     "u_threshold.offset_alpha*",
     "u_threshold.offset_beta*",
-    "rebuffer6034",
+    "rebuffer6161",
     "u_threshold._240_",
     "u_threshold._241_",
     "u_threshold._371_",
