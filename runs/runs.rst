@@ -85,3 +85,13 @@ Runs
      - 0 router violations, 0 DRC markers
      - 1.375, 1.376
      - 81,092, 81,211
+   * - r07 (core inset inside the die, six trials)
+     - 11baf7a, 2ede716
+     - GDS, flow timing only
+     - +0.149 (flow)
+     - 0
+     - +0.068 (flow)
+     - 25 tracks on 20 edges (global route)
+     - 0 router violations, DRC not run
+     - 1.368
+     - 80,647
