@@ -179,6 +179,89 @@ Each was worked on the design as it stood, with the test or run named below.
        number of copies and during a copy, each checked at the ports of the
        next pictures
 
+Review of the outline inset
+===========================
+
+Release 1.0.1 moves the core, rows and macros inside the frozen die
+(specification, section Floorplan). That section was reviewed the same way,
+against the requirements, the plan, its floorplan note and the kit's LEFs,
+before the release run. Eight cases were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - The TopMetal1 stripes still end on the outline, so a neighbour's VSS
+       stripe ending on the shared edge 1.0 um beside a VDD stripe breaks the
+       1.64 um rule, and the plan's claim that the chip needs no margin of
+       its own is false on TopMetal1.
+     - medium
+     - The stripes are the block's supply pins and end on the edge by
+       design. The plan now limits the margin claim to every shape but the
+       pins, and the integration notes ask the chip for its own TopMetal1
+       spacing from the stripe ends.
+     - the outline check of ``make tests`` (on the edge counts as inside)
+   * - DR-16
+     - The west pins and the TopMetal1 stripes are placed from the core and
+       the macros, so the inset moves all 90 west pins (by up to 3.36 um) and
+       every stripe (7.2 um), although the die is frozen.
+     - medium
+     - Kept, and listed in the integration notes. Pins and stripes held at
+       release 1.0's places raised the global-route overflow to 48 tracks,
+       and pins held alone left the ECO revision 0.473 ns short of setup.
+     - run r07, trials with pins and stripes held
+   * - DR-17
+     - The threshold fence (7,360 um2, filled to 0.50) cannot take the ECO's
+       ten flops and 80 gates under 0.60: at least 0.645.
+     - medium
+     - Not changed. The patch places what the fence cannot take next to it,
+       and the ECO revision's timing and disturbance are what decide.
+     - run r08, ECO revision: setup, index slack and cells added
+   * - DR-18
+     - TopMetal1 covers 5.8% of the block against the rule deck's minimum
+       density of 25%, and no fill or fill keep-off is planned, so fill
+       drawn up to the edge would undo the margin.
+     - medium
+     - Open. Sign-off's DRC does not check density, and the block has no
+       metal fill. Listed in the README and the integration notes.
+     - not covered
+   * - DR-19
+     - The 3.78 um shift is not a multiple of the 7.2 um routing cell, so the
+       channels' edges fall at new places in their routing cells, the case
+       that the plan blames for the overflow at 4 sites.
+     - low
+     - Measured: two rows raised the overflow, one row kept it at 25 tracks.
+     - run r07, inset trials
+   * - DR-20
+     - Figures predating the inset: north band 694.6 um (now 687.0), spine
+       873.0 um (858.6), pin pitches of an older outline, 66,660 cells in
+       one document and 66,820 in another, utilization over the die or the
+       core left unsaid.
+     - low
+     - Corrected in the floorplan note. The 52% sized the die; the core now
+       holds 52.6%.
+     - the floorplan note, section Outline and Pins
+   * - DR-21
+     - "Nothing reaches past the core edge" is false west and east: the
+       cells' NWell overhangs by 0.39 um. The macros' Metal4 supply pins stop
+       4.26 um short of their edges, so they do not reach the outline.
+     - low
+     - Wording corrected. The margins still hold: 7.2 - 0.39 = 6.81 um and
+       3.78 - 0.39 = 3.39 um.
+     - the outline check of ``make tests`` (GDS part)
+   * - DR-22
+     - The ECO's ten flops make chain 0 ten flops longer than the others,
+       against the plan's balance within one flop.
+     - low
+     - Stated as an exception in the specification, section ECO revision.
+     - the scan check of ``make eco-tests``
+
 Coverage on release 1.0
 =======================
 

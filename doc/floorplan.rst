@@ -14,7 +14,7 @@ every object by query and take no size typed in.
 
 .. figure:: images/mbrec_routed_large.png
 
-   The routed layout of run r06, drawn by ``make picture`` without wires and
+   The routed layout of run r08, drawn by ``make picture`` without wires and
    supply grid. Macro rows R1 to R5 stand in the west and east columns, with
    channel A above R3 and channel B above R5. Cells are coloured by unit.
    Only flops, ties and clock gates keep their unit in their name, so every
@@ -81,9 +81,16 @@ is then 2447.52 x 1530.90 um, and the frozen RTL's cells and macros fill
      - 2461.92 x 1538.46
      - 694.6
      - 873.0
+   * - The same outline, core inset (release 1.0.1)
+     - 1,080,003
+     - 889,114
+     - 2461.92 x 1538.46 (core 2447.52 x 1530.90)
+     - 687.0
+     - 858.6
 
-The frozen RTL synthesizes to 66,660 cells, more than twice the planned
-31,000. At RTL freeze ``make outline`` copied the sides that the floorplan
+The north band and the spine are measured between the macros' halos. The
+frozen RTL synthesized to 66,660 cells at RTL freeze and to 66,820 with the
+fixes of the second design review, more than twice the planned 31,000. At RTL freeze ``make outline`` copied the sides that the floorplan
 computed into ``flow/outline.tcl``, and the floorplan now takes them from
 there.
 
@@ -168,39 +175,42 @@ the north (west edge).
      - Metal4
      - coefficients, parameters
      - 100
-     - 6.65
+     - 6.63
      - 5.47
    * - North, middle third
      - Metal4
      - reference request and data
      - 164
-     - 4.04
+     - 4.03
      - 3.32
    * - North, east third
      - Metal4
      - pixel output
      - 162
-     - 4.09
+     - 4.08
      - 3.36
    * - West, north band
      - Metal3
      - ring, clocks, resets, scan
-     - 89
-     - 6.38
+     - 90
+     - 6.21
      - 3.87
 
 Each part's pins are spread evenly over the middle 80% of its span and put on
 the layer's own tracks. The west stretch runs from the top of R1's halo to the
-north edge. The narrowest pitch at the plan estimate is still over six Metal4
-tracks.
+north edge, so with the core inset of release 1.0.1 the west pins moved north
+by 0.42 to 3.36 um. The north pins kept their places. The narrowest pitch at
+the plan estimate is still over six Metal4 tracks.
 
 Power grid
 ==========
 
 - Metal1 rails of 0.44 um follow every row.
 - TopMetal1 stripes of 2.2 um cross the whole block, a VDD and a VSS every
-  75.6 um. They are the block's only supply pins, and TopMetal2 stays empty
-  for the chip.
+  75.6 um, the first 13.6 um from the core's west edge. They end on the die's
+  north and south edges and are the block's only supply pins, and TopMetal2
+  stays empty for the chip. With the core inset of release 1.0.1 they moved
+  7.2 um east.
 - Over each macro, Metal5 stripes of 1.2 um cross its Metal4 supply pins and
   meet the TopMetal1 stripes. A 256x64 macro has VDD!, the periphery supply,
   in its lowest 38.8 um as drawn and VDDARRAY! above 45.5 um, so its stripes
@@ -238,9 +248,10 @@ mouth, do they reach the full 15 Metal2 and 17 Metal3 tracks.
 The global router keeps a share of each layer's capacity back for detailed
 routing: 30% of Metal1 and 50% of Metal2, which carry the pin access, 15% of
 Metal4, and only 10% of Metal3 and 5% of Metal5, since the mouths need nearly
-all of their tracks. It still ends 51 tracks over that adjusted capacity on 41
-gcell edges, all at the east mouth of channel B and none over the physical
-tracks, and detailed routing finishes there without violations. We measured
+all of their tracks. In r08 it still ends 25 tracks over that adjusted
+capacity on 20 gcell edges, along the spine's east edge beside the pin edges
+of ``u_line_y1``, ``u_line_y0``, ``u_work`` and ``u_win1``, none over the
+physical tracks, and detailed routing finishes there without violations. We measured
 the alternatives on the same RTL:
 
 .. list-table:: Global route overflow at the east mouths
@@ -279,9 +290,10 @@ parameter input register ``u_seq.param_data_q``, each in a fence sized for a
 density of 0.50, so that the ECO's cells fit in under 0.60.
 
 - The threshold fence lies in channel B, from the west end of ``u_line_y2``
-  and ``u_line_y1`` along their pin edges (now 92 x 80 um for 235 cells).
+  and ``u_line_y1`` along their pin edges (92.4 x 80.3 um for 237 cells in
+  r08).
 - The parameter fence lies against the north edge under the parameter pins
-  (now 220 x 19 um for 32 flops).
+  (218.9 x 18.9 um for 32 flops in r08).
 
 Placement aims at a density of 0.60 everywhere else. The flow also bounds the
 paths into the threshold index registers 2.5 ns under the period, which only

@@ -469,22 +469,27 @@ die by an inset in whole rows and sites, derived from the grid's own shapes:
   draws up to the outline keeps its spacing from ours without a margin of
   its own. North and south that is 0.63 + 1.64 = 2.27 um, so one row of
   3.78 um, which leaves 3.15 um.
-* At the west and east edges nothing reaches past the core edge, but the
-  rails end on it and the macros stand flush with it, so the core edge needs
-  the 1.64 um alone, 4 sites. We take 15 sites (7.2 um), one global-routing
+* At the west and east edges the rails end on the core edge and the macros
+  stand flush with it, and the standard cells' own layouts overhang their
+  outlines by up to 0.39 um (NWell), so 4 sites (1.92 um) would do. We take 15 sites (7.2 um), one global-routing
   cell, so that the inner edges of both macro columns keep their places on
   the router's grid. At 4 sites both fell inside a routing cell and the
   overflow at the spine's east edge rose from 25 to 80 tracks.
 
 A macro edge never lies on the outline. A macro's obstructions on Metal1 to
-Metal4, its Metal4 supply pins and the Metal5 stripes over it reach its own
-edge, so on the outline they would stand at no spacing from anything that
-the chip or a neighbouring block draws there. The macros keep their rows and
+Metal4 reach its own edge, and the grid's Metal5 stripes run across it, so
+on the outline they would stand at no spacing from anything that the chip or
+a neighbouring block draws there. The macros keep their rows and
 columns and move by the inset only. Beside each macro the margin is blocked
 for signal routing on Metal1 to Metal5, because with it open the router ran
 wires up the east margin past the macros and overflowed there. The channels
 stay open at both ends. The TopMetal1 stripes end on the die edge, where they
-are the block's supply pins, and the signal pins lie on it.
+are the block's supply pins, and the signal pins lie on it. Like any pin they
+need the chip's own spacing, so the spacing margin above holds for every
+other shape. The pin spans and the stripes' offset count from the core and
+the macros, so with the inset the west pins moved north by 0.42 to 3.36 um
+and the stripes 7.2 um east of their places in release 1.0. The north pins
+did not move.
 
 Timing plan
 ===========
@@ -551,8 +556,11 @@ the changed RTL decides, and it failed once on a reused net whose function
 differed from the new one in a rare case, which the support test now rejects.
 
 Every base cell is locked while the new cells are legalized, and repair may
-buffer only the patch's own nets. A new flop takes its clock from a leaf with
+buffer and size only the patch's own cells and nets, for slew, load and
+setup. A new flop takes its clock from a leaf with
 a free slot near it, and its reset and scan enable from nets of the same
 source as its twin, an existing register that the new netlist clocks and
 resets alike. The ten flops follow ``index_valid`` in chain 0, which becomes
-ten flops longer than the others. Run r05 gives the figures.
+ten flops longer than the others. The base's balance within one flop is not
+kept there, because spreading the ten flops over other chains would restitch
+base cells far from the change. Runs r05 and r08 give the figures.

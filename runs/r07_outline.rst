@@ -1,6 +1,6 @@
-======================================================
+====================================================
 r07: every shape inside the outline, judged at route
-======================================================
+====================================================
 
 Release 1.0 put supply geometry outside the block's outline. The die was the
 core, so the Metal1 rails of the first and last rows were centred on the
@@ -134,6 +134,47 @@ the slow corner (setup) and the fast corner (hold), not sign-off's.
   routed repair stage now takes setup to 0.15 ns, and the kept layout ended
   at +0.149 ns.
 
+Pins and supply stripes
+=======================
+
+With the core inset, the west pins, whose span starts at the top of R1's
+halo, move north by 0.42 to 3.36 um (90 pins), and the TopMetal1 stripes,
+whose offset counts from the core, move 7.2 um east. The north pins keep
+their places. Two more trials kept them where release 1.0 had them, on the
+kept inset and margin blockage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Overflow at global route
+     - Setup, routed (ns)
+     - Hold, routed (ns)
+     - ECO revision, index slack (ns)
+   * - Pins and stripes as in release 1.0
+     - 48 tracks, 43 edges
+     - +0.156
+     - +0.081
+     - not run
+   * - Pins as in release 1.0, stripes with the core
+     - 9 tracks, 9 edges
+     - +0.195
+     - +0.062
+     - -0.473
+   * - Pins and stripes with the core (kept)
+     - 25 tracks, 20 edges
+     - +0.149
+     - +0.068
+     - +0.199
+
+With the stripes at their old places, the stripe at x = 1676.8 um stands
+6.6 um inside channel B's east part, and its via stacks on the channel's
+rows took horizontal tracks at the channel's west mouth, where most of the
+overflow lay. With the pins frozen and the stripes moved, the ECO's patch
+ended with slews up to 0.66 ns on its own nets, and repair could not close
+the index path. We kept the layout whose ECO closes, and the integration
+notes list the moves.
+
 ECO revision
 ============
 
@@ -156,6 +197,10 @@ threshold index +0.199 ns, with 34 repair buffers (r05: 32).
 Not done
 ========
 
-* The 2-row trial was judged at global route and not routed.
+* The 2-row trial was judged at global route and not routed, and the ECO
+  revision was not built on the trial with pins and stripes as in release
+  1.0.
+* Why the ECO's patch on the trial with frozen pins placed its cells so far
+  apart was not looked into.
 * The trials' figures are the flow's. Sign-off figures for the kept layout
   are in r08.
