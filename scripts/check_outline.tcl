@@ -11,20 +11,7 @@ foreach file [list $def $lef] {
     }
 }
 
-# A reader that meets something it can't place warns and goes on without it, so a warning is a fault here.
-proc read_cleanly {what body} {
-    sta::redirect_string_begin
-    set status [catch {uplevel 1 $body} result]
-    set messages [sta::redirect_string_end]
-    if {$status} {
-        lappend ::failures "$what: $result"
-    }
-    foreach line [split $messages "\n"] {
-        if {[regexp {WARNING|ERROR|Error} $line]} {
-            lappend ::failures "$what: $line"
-        }
-    }
-}
+source scripts/read_cleanly.tcl
 
 # SHAPES
 # Every shape goes through tally with its layer, its owner (a net, pin or cell) and its box in database
