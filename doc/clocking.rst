@@ -52,7 +52,7 @@ at every register clock pin, midway between early and late arrival, at each
 corner. Clock gates are left out, because they are branch points of the
 tree. A macro's offset is its own arrival less the mean arrival of the
 registers of its wrapper, which drive its inputs and capture its output. The
-figures below are from the final routed database of run r06. Its parasitics are
+figures below are from the final routed database of run r08. Its parasitics are
 extracted with the kit's via resistances, and the capacitance is taken 12%
 up at the slow corner and 12% down at the fast one, as sign-off takes it.
 
@@ -69,31 +69,31 @@ up at the slow corner and 12% down at the fast one, as sign-off takes it.
    * - ``clk``
      - slow
      - 11,526
-     - 2.015
-     - 2.144
-     - 2.292
-     - 0.277
+     - 1.906
+     - 1.991
+     - 2.177
+     - 0.272
    * - ``clk``
      - fast
      - 11,526
-     - 0.878
-     - 0.943
-     - 1.044
-     - 0.166
+     - 0.824
+     - 0.870
+     - 0.995
+     - 0.170
    * - ``ring_clk``
      - slow
      - 125
-     - 0.493
-     - 0.497
-     - 0.500
-     - 0.008
+     - 0.565
+     - 0.569
+     - 0.573
+     - 0.007
    * - ``ring_clk``
      - fast
      - 125
-     - 0.221
-     - 0.225
-     - 0.228
-     - 0.007
+     - 0.240
+     - 0.245
+     - 0.249
+     - 0.009
 
 .. list-table:: Macro clock against its wrapper's registers (ns)
    :header-rows: 1
@@ -102,43 +102,43 @@ up at the slow corner and 12% down at the fast one, as sign-off takes it.
      - Slow
      - Fast
    * - ``u_fetch.u_win0``
-     - -0.571
-     - -0.251
+     - -0.513
+     - -0.233
    * - ``u_fetch.u_win1``
-     - -0.362
-     - -0.099
+     - -0.386
+     - -0.126
    * - ``u_intra.u_above_y``
      - -0.512
      - -0.221
    * - ``u_intra.u_above_c``
-     - -0.540
-     - -0.229
+     - -0.508
+     - -0.218
    * - ``u_recon.u_work``
-     - -0.549
-     - -0.237
-   * - ``u_dbk.u_line_y0``
-     - -0.536
-     - -0.229
-   * - ``u_dbk.u_line_y1``
-     - -0.545
+     - -0.542
      - -0.232
+   * - ``u_dbk.u_line_y0``
+     - -0.545
+     - -0.234
+   * - ``u_dbk.u_line_y1``
+     - -0.581
+     - -0.241
    * - ``u_dbk.u_line_y2``
-     - -0.543
-     - -0.231
+     - -0.577
+     - -0.240
    * - ``u_dbk.u_line_c0``
-     - -0.592
-     - -0.270
+     - -0.498
+     - -0.213
    * - ``u_dbk.u_line_c1``
-     - -0.594
-     - -0.271
+     - -0.496
+     - -0.216
 
 The offset is built at the slow corner and shrinks with the cell delays at the
-fast one. On the placement estimates the tree stage measures 0.091 ns of skew
-on ``clk`` at the slow corner and a mean insertion delay of 2.201 ns. The
-routed wires are less even than the estimate, so the skew grows to 0.277 ns.
-``u_fetch.u_win1`` keeps the smallest offset (-0.362 ns at slow), and its
+fast one. On the placement estimates the tree stage measures 0.101 ns of skew
+on ``clk`` at the slow corner and a mean insertion delay of 1.990 ns. The
+routed wires are less even than the estimate, so the skew grows to 0.272 ns.
+``u_fetch.u_win1`` keeps the smallest offset (-0.386 ns at slow), and its
 read paths still pass. Sign-off's clock checks pass on this layout, and setup
-at the slow corner meets with 0.170 ns to spare. The tree builder's own repair of a routed tree
+at the slow corner meets with 0.156 ns to spare. The tree builder's own repair of a routed tree
 took the skew it counts (macros and clock gates included) from 0.73 to
 0.67 ns and gained 0.02 ns of setup for 0.01 ns of hold and 850 changed clock
 cells, so the flow does without it.
@@ -150,18 +150,20 @@ After detailed routing the flow extracts the wires with the kit's rules and
 the via resistances of its technology LEF. The slow corner then reads the
 capacitance 12% up and the fast one 12% down, as sign-off does. The last
 stage (``flow/eco.tcl``) repairs only what fails on that extraction: setup
-is taken to 0.05 ns, hold to 0, and every input port is left with a buffer
+is taken to 0.15 ns, hold to 0, and every input port is left with a buffer
 as its only load. Only the nets that change are routed again.
 
 The stages estimate wires from the placement or the global routes, with the
 platform's per-layer values, and read long wires as faster than the
 extraction does. In r03 the last stage therefore found 4 ends up to 0.10 ns
-late and closed them by resizing 3 cells. In r06 it found none, and only put
-a buffer in front of the loads of one input port. The slack into the threshold index registers
+late and closed them by resizing 3 cells. In r08 it found +0.100 ns at the
+slow corner, under the 0.15 ns margin that covers the difference to
+sign-off's figure, and took it to +0.149 ns. It also put a buffer in front of
+the loads of one input port. The slack into the threshold index registers
 (``index_alpha`` and ``index_beta``) is the one that the ECO needs, at least
 2.5 ns at the slow corner.
 
-.. list-table:: Slow-corner setup, fast-corner hold and index slack by stage, run r06 (ns)
+.. list-table:: Slow-corner setup, fast-corner hold and index slack by stage, run r08 (ns)
    :header-rows: 1
 
    * - Stage
@@ -169,24 +171,24 @@ a buffer in front of the loads of one input port. The slack into the threshold i
      - Hold
      - Index slack
    * - Detailed placement (ideal clock)
-     - 0.404
+     - 0.253
      -
-     - 3.085
+     - 3.098
    * - Clock tree
-     - 0.480
+     - 0.495
      - 0.100
-     - 3.180
+     - 3.081
    * - Global route
-     - 0.617
-     - 0.100
-     - 3.591
+     - 0.554
+     - 0.096
+     - 3.079
    * - Final, extracted
-     - 0.222
-     - 0.073
-     - 3.420
+     - 0.149
+     - 0.068
+     - 3.133
    * - Sign-off
-     - 0.170
-     - 0.070
+     - 0.156
+     - 0.064
      -
 
 ECO provisions
@@ -195,5 +197,5 @@ ECO provisions
 The ECO's ten flops join existing leaves of ``clk`` near the threshold logic.
 The report counts the leaf nets whose driver stands within 60 um of the
 threshold fence and the pins that each could still take under the limit of
-8. In r06, 17 such leaves have 52 free pins, against the 12 that the
+8. In r08, 15 such leaves have 33 free pins, against the 12 that the
 ECO needs.

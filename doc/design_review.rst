@@ -262,11 +262,11 @@ before the release run. Eight cases were shown.
      - Stated as an exception in the specification, section ECO revision.
      - the scan check of ``make eco-tests``
 
-Coverage on release 1.0
-=======================
+Coverage on release 1.0.1
+=========================
 
 Each case is covered on the release commit by the test or run below. The
-results are those of run r06, the release run, in which ``make signoff`` and
+results are those of run r08, the release run, in which ``make signoff`` and
 ``make release`` ran both revisions from a clean checkout.
 
 .. list-table::
@@ -275,7 +275,7 @@ results are those of run r06, the release run, in which ``make signoff`` and
 
    * - Id
      - Test or run
-     - Result in r06
+     - Result in r08
    * - DR-1
      - bench run ``deblock`` and the occupancy assertions of ``mbrec_dbk``,
        which every bench run carries
@@ -302,11 +302,11 @@ results are those of run r06, the release run, in which ``make signoff`` and
    * - DR-7
      - slack into ``index_alpha`` and ``index_beta``, reported by the last
        flow stage and by the ECO stage
-     - 3.420 ns in the base, 0.271 ns with the ECO's add and clip in place
+     - 3.133 ns in the base, 0.199 ns with the ECO's add and clip in place
    * - DR-8
      - the cell count of synthesis and of the routed layout, and the
        sign-off size check
-     - 66,820 and 81,092 cells; size check passed; the estimate stays an
+     - 66,820 and 80,647 cells; size check passed; the estimate stays an
        open item
    * - DR-9
      - the runs of DR-3 and DR-4, and the occupancy assertions of DR-1
@@ -328,3 +328,29 @@ results are those of run r06, the release run, in which ``make signoff`` and
    * - DR-14
      - bench run ``ring_reset``
      - passed in both revisions
+   * - DR-15
+     - the outline check of ``make tests`` and ``make eco-tests``
+     - passed: no shape of the DEF, the abstract or the GDS outside the die
+       in either revision
+   * - DR-16
+     - run r07, trials with pins and stripes held at release 1.0's places
+     - kept as moved; the integration notes list the moves
+   * - DR-17
+     - the ECO revision's sign-off (slack, frozen and goals checks)
+     - setup +0.168 ns, 143 cells added or moved, frozen check passed
+   * - DR-18
+     - none
+     - open: density is not checked
+   * - DR-19
+     - run r07, inset trials
+     - 25 tracks on 20 edges at global route in r08
+   * - DR-20
+     - the floorplan note
+     - corrected; no run
+   * - DR-21
+     - the GDS part of the outline check
+     - 0 of 63,601,400 GDS shapes outside the die in the base, 0 of
+       63,617,352 in the ECO revision
+   * - DR-22
+     - the scan check of ``make eco-tests``
+     - passed, chain 0 at 1,450 flops

@@ -10,7 +10,7 @@ so its abstract can replace the base one without a change at the top. These
 notes list what the chip must provide and what it must know about the block.
 The ports and their behaviour are specified in *mbrec port interface*.
 
-Every figure below comes from run r06, the release run, and holds for both
+Every figure below comes from run r08, the run of release 1.0.1, and holds for both
 revisions unless a revision is named.
 
 Package
@@ -81,8 +81,8 @@ Revisions
      - 1,441 flops (chain 4: 1,440), 125 flops
      - unchanged
    * - Cells
-     - 81,092
-     - 81,211 (142 added, 23 removed, none moved)
+     - 80,647
+     - 80,767 (143 added, 23 removed, none moved)
 
 Physical
 ========
@@ -91,13 +91,28 @@ Physical
   pinned on Metal4 along the north edge and on Metal3 along the north part of
   the west edge. TopMetal2 is left to the chip.
 * VDD and VSS are pinned on the block's TopMetal1 stripes, which the chip
-  joins from TopMetal2. The static drop inside the block was 0.22% on VDD and
-  0.13% on VSS at the workload's power (87.3 mW, typical corner), with every
+  joins from TopMetal2. The static drop inside the block was 0.07% on VDD and
+  0.08% on VSS at the workload's power (85.7 mW, typical corner), with every
   stripe fed, so almost all of the 3% budget is left to the chip's grid. The
   chip's own drop adds to these.
-* The grid's stripes and rails reach 0.63 um past the north and south edges of
-  the die, and the abstract's supply pins and obstructions follow them. The
-  chip's placement must keep that margin clear of other supply shapes.
+* Every shape of the block lies inside its outline, in the GDS, the DEF and
+  the abstract (``make tests`` checks all three). Only the TopMetal1 supply
+  stripes and the signal pins reach the edge. The core stands one row
+  (3.78 um) inside the north and south edges and 15 sites (7.2 um) inside the
+  west and east edges, so the nearest grid shapes, the TopMetal1 pads of the
+  edge rows' via stacks, keep 3.15 um from the north and south edges, and the
+  rails and macros 7.2 um from the west and east edges. Signal wires keep
+  4.9 um from the south edge and 8.6 um from the east edge, and come up to
+  0.4 um of the north edge and of the west edge's pin stretch, where they
+  reach the pins. The abstract blocks the whole outline on Metal1 to Metal5,
+  so the chip may route and fill up to the outline on those layers, and on
+  TopMetal1 and TopMetal2 up to its own spacing from the stripes.
+* Against release 1.0, the outline and the north pins are unchanged. The 90
+  west pins moved north by 0.42 to 3.36 um, and the TopMetal1 stripes moved
+  7.2 um east, because both are placed from the core and the macros, which
+  now stand inside the die. The chip's routes to the west pins and its
+  TopMetal2 connections to the stripes must be made again from the new
+  abstract.
 
 Timing
 ======
@@ -108,10 +123,10 @@ Timing
   leaves out exceptions with ``-to``. The chip must keep its own bound on
   those two clocks.
 * Insertion delay of ``clk`` from the port to the register clock pins is
-  2.144 ns mean and 2.292 ns maximum at the slow corner, and 0.943 ns mean and
-  1.044 ns maximum at the fast one. The macros are clocked 0.36 to 0.59 ns
-  ahead of the registers at the slow corner. ``ring_clk`` has 0.497 ns at slow
-  and 0.225 ns at fast, with under 0.01 ns of skew. The port budgets count
+  1.991 ns mean and 2.177 ns maximum at the slow corner, and 0.870 ns mean and
+  0.995 ns maximum at the fast one. The macros are clocked 0.39 to 0.58 ns
+  ahead of the registers at the slow corner. ``ring_clk`` has 0.569 ns at slow
+  and 0.245 ns at fast, with under 0.01 ns of skew. The port budgets count
   from the mean arrival at the registers.
 * Every input was closed as driven by ``sg13g2_buf_4`` and every output
   loaded with 20 fF.
