@@ -95,3 +95,13 @@ Runs
      - 0 router violations, DRC not run
      - 1.368
      - 80,647
+   * - r08 (release 1.0.1, both revisions)
+     - 83bb75e
+     - GDS, whole sign-off and release bars
+     - +0.156, +0.168 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 25 tracks on 20 edges (global route)
+     - 0 router violations, 0 DRC markers
+     - 1.368, 1.369
+     - 80,647, 80,767
