@@ -84,6 +84,13 @@ Revisions
      - 80,647
      - 80,767 (143 added, 23 removed, none moved)
 
+The ECO revision holds one cell that drives nothing: ``hold24549``, a delay
+cell of the base that fed the scan input of ``u_threshold.thr_beta[4]``
+before the ECO's ten flops took that place in chain 0. Its output net has no
+wire and is missing from the ECO package's SPEF files, and the package's
+read-back fails on it. The chip's tools may report the cell as having no
+load. It takes 14.5 um2 and costs leakage only.
+
 Physical
 ========
 

@@ -195,6 +195,46 @@ Against release 1.0
   place did not move: the spine's east edge beside the pin edges of
   ``u_line_y1``, ``u_line_y0``, ``u_work`` and ``u_win1``.
 
+Packages
+========
+
+The hand-off packages of both revisions were written from r08's databases at
+the release commit, 5f079f2, on the same checkout (``make views RUN=r08`` and
+``make eco-views RUN=r08``). Between the run's commit and the release only
+the documents, the records, the pending rows and one procedure that the
+checks share changed, and no stage of the flow ran again: the checksums of
+every database, netlist, DEF and GDS were still those taken after the build.
+Each package holds 21 files (about 760 MB), and the clock report in it gives
+the figures of the clocking note.
+
+.. code-block:: text
+
+   # mbrec hand-off views, base revision
+   # run r08
+   # commit 5f079f244e42260afa1df07fb9d69dacfebe0a17
+   view check: every part passed
+   views exit 0 after 240 s
+
+   # mbrec hand-off views, eco revision
+   FIGURE view_spef_slow_unannotated_drivers 1
+   CHECK view_layout FAIL (3 faults)
+   eco-views exit 2 after 241 s
+
+The base package passed its read-back. The ECO revision's failed on one cell
+that drives nothing: ``hold24549``, a delay cell of the base that fed the scan
+input of ``u_threshold.thr_beta[4]``, the register after ``index_valid`` in
+chain 0. The ECO script puts its ten flops after ``index_valid`` and moves
+that scan input to the last of them, so the delay cell's output net keeps no
+load, is not routed, and is missing from every SPEF. Sign-off's checks do not
+look for a driver without a load, and the equivalence proof, the scan check
+and the frozen check passed. The fix is to start the new flops from the scan
+input's old net, so that the delay cell stays in the path, but it changes the
+ECO layout, which would then need its sign-off again (about two hours), so it
+is not in this release. The row ``eco_package_readback`` in
+``signoff/pending`` keeps it. Every other part of the ECO package read back
+(abstracts, netlists, constraints, database, GDS, manifest), and its timing
+reports give setup +0.161 ns and hold +0.068 ns on the flow's extraction.
+
 Not checked
 ===========
 
