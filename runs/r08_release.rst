@@ -230,7 +230,10 @@ look for a driver without a load, and the equivalence proof, the scan check
 and the frozen check passed. The fix is to start the new flops from the scan
 input's old net, so that the delay cell stays in the path, but it changes the
 ECO layout, which would then need its sign-off again (about two hours), so it
-is not in this release. The row ``eco_package_readback`` in
+is not in this release. A trial of that change on r08's base, with the
+ECO script otherwise the same, kept the cell in the chain but left only
++0.003 ns into the index registers in the flow (r08: +0.199 ns), so the fix
+needs more than that one line. The row ``eco_package_readback`` in
 ``signoff/pending`` keeps it. Every other part of the ECO package read back
 (abstracts, netlists, constraints, database, GDS, manifest), and its timing
 reports give setup +0.161 ns and hold +0.068 ns on the flow's extraction.

@@ -111,7 +111,8 @@ Open at this release, each with its figure and cause:
   unrouted and missing from the ECO package's SPEF, so that package fails
   its read-back. Sign-off, the equivalence proof and the scan check pass. The
   fix, starting the new flops from that scan input's old net, changes the
-  ECO layout and needs its sign-off again, so it is not in this release.
+  ECO layout and needs its sign-off again, so it is not in this release. A
+  trial of it left only +0.003 ns into the index registers in the flow.
 - The static drop fell from 0.22% and 0.13% in r06 to 0.07% and 0.08% with
   the grid unchanged relative to the macros. The cause was not traced.
 
