@@ -109,9 +109,9 @@ Physical
   west and east edges, so the nearest grid shapes, the TopMetal1 pads of the
   edge rows' via stacks, keep 3.15 um from the north and south edges, and the
   rails and macros 7.2 um from the west and east edges. Signal wires keep
-  4.9 um from the south edge and 8.6 um from the east edge, and come up to
-  0.4 um of the north edge and of the west edge's pin stretch, where they
-  reach the pins. The abstract blocks the whole outline on Metal1 to Metal5,
+  4.9 um from the south edge and 8.6 um from the east edge. They come up to
+  0.4 um of the north edge and of the west edge beside the north band, where
+  the pins are, and keep off the west edge beside the macros. The abstract blocks the whole outline on Metal1 to Metal5,
   so the chip may route and fill up to the outline on those layers, and on
   TopMetal1 and TopMetal2 up to its own spacing from the stripes.
 * Against release 1.0, the outline and the north pins are unchanged. The 90
