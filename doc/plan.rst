@@ -564,3 +564,23 @@ resets alike. The ten flops follow ``index_valid`` in chain 0, which becomes
 ten flops longer than the others. The base's balance within one flop is not
 kept there, because spreading the ten flops over other chains would restitch
 base cells far from the change. Runs r05 and r08 give the figures.
+
+The link from ``index_valid`` to the next flop of chain 0 ends in a hold delay
+cell of the base (``hold24549`` in release 1.0.1). The new flops are inserted
+after that cell, on the net that fed the next flop, and not on the output of
+``index_valid``. The cell therefore keeps its load and its wire, and the
+script removes nothing from the scan path. Removing the cell instead would
+add a name to the ``[frozen]`` exceptions and leave the hold of the new link
+to the patch's repair, which is given no hold margin. The link after the last
+new flop is timed like any patch net.
+
+Setup of the patch is repaired on placement estimates, because the base's
+routes must stay as they are. In channel B the estimate reads the index paths
+0.5 to 0.9 ns above their extracted slack, since the patch's short nets are
+routed up to twice their length round the congestion, and a change of route
+alone moved that slack by 0.2 ns (runs r08 and r09). While the repair runs,
+the index paths are therefore bounded by the routed margin of 0.15 ns plus an
+allowance of 1.0 ns under the period. The bound also puts them ahead of the
+base's macro read paths, which the estimate reads below zero and which the
+repair may not touch. With it, both ways of stitching the chain end between
+0.33 and 0.36 ns into the index registers on the routes.

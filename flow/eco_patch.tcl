@@ -12,7 +12,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # The base revision bounds the threshold index paths 2.5 ns under the period to keep room for this
 # change. The room is now taken, so they are timed against the clock alone.
-unset_path_exceptions -to [get_pins -of_objects [get_cells $::threshold_index_registers] -filter "lib_pin_name == D"]
+set index_pins [get_pins -of_objects [get_cells $::threshold_index_registers] -filter "lib_pin_name == D"]
+unset_path_exceptions -to $index_pins
 
 proc layout_name {name} {
     string map {\[ \\\[ \] \\\]} $name
@@ -66,6 +67,10 @@ global_route -start_incremental
 set base_status {}
 foreach inst [$block getInsts] {
     dict set base_status [$inst getName] [$inst getPlacementStatus]
+}
+set base_nets {}
+foreach net [$block getNets] {
+    dict set base_nets [$net getName] 1
 }
 
 # CHANGED REGISTERS
@@ -345,7 +350,8 @@ foreach inst $new_flops {
 }
 
 # SCAN CHAIN
-# The new flops follow the chosen register in its chain, in order of place.
+# The new flops follow the chosen register in its chain, in order of place. They start from the net that
+# fed its successor, so a hold delay cell of the base on that link stays in the chain and keeps a load.
 set after [$block findInst [layout_name $::eco_chain_after]]
 if {$after eq "NULL"} { error "eco: $::eco_chain_after is not in the layout" }
 set successor ""
@@ -361,7 +367,7 @@ foreach inst [$block getInsts] {
 if {$successor eq ""} { error "eco: nothing follows [$after getName] in its chain" }
 set chain_net [$successor getNet]
 set keyed [lmap inst $new_flops { list [lindex [center $inst] 1] [lindex [center $inst] 0] $inst }]
-set previous [[$after findITerm Q] getNet]
+set previous $chain_net
 foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     set inst [lindex $entry 2]
     [$inst findITerm SCD] connect $previous
@@ -370,7 +376,7 @@ foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
 }
 $successor disconnect
 $successor connect $previous
-lappend changed_nets [$previous getName] [$chain_net getName]
+lappend changed_nets [$previous getName]
 
 # Chain lengths, counted back from each scan output, for the scan check
 foreach term [$block getBTerms] {
@@ -392,25 +398,49 @@ foreach term [$block getBTerms] {
 # REPAIR
 # Repair may buffer and size only the patch. Every other cell and net of the base is held.
 set patch_nets [lsort -unique $changed_nets]
-foreach inst [$block getInsts] {
-    if {[dict exists $base_status [$inst getName]]} { $inst setDoNotTouch 1 }
-}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL}} continue
-    if {[lsearch -exact -sorted $patch_nets [$net getName]] < 0} { $net setDoNotTouch 1 }
-}
-estimate_parasitics -placement
-repair_design
-# The add and clip come in as small cells at the end of a long path, so setup is repaired on the patch too.
-repair_timing -setup -setup_margin $::eco_setup_margin
-detailed_placement
-foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
-foreach net [$block getNets] { $net setDoNotTouch 0 }
-foreach inst [$block getInsts] {
-    if {[dict exists $base_status [$inst getName]]} {
-        $inst setPlacementStatus [dict get $base_status [$inst getName]]
+proc hold_base {} {
+    global block base_status base_nets patch_nets
+    foreach inst [$block getInsts] {
+        if {![dict exists $base_status [$inst getName]]} continue
+        $inst setDoNotTouch 1
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL}} continue
+        if {![dict exists $base_nets [$net getName]]} continue
+        if {[lsearch -exact -sorted $patch_nets [$net getName]] < 0} { $net setDoNotTouch 1 }
     }
 }
+proc release_base {} {
+    global block base_status
+    foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+    foreach net [$block getNets] { $net setDoNotTouch 0 }
+    foreach inst [$block getInsts] {
+        if {[dict exists $base_status [$inst getName]]} {
+            $inst setPlacementStatus [dict get $base_status [$inst getName]]
+        }
+    }
+}
+proc index_slack {pins} {
+    get_property [lindex [find_timing_paths -corner slow -path_delay max -to $pins] 0] slack
+}
+
+hold_base
+estimate_parasitics -placement
+repair_design
+
+# The add and clip come in as small cells at the end of a long path, so setup is repaired on the patch too.
+# The patch sits in a congested channel, where its routes detour to twice their length and the estimate
+# reads the index paths 0.5 to 0.9 ns above their extracted slack. Those paths are therefore bounded by
+# the margin and that allowance under the period while the repair runs. The bound also puts them ahead
+# of the base's macro paths, which the estimate reads below zero and which the repair may not touch.
+set period [get_property [get_clocks clk] period]
+set_max_delay [expr {$period - $::eco_setup_margin - $::eco_estimate_allowance}] -to $index_pins
+repair_timing -setup -setup_margin $::eco_setup_margin
+unset_path_exceptions -to $index_pins
+puts [format "eco: threshold index %.3f ns on placement estimates" [index_slack $index_pins]]
+detailed_placement
+release_base
 set repairs 0
 set outside 0
 foreach inst [$block getInsts] {
@@ -444,8 +474,10 @@ detailed_route -output_drc $reports/eco_patch_drc.rpt -bottom_routing_layer $bot
 set violations [check_antennas -report_file $reports/eco_patch_antennas.rpt]
 puts "eco: $violations nets over the antenna ratio after routing"
 if {$violations > 0} {
+    hold_base
     repair_antennas -ratio_margin $::antenna_margin
     detailed_placement
+    release_base
     detailed_route -output_drc $reports/eco_patch_antenna_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
     set violations [check_antennas -report_file $reports/eco_patch_antennas_after.rpt]
     puts "eco: $violations nets over the antenna ratio after repair"
@@ -456,13 +488,11 @@ check_placement
 
 # TIMING ON THE ROUTES
 extract_routes $reports/eco_patch
-set index_pins [get_pins -of_objects [get_cells $::threshold_index_registers] -filter "lib_pin_name == D"]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
     [sta::max_fanout_violation_count]}]
 puts "eco: $electrical slew, load or fanout violations"
 puts [format "eco: setup %.3f ns at slow, hold %.3f ns at fast, threshold index %.3f ns" \
-    [worst_slack -corner slow -max] [worst_slack -corner fast -min] \
-    [get_property [lindex [find_timing_paths -corner slow -path_delay max -to $index_pins] 0] slack]]
+    [worst_slack -corner slow -max] [worst_slack -corner fast -min] [index_slack $index_pins]]
 report_checks -corner slow -path_delay max -to $index_pins -fields {slew capacitance fanout} \
     > $reports/eco_patch_threshold.rpt
 

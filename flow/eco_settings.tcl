@@ -11,3 +11,4 @@ set ::eco_cell_groups {u_threshold.* threshold}
 set ::eco_chain_after {u_threshold.index_valid$_DFF_PN0_}
 set ::eco_fanout_max 8                 ;# the kit's Liberty limit
 set ::eco_search_radius 80.0           ;# for the clock leaves, resets and scan enables of new flops
+set ::eco_estimate_allowance 1.0       ;# placement estimate over extraction on the index paths
