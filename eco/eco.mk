@@ -139,7 +139,11 @@ eco-outline-shapes: $(ECO_DEF) $(ECO_GDS) eco-abstract
 	$(call run_check,DEF and abstract of the ECO revision inside the die,$(call OUTLINE_LAYOUT,$(ECO_DEF),$(ECO_ABSTRACT)),$(ECO_TESTS)/outline_layout.log,outline_shapes)
 	$(call run_check,GDS of the ECO revision inside the die,$(call OUTLINE_GDS,$(ECO_GDS),$(ECO_DEF)),$(ECO_TESTS)/outline_gds.log,outline_shapes)
 
-eco-tests: eco-scan-shift eco-xcheck eco-outline-shapes
+.PHONY: eco-layout-nets
+eco-layout-nets: $(ECO_SUMS)/15_patch.out
+	$(call run_check,nets of the ECO layout,$(call LAYOUT_NETS,$(ECO_FINAL),$(ECO_TESTS)),$(ECO_TESTS)/layout_nets.log,layout_nets)
+
+eco-tests: eco-scan-shift eco-xcheck eco-outline-shapes eco-layout-nets
 
 # HAND-OFF VIEWS OF THE ECO REVISION
 # The base revision's view rules and check, on the patched database and in a folder of its own.

@@ -116,7 +116,7 @@ VIEW_CHECK_ENV = VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) STDCELL_LIB_TYP=$(S
 define view_check
 	echo "== view check, $(1)"; \
 	$(VIEW_CHECK_ENV) $(2) timeout $(VIEW_CHECK_SECONDS) $(3) > $(VIEW_WORK)/check_$(1).log 2>&1; status=$$?; \
-	grep -E '^(FIGURE|CHECK|view) ' $(VIEW_WORK)/check_$(1).log; \
+	grep -E '^(FIGURE|CHECK|view)[ _]' $(VIEW_WORK)/check_$(1).log; \
 	if [ $$status -ne 0 ] || ! grep -q '^CHECK view_$(1) PASS' $(VIEW_WORK)/check_$(1).log; then \
 		grep -q '^CHECK view_$(1) FAIL' $(VIEW_WORK)/check_$(1).log || echo "CHECK view_$(1) FAIL (exit $$status)"; \
 		failed="$$failed $(1)"; \

@@ -29,18 +29,7 @@ foreach corner $corners {
     read_cleanly [file tail $spef] {
         read_spef -name $corner -corner $corner $spef
     }
-    set annotation [read_cleanly "annotation of [file tail $spef]" {
-        report_parasitic_annotation -name $corner
-    }]
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]
-        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-        lappend failures "no annotation count for [file tail $spef]"
-        continue
-    }
-    puts "FIGURE view_spef_${corner}_unannotated_drivers [expr {$missing + $partial}]"
-    if {$missing + $partial} {
-        lappend failures "[file tail $spef] leaves $missing drivers unannotated and $partial in part"
-    }
+    check_annotation $corner [file tail $spef] view_spef_${corner}_unannotated_drivers
 }
 
 finish

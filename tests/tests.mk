@@ -1,7 +1,7 @@
 # OWN CHECKS
 # Each prints FIGURE and CHECK lines and fails unless its log holds a PASS line from a clean exit.
-.PHONY: tests turnaround xcheck xcheck-rtl xcheck-netlist scan-shift outline-shapes
-tests: turnaround xcheck scan-shift outline-shapes
+.PHONY: tests turnaround xcheck xcheck-rtl xcheck-netlist scan-shift outline-shapes layout-nets
+tests: turnaround xcheck scan-shift outline-shapes layout-nets
 
 TESTS := $(BUILD)/tests
 TEST_SECONDS := 300
@@ -111,3 +111,12 @@ OUTLINE_ABSTRACT := $(BUILD)/views/$(TOP).lef
 outline-shapes: $(FINAL_DEF) $(FINAL_GDS) $(OUTLINE_ABSTRACT)
 	$(call run_check,DEF and abstract inside the die,$(call OUTLINE_LAYOUT,$(FINAL_DEF),$(OUTLINE_ABSTRACT)),$(TESTS)/outline_layout.log,outline_shapes)
 	$(call run_check,GDS inside the die,$(call OUTLINE_GDS,$(FINAL_GDS),$(FINAL_DEF)),$(TESTS)/outline_gds.log,outline_shapes)
+
+# NETS OF THE LAYOUT
+# The final database holds a load on every driven net and a wire on every net of two or more pins, and
+# its extraction annotates every driver. The hand-off package's read-back shares these procedures, so a
+# fault shows here before a package is written. Arguments: database, folder for the extraction.
+LAYOUT_NETS = STAGE_IN=$(1) CHECK_DIR=$(2) $(PNR_RUN) scripts/check_layout_nets.tcl
+
+layout-nets: $(SUMS)/14_eco.out
+	$(call run_check,nets of the final layout,$(call LAYOUT_NETS,$(BUILD)/14_eco.odb,$(TESTS)),$(TESTS)/layout_nets.log,layout_nets)
