@@ -216,6 +216,12 @@ Power grid
   in its lowest 38.8 um as drawn and VDDARRAY! above 45.5 um, so its stripes
   are VDD at 22 and 82 um and VSS at 52 and 112 um from its lower edge. The
   64x64 macro has VDD at 20 and 55 um and VSS at 37.5 um.
+- Each rail meets every stripe of its net that it crosses in full with a via
+  stack from Metal1 to TopMetal1. The grid generator leaves a stack out where
+  it would touch another shape. In release 1.0 the north row's VDD rail lay
+  on the die edge under the Metal4 signal pins, and 14 of its 32 stacks were
+  missing, so that rail ran up to 302 um between stacks. The core inset moved
+  the rail clear of the pins (run record r09).
 
 A wire on a Metal5 track must keep 0.24 um from a wide stripe, so a stripe of
 1.2 um takes the tracks within 0.94 um of its centre, four or five of them.
@@ -322,7 +328,8 @@ nothing and on a macro that leaves the core or overlaps another, and the check
 fails on an unconstrained endpoint, a supply pin off its net or a broken grid.
 The check also holds the layout to the numbers above: outline and utilization,
 macro orientation, columns and row gaps, open channels, halos, pin edges,
-layers and order, signal layers up to Metal5, the Metal5 share, the ECO fence
-densities, scan flops and chains, and the flow's own settings. On the current
+layers and order, signal layers up to Metal5, the Metal5 share, the via
+stacks between rails and stripes, the ECO fence densities, scan flops and
+chains, and the flow's own settings. On the current
 RTL every item passes. On a copy with ``u_win0`` turned to R0 and one
 coefficient pin moved to the south edge it failed seven items.

@@ -371,6 +371,52 @@ foreach net {VDD VSS} {
     check supply.grid.$net $ok [expr {$ok ? "connected" : $message}]
 }
 
+# Each rail meets every stripe of its net that it crosses in full with a via stack. The grid generator
+# leaves a stack out where it would touch another shape, such as a pin on the die edge, and the rail
+# then carries its cells' current to the next stack along.
+foreach net {VDD VSS} {
+    set rails {}
+    set stripes {}
+    set stacks {}
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} {
+                set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+                if {[[$via getBottomLayer] getName] eq "Metal1"} {
+                    dict lappend stacks [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
+                }
+                continue
+            }
+            switch [[$box getTechLayer] getName] {
+                Metal1 {
+                    if {[$box getWireShapeType] eq "FOLLOWPIN"} {
+                        lappend rails [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                    }
+                }
+                TopMetal1 {
+                    lappend stripes [list [$box xMin] [$box xMax]]
+                }
+            }
+        }
+    }
+    set missing {}
+    foreach rail $rails {
+        lassign $rail rail_left rail_right y
+        set here [expr {[dict exists $stacks $y] ? [dict get $stacks $y] : {}}]
+        foreach stripe $stripes {
+            lassign $stripe left right
+            if {$left < $rail_left || $right > $rail_right} continue
+            set found 0
+            foreach x $here {
+                if {$x >= $left && $x <= $right} { set found 1; break }
+            }
+            if {!$found} { lappend missing [format "(%.1f %.2f)" [um [expr {($left + $right) / 2}]] [um $y]] }
+        }
+    }
+    check supply.stacks.$net [expr {[llength $rails] && [llength $stripes] && ![llength $missing]}] \
+        "[llength $rails] rails, [llength $stripes] stripes, [llength $missing] crossings without a stack [join [lrange $missing 0 3]]"
+}
+
 # CONSTRAINTS
 set timed [check_setup -unconstrained_endpoints -verbose]
 check constraints.endpoints $timed [expr {$timed ? "every endpoint is timed" : "untimed endpoints, listed above"}]
