@@ -84,12 +84,11 @@ Revisions
      - 80,647
      - 80,767 (143 added, 23 removed, none moved)
 
-The ECO revision holds one cell that drives nothing: ``hold24549``, a delay
-cell of the base that fed the scan input of ``u_threshold.thr_beta[4]``
-before the ECO's ten flops took that place in chain 0. Its output net has no
-wire and is missing from the ECO package's SPEF files, and the package's
-read-back fails on it. The chip's tools may report the cell as having no
-load. It takes 14.5 um2 and costs leakage only.
+In the ECO revision the ten offset flops stand in chain 0 between
+``hold24549``, a hold delay cell of the base, and ``u_threshold.thr_beta[4]``,
+so the chain runs from ``index_valid`` through the delay cell and the new
+flops. Every cell of either revision drives a load, and every driven net has
+a wire and parasitics in the package's SPEF files.
 
 Physical
 ========
@@ -100,8 +99,11 @@ Physical
 * VDD and VSS are pinned on the block's TopMetal1 stripes, which the chip
   joins from TopMetal2. The static drop inside the block was 0.07% on VDD and
   0.08% on VSS at the workload's power (85.7 mW, typical corner), with every
-  stripe fed, so almost all of the 3% budget is left to the chip's grid. The
-  chip's own drop adds to these.
+  stripe fed along its whole length, so almost all of the 3% budget is left
+  to the chip's grid. The chip's own drop adds to these. If the chip
+  strapped the stripes only at the block's north and south edges, the
+  busiest VDD stripe (3.95 mA) would add about 0.6% by hand estimate, and
+  straps every 200 um add under 0.01%.
 * Every shape of the block lies inside its outline, in the GDS, the DEF and
   the abstract (``make tests`` checks all three). Only the TopMetal1 supply
   stripes and the signal pins reach the edge. The core stands one row

@@ -1,0 +1,176 @@
+=======================================================
+r09: release 1.0.2, the ECO revision's package complete
+=======================================================
+
+Release 1.0.1 (run r08) signed off in both revisions, but the ECO revision's
+hand-off package failed its read-back: ``hold24549``, a delay cell of the
+base on the scan link from ``index_valid`` to ``u_threshold.thr_beta[4]`` in
+chain 0, drove nothing after the ECO script moved that scan input to its last
+new flop. Its net had no wire and no parasitics. This run fixes the ECO
+script, adds a check that finds such a net before a package is written,
+traces the fall of the static IR drop between r06 and r08, and signs off
+both revisions again. The base revision's RTL, constraints, flow and limits
+are those of r08.
+
+ECO script
+==========
+
+The trial of r08's one-line fix (the new flops start from the net that fed
+``thr_beta[4]``) left the layout's placement exactly as in r08: all 80,777
+cells at the same place, size and orientation. Only the routes of the patch
+differed, and the nets on the worst index path were routed 18 to 51% longer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net on the path into ``index_beta[0]``
+     - r08 (um)
+     - trial (um)
+   * - ``u_threshold._160_`` (4 loads)
+     - 81.1
+     - 99.2
+   * - ``u_threshold.eco_n232``
+     - 64.3
+     - 96.9
+   * - ``u_threshold.eco_n234``
+     - 78.3
+     - 103.1
+   * - ``u_threshold.eco_n244`` (5 loads)
+     - 96.5
+     - 106.5
+
+The cells on that path lie within a box of about 50 x 55 um in channel B, so
+the routes detour to about twice their span round the congestion there. A
+change of one scan net reordered the router's work and moved the index slack
+from +0.199 to +0.003 ns. The patch's setup repair could not make up for it,
+for two reasons that its log shows:
+
+* it runs on placement estimates, which read the worst index path at
+  +0.859 ns in both layouts, against +0.199 and +0.003 ns extracted;
+* it goes by the worst end, which was a base macro read path
+  (``u_dbk.u_line_c1.rdata[9]``, -0.244 ns on the estimate, positive on the
+  routes) that the repair may not touch, so it stopped there and left the
+  index paths as they were.
+
+A repair after routing, on the extracted routes, was tried and dropped. It
+inserted 57 buffers and sized 39 cells and expected +0.037 ns, but the new
+routes of the nets that it changed gave +0.017 ns, a gain of 0.008 ns.
+
+The script now bounds the index paths by the routed margin of 0.15 ns plus an
+allowance of 1.0 ns under the period while the patch's setup repair runs, and
+removes the bound afterwards. The index ends are then the worst, and the
+repair removes one buffer, inserts five and rebuilds three cones of logic on
+them. It stops at +1.020 ns on the estimate, where the base's macro path is
+the worst end again. Both ways of stitching the chain were run on r08's base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO script on r08's base
+     - Index slack, estimate (ns)
+     - Index slack, routes (ns)
+     - Repair buffers
+   * - r08 script
+     - 0.859
+     - +0.199
+     - 34
+   * - r08 script, new flops after ``hold24549``
+     - 0.859
+     - +0.003
+     - 34
+   * - r08 script, new flops after ``hold24549``, routed repair added
+     - 0.859
+     - +0.017 (+0.009 before the routed repair)
+     - 91
+   * - bound and allowance, old stitch
+     - 1.020
+     - +0.329
+     - 38
+   * - bound and allowance, new flops after ``hold24549`` (committed)
+     - 1.020
+     - +0.358
+     - 38
+
+The committed script keeps ``hold24549`` in the chain ahead of the new flops,
+so the ECO removes nothing from the scan path, the ``[frozen]`` exceptions of
+the ECO's sign-off configuration stay as they were, and the 23 cells removed
+are exactly those it names. No base cell moved or changed size. The ECO
+equivalence proof, the scan shift (chain 0 at 1,450 flops) and the four-state
+checks passed on this layout before the run.
+
+Net check
+=========
+
+The layout part of the package read-back now also counts nets that have a
+driver and no load, and the new own check ``layout-nets`` runs the same
+procedures on the final database of each revision, with its own extraction,
+in ``make tests`` and ``make eco-tests``. On r08's ECO layout (run's
+database, commit 34f1f4c):
+
+.. code-block:: text
+
+   == nets of the ECO layout
+   FIGURE layout_nets_instances 210711
+   FIGURE layout_nets_nets 81683
+   FIGURE layout_nets_unrouted_nets 0
+   FIGURE layout_nets_unloaded_nets 1
+   FIGURE layout_nets_slow_unannotated_drivers 1
+   FIGURE layout_nets_fast_unannotated_drivers 1
+   CHECK layout_nets FAIL (3 faults)
+
+The log names ``net23579``, the output of ``hold24549``. On the base layout
+and the fixed ECO layout every figure was 0 and the check passed.
+
+Static IR drop
+==============
+
+The sign-off command's IR item ran alone on the base layouts of r06 (commit
+798305b, rebuilt from a clean checkout) and of r08, each with its own output
+folder, at four threads. Both passed in about 10 minutes, and r06's figures
+repeat those of its own record:
+
+.. code-block:: text
+
+   r06  VDD  power 8.73e-02 W  average drop 2.58e-04 V  worst 2.67e-03 V  0.22 %
+   r06  VSS  power 8.73e-02 W  average drop 2.60e-04 V  worst 1.60e-03 V  0.13 %
+   r08  VDD  power 8.57e-02 W  average drop 2.56e-04 V  worst 8.88e-04 V  0.07 %
+   r08  VSS  power 8.57e-02 W  average drop 2.57e-04 V  worst 9.67e-04 V  0.08 %
+   note: static, with ideal supplies: VDD over its 96 pin shapes on TopMetal1;
+         VSS over its 99 pin shapes on TopMetal1
+
+The sources are the same in both: every TopMetal1 stripe is a pin over its
+whole length, plus its two ends, so the supply is ideal along each stripe.
+The current is within 2% and the average drop is the same. Only the worst
+node moved.
+
+* VDD. In r06 the worst node was on the north row's rail, at x = 1,244 um,
+  y = 1,538.46 um. That rail lay on the die edge, and the grid generator had
+  left out the via stack wherever a Metal4 signal pin on the edge lay under a
+  VDD stripe: 14 of the 32 stripes, for example at x = 1,185.4 and
+  1,261.0 um. The rail then ran 302 um between stacks at 1,109.8 and
+  1,412.2 um, under the input buffers of the reference port. In r08 the core
+  inset put the rail 3.78 um inside the edge, all 32 stacks are there, and
+  the worst node is an ordinary mid-span rail node at (2,050, 605) um.
+* VSS. In r06 the worst node was a level-3 clock buffer
+  (``clkbuf_3_2_0_clk``, 16x) at (1,661, 794) um, at the east end of a spine
+  rail. The last stack on those rails was at 1,601.2 um and the rails ran on
+  to 1,667.0 um, a 65.8 um dead end, because the next stripe (1,676.8 um)
+  lay past the rail's end at the east macro column's halo. In r08 the stripes moved 7.2 um east and the
+  rails end 7.2 um sooner, which shortens the dead end to 51.4 um, and the
+  worst node there is at 0.69 mV. The worst node of the block is a mid-span
+  node of a channel rail at (1,936, 866) um.
+
+So r08's figures stand, and r06's rested on a fault of release 1.0's layout
+that the core inset removed. The floorplan check now holds every rail to a
+stack at each stripe of its net that it crosses. It fails on r06's placement
+with 14 crossings without a stack and passes on r08's.
+
+Both figures assume that the chip feeds each TopMetal1 stripe along its
+whole length. If the chip's TopMetal2 strapped the stripes only at the
+block's north and south edges, each stripe (2.2 um wide, 0.021 ohm/sq,
+1,538 um) would add about 14.7 ohm end to end. The busiest VDD stripe, at
+x = 1,570.6 um over the spine, carries 3.95 mA of r08's instance powers,
+and spread evenly along it that adds about 7 mV (0.6%). With straps every
+200 um it adds under 0.1 mV. These are estimates by hand from the power
+report, not runs. Either way the block stays far under the 3% of the
+specification, and the integration notes state the assumption.
