@@ -10,8 +10,9 @@ so its abstract can replace the base one without a change at the top. These
 notes list what the chip must provide and what it must know about the block.
 The ports and their behaviour are specified in *mbrec port interface*.
 
-Every figure below comes from run r08, the run of release 1.0.1, and holds for both
-revisions unless a revision is named.
+Every figure below comes from run r09, the run of release 1.0.2, and holds for both
+revisions unless a revision is named. The base revision's layout and figures
+are those of r08 (release 1.0.1).
 
 Package
 =======
@@ -82,7 +83,7 @@ Revisions
      - unchanged
    * - Cells
      - 80,647
-     - 80,767 (143 added, 23 removed, none moved)
+     - 80,770 (146 added, 23 removed, none moved)
 
 In the ECO revision the ten offset flops stand in chain 0 between
 ``hold24549``, a hold delay cell of the base, and ``u_threshold.thr_beta[4]``,

@@ -93,13 +93,14 @@ The first estimate was about 31,000 cells. The first synthesis (run r01) gave
      - Run
    * - Synthesized, frozen RTL with the second-review fixes
      - 66,820 (11,651 flops, 141 clock gates, 1.079 mm2)
-     - r04, r06, r08
+     - r04, r06, r08, r09
    * - Placed and routed, with scan, clock tree, repair and antenna cells
      - 80,647 (1.368 mm2); 81,092 (1.375 mm2) before the core inset
-     - r08; r04, r06
+     - r08, r09; r04, r06
    * - Routed ECO revision
-     - 80,767; 81,211 before the core inset
-     - r08; r05, r06
+     - 80,770; 80,767 before the ECO script's scan and repair change; 81,211
+       before the core inset
+     - r09; r08; r05, r06
 
 Unit syntheses of r01 put the inverse transform at about 13,000 cells (2,400
 flops), interpolation at 13,000, deblocking at 15,600, intra prediction at

@@ -121,6 +121,138 @@ database, commit 34f1f4c):
 The log names ``net23579``, the output of ``hold24549``. On the base layout
 and the fixed ECO layout every figure was 0 and the check passed.
 
+Run
+===
+
+One ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+2a007d2, with an empty build folder, then ``make release`` on the layouts
+that it built. The base revision's synthesized netlist, routed database and
+final DEF are bit for bit those of r08, and its GDS differs only in the
+structures' dates, so every base figure of the record repeats r08's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Build of both revisions to GDS
+     - about 5 min
+   * - Both sign-off runs, side by side at seven threads
+     - 2 h 15 min (DRC with the extra rules is the last to end, 8,067 s)
+   * - Own checks of both revisions, ECO equivalence proof
+     - about 6 min
+   * - Whole ``make signoff``
+     - 2 h 26 min
+
+The sign-off runs took 23 minutes longer than in r08, all of it in the DRC
+deck's extra rules. The ECO stage reported:
+
+.. code-block:: text
+
+   eco: 103 cells and 10 flops added, 23 cells of the old logic removed
+   eco: threshold index 1.020 ns on placement estimates
+   eco: 38 repair buffers, 0 of them on nets outside the patch
+   eco: setup 0.153 ns at slow, hold 0.068 ns at fast, threshold index 0.358 ns
+
+Both recording runs gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7854 s
+   SIGNOFF PASS mbrec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   PASS  frozen       9 of 9 items passed, 796 s
+           note: clock_tree: frozen.except allows 10 changes
+           note: placement: frozen.except allows 23 changes
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 8067 s
+   SIGNOFF PASS mbrec_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The renewed ``runs/signoff.csv`` differs from r08's only in four ECO rows:
+``eco_cells`` 143 to 146, ``setup_slack_ns`` 0.167733 to 0.159959,
+``power_mw`` 85.7421 to 85.7405 and ``cell_area_um2`` 1.36947e+06 to
+1.3695e+06 (the wire length moved by 0.04 um in 4.887 m). The own checks
+passed in both revisions, among them the new net check:
+
+.. code-block:: text
+
+   == nets of the final layout
+   FIGURE layout_nets_unloaded_nets 0
+   FIGURE layout_nets_slow_unannotated_drivers 0
+   FIGURE layout_nets_fast_unannotated_drivers 0
+   CHECK layout_nets PASS
+   == nets of the ECO layout
+   FIGURE layout_nets_instances 210718
+   FIGURE layout_nets_unloaded_nets 0
+   CHECK layout_nets PASS
+
+The intra turnaround was 3 cycles in both simulators, the four-state checks
+found 0 unknowns, the scan shift passed all nine chains (1,441 and, in the
+ECO revision, 1,450 flops at most), and the outline check found no shape
+outside the die. The ECO's equivalence proof passed in 50 s, and the
+checksums were unchanged at the end.
+
+Both release runs, side by side at seven threads each after the recording
+runs had ended, gave SIGNOFF PASS in 45 minutes. They compared every recorded
+figure with the renewed ``runs/signoff.csv`` (17 in the base and 18 in the
+ECO revision) and left out the kit's extra DRC rules, as a release of over
+10,000 cells does. The checksums of the build were unchanged after them.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mbrec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mbrec_eco: 31 passed; not applicable: rebuilt, levels, faults
+   release: every run passed (signoff-run eco-signoff-run)
+
+Against r08
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r08 ECO
+     - r09 ECO
+   * - Setup slack, func, slow (ns)
+     - +0.168
+     - +0.160
+   * - Hold slack, func, fast (ns)
+     - +0.064
+     - +0.064
+   * - Setup and hold slack, scan, worst corner (ns)
+     - +7.046, +0.099
+     - +7.045, +0.099
+   * - Slack into the threshold index registers, flow, slow (ns)
+     - +0.199
+     - +0.358
+   * - Cells added or moved (limit 250), cells removed
+     - 143, 23
+     - 146, 23
+   * - Repair buffers of the patch
+     - 34
+     - 38
+   * - Power, workload run, typical corner (mW)
+     - 85.742
+     - 85.741
+   * - Static IR drop, VDD and VSS
+     - 0.07%, 0.08%
+     - 0.07%, 0.08%
+   * - Cells in the layout
+     - 80,767
+     - 80,770
+   * - Nets with a driver and no load
+     - 1 (``net23579``)
+     - 0
+
+Setup of the ECO revision fell by 0.008 ns. Its worst path is the base's
+macro read path into ``u_dbk.u_line_c1.rdata[9]``, which the patch does not
+touch (+0.156 ns in the base), so the change comes from the extraction of
+the patch's routes beside it. Hold, scan slack, power and IR drop did not
+move beyond rounding.
+
 Static IR drop
 ==============
 
@@ -174,3 +306,20 @@ and spread evenly along it that adds about 7 mV (0.6%). With straps every
 200 um it adds under 0.1 mV. These are estimates by hand from the power
 report, not runs. Either way the block stays far under the 3% of the
 specification, and the integration notes state the assumption.
+
+Not checked
+===========
+
+* DRC did not check density, and the SRAM macros are black boxes to DRC and
+  LVS. TopMetal1 covers 5.8% of the block and the block has no metal fill
+  (design review, DR-18).
+* Equivalence and the RTL comparison hold ``scan_en`` at 0.
+* Four mutants survive in both revisions, the same four as in r06 and r08.
+* The intra turnaround ran on the base RTL only, since the ECO does not touch
+  intra prediction.
+* Activity for power comes from a run without cell delays, so glitch power is
+  left out.
+* The index slack of the ECO revision is the flow's figure. Sign-off times
+  those paths with every other path and does not report them apart.
+* The stitch of two scan trials and the routed repair trial were run on the
+  routed base of the working build, not on a clean checkout.

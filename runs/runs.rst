@@ -105,3 +105,13 @@ Runs
      - 0 router violations, 0 DRC markers
      - 1.368, 1.369
      - 80,647, 80,767
+   * - r09 (release 1.0.2, both revisions)
+     - 2a007d2
+     - GDS, whole sign-off and release bars
+     - +0.156, +0.160 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 25 tracks on 20 edges (global route)
+     - 0 router violations, 0 DRC markers
+     - 1.368, 1.370
+     - 80,647, 80,770
