@@ -307,6 +307,38 @@ and spread evenly along it that adds about 7 mV (0.6%). With straps every
 report, not runs. Either way the block stays far under the 3% of the
 specification, and the integration notes state the assumption.
 
+Packages
+========
+
+The hand-off packages of both revisions were written from r09's databases at
+the release commit, b4b576a, on the same checkout (``make views RUN=r09`` and
+``make eco-views RUN=r09``). Between the run's commit and the release only
+the documents, the records and the floorplan check changed, and no stage of
+the flow ran again: the checksums of every database, netlist, DEF and GDS
+were still those taken after the build. Each package holds 21 files (about
+760 MB).
+
+.. code-block:: text
+
+   # mbrec hand-off views, base revision
+   # run r09
+   # commit b4b576ac8bcc3c046accffe03f4c9f8797ae0214
+   view check: every part passed
+   views exit 0 after 251 s
+
+   # mbrec hand-off views, eco revision
+   FIGURE view_layout_unloaded_nets 0
+   FIGURE view_spef_slow_unannotated_drivers 0
+   FIGURE view_spef_typ_unannotated_drivers 0
+   FIGURE view_spef_fast_unannotated_drivers 0
+   CHECK view_layout PASS
+   view check: every part passed
+   eco-views exit 0 after 282 s
+
+Both packages read back in full, so the pending row ``eco_package_readback``
+is removed. The ECO package's timing reports give setup +0.153 ns and hold
++0.068 ns in functional mode on the flow's extraction.
+
 Not checked
 ===========
 

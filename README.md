@@ -10,82 +10,82 @@ macros. The specification is in [doc/plan.rst](doc/plan.rst) and the ports in
 
 ![mbrec, routed: macros outlined, cells coloured by unit](doc/images/mbrec_routed.png)
 
-*The routed layout of run r08 (release 1.0.1), drawn by `make picture`
-without wires and supply grid. The ten SRAM macros are labelled with their
-wrapper instances, and the cells are coloured by unit. Only flops, ties and
+*The routed base layout of run r08, which run r09 (release 1.0.2) rebuilt
+bit for bit, drawn by `make picture` without wires and supply grid. The ten
+SRAM macros are labelled with their wrapper instances, and the cells are coloured by unit. Only flops, ties and
 clock gates keep their unit in their name, so every other cell is drawn in the
 unit of the nearest named cell on its nets. The clock tree is grey.*
 
 ## Targets and results
 
-All figures are from run r08, the run of release 1.0.1. Sign-off figures are
+All figures are from run r09, the run of release 1.0.2. Sign-off figures are
 the command's own, and the others come from the project's scripts named
 beside them.
 
 | Target | Limit | Base | ECO revision |
 |---|---|---|---|
-| Core clock, setup, slow corner with OCV | 7.299 ns | +0.156 ns slack (func) | +0.168 ns |
+| Core clock, setup, slow corner with OCV | 7.299 ns | +0.156 ns slack (func) | +0.160 ns |
 | Hold, every corner and mode | 0 ns | +0.064 ns slack (func, fast) | +0.064 ns |
 | Ring clock and scan shift | 20 ns | met (slack check, both modes; scan setup +7.046 ns) | met |
 | Port budgets and port register skew | the limits' budgets | met (sdc and clocks checks) | met |
 | Sustained throughput (1080i30) | at most 559 cycles a macroblock | 309 | 309 |
 | Bi-predicted 8x8 macroblocks | at most 480 cycles | 385 | 385 |
 | Intra turnaround | at most 5 cycles | 3 (`make turnaround`) | not run (intra unchanged) |
-| Slack into the threshold index registers | at least 2.5 ns in the base | 3.133 ns (flow, slow, routed) | 0.199 ns, the ECO's add and clip in place |
-| ECO disturbance | at most 250 cells added or moved | | 143 added, 0 moved (frozen and goals checks) |
+| Slack into the threshold index registers | at least 2.5 ns in the base | 3.133 ns (flow, slow, routed) | 0.358 ns, the ECO's add and clip in place |
+| ECO disturbance | at most 250 cells added or moved | | 146 added, 0 moved (frozen and goals checks) |
 | Static IR drop | 3% per rail | 0.07% VDD, 0.08% VSS | 0.07%, 0.08% |
 | Outline | 1.6:1, 52% starting utilization, frozen | 2461.92 x 1538.46 um (goal met); core inset 7.2 um west and east, 3.78 um north and south; 52.5% of the core at the floorplan, 60.2% routed | unchanged, 60.3% |
 | Every shape inside the outline | nothing outside the die | 0 of 3,174,022 DEF, 716 abstract and 63,601,400 GDS shapes outside (`make tests`) | 0 (`make eco-tests`) |
-| Size | about 31,000 cells (estimate) | 66,820 synthesized, 80,647 routed (missed, see below) | 66,837, 80,767 |
+| Size | about 31,000 cells (estimate) | 66,820 synthesized, 80,647 routed (missed, see below) | 66,837, 80,770 |
 | DRC, main and extra rules | no marker | no marker (density not checked) | no marker |
 | LVS, routing, antennas | clean | clean | clean |
 | Equivalence with the RTL | proved | equiv and rtl checks | equiv and rtl checks, and `make eco-equiv` |
 | Scan shift and capture, four-state reset | every chain intact, no unknown | 9 chains intact, resets held through capture, 0 unknowns (`make tests`) | the same, chain 0 ten flops longer (`make eco-tests`) |
+| Hand-off package | reads back in full | every driven net loaded, routed and annotated (`make tests`); package read back (`make views`) | the same (`make eco-tests`, `make eco-views`) |
 
 Run records are in [runs/](runs/runs.rst).
 
-## Release 1.0.1
+## Release 1.0.2
 
-Release 1.0.1 is commit 5f079f2, with its figures from run r08
-([record](runs/r08_release.rst)). The previous release, 1.0, is commit
-798305b (run r06). Both revisions are **signed off** at their targets.
+Release 1.0.2 is commit b4b576a, with its figures from run r09
+([record](runs/r09_eco_package.rst)). Both revisions are **signed off** at
+their targets, and both hand-off packages read back in full. The previous
+release, 1.0.1, is commit 5f079f2 (run r08).
 
-Release 1.0 put supply geometry outside the block's outline. The die was the
-core, so the rails of the first and last rows lay on the north and south
-edges, and the via stacks on them carried the TopMetal1 stripes 0.63 um past
-them. The abstract followed. A chip team places a block by its size and
-draws up to its edge, so this release moves everything inside it:
+Release 1.0.1's ECO package failed its read-back. The ECO script moved the
+scan input of `u_threshold.thr_beta[4]` to its last new flop and left
+`hold24549`, the base's hold delay cell on that scan link, driving a net with
+no load, no wire and no parasitics. This release changes only the ECO
+revision and the checks:
 
-- The die keeps its frozen 2461.92 x 1538.46 um. The core, rows and macros
-  stand one row (3.78 um) inside the north and south edges and 15 sites
-  (7.2 um) inside the west and east edges, as the specification's section
-  Floorplan derives. The margin beside each macro is blocked for signal
-  routing. No macro edge lies on the outline, and only the TopMetal1 supply
-  stripes and the signal pins reach it.
-- A new own check in `make tests` and `make eco-tests` finds every shape of
-  the GDS, the DEF and the abstract inside the die. On release 1.0's layout
-  it failed with 1,017 DEF, 34 abstract and 16,094 GDS shapes outside
-  ([run record r07](runs/r07_outline.rst)).
-- The routed repair stage takes setup to 0.15 ns, since sign-off read
-  0.05 ns under the flow in r06. The ECO script also repairs setup on its
-  patch, which missed by 0.121 ns on the new base without it.
-- The RTL, the constraints and the limits are unchanged. The north pins keep
-  their places, but the 90 west pins moved north by 0.42 to 3.36 um and the
-  TopMetal1 stripes moved 7.2 um east, so the chip's connections to them
-  must be made again from the new abstract
-  ([integration notes](doc/integration.rst)).
+- The ECO script inserts its ten flops after `hold24549`, so the cell keeps
+  its load and the ECO removes nothing from the scan path. The base revision
+  is unchanged, and its databases and DEF are bit for bit those of r08.
+- A change of one scan net had moved the ECO's slack into the index
+  registers from +0.199 to +0.003 ns. The placement was the same, but the
+  patch's short nets in channel B detour to twice their span, and its setup
+  repair ran on estimates that read those paths 0.66 to 0.86 ns high and
+  stopped at a base path that it may not touch. It now bounds the index
+  paths by the margin plus a 1.0 ns allowance while it runs (specification,
+  section ECO revision). The index slack is +0.358 ns.
+- A new own check, `layout-nets` in `make tests` and `make eco-tests`,
+  finds every driven net with no load, wire or parasitics, with the
+  procedures of the package's read-back. It fails on r08's ECO layout.
+- The fall of the static drop from 0.22% to 0.07% on VDD between releases
+  1.0 and 1.0.1 is traced. Release 1.0's north VDD rail lay on the die edge
+  and had lost 14 of its 32 via stacks under the signal pins. The figure of
+  1.0.1 and this release stands, and the floorplan check now holds every
+  rail to a stack at each stripe of its net.
 
-A `make signoff` on a clean checkout of commit 83bb75e rebuilt both revisions
-to GDS, ran the whole sign-off of each (SIGNOFF PASS for both), the project's
-own checks (all passed, the outline check included) and the ECO's
+A `make signoff` on a clean checkout of commit 2a007d2 rebuilt both
+revisions to GDS, ran the whole sign-off of each (SIGNOFF PASS for both), the
+project's own checks (all passed, the net check included) and the ECO's
 equivalence proof (passed). `make release` then ran both revisions at the
 sign-off command's release bars, and both gave SIGNOFF PASS again. Later
-commits up to the release change only the documents, the records, the
-pending rows and one procedure that the checks share, and rebuild no stage of
-the flow. The packages of both revisions were built from r08's databases at
-the release commit. The base package read back in full, and the ECO
-revision's failed on one delay cell that drives nothing (see below). The record compares
-every figure with r06.
+commits up to the release change only the documents, the records and the
+floorplan check, and rebuild no stage of the flow. The packages of both
+revisions were built from r09's databases at the release commit and read
+back in full, and the pending row of the ECO package was then removed.
 
 Open at this release, each with its figure and cause:
 
@@ -105,56 +105,30 @@ Open at this release, each with its figure and cause:
   deck's minimum, and the block has no metal fill (design review, DR-18).
   The SRAM macros are black boxes to DRC and LVS. The package's timing
   reports use the flow's extraction, not sign-off's.
-- `eco_package_readback` in the same file: the ECO script moves the scan
-  input of `u_threshold.thr_beta[4]` to its last new flop and leaves the
-  delay cell `hold24549`, which fed it, driving nothing. The cell's net is
-  unrouted and missing from the ECO package's SPEF, so that package fails
-  its read-back. Sign-off, the equivalence proof and the scan check pass. The
-  fix, starting the new flops from that scan input's old net, changes the
-  ECO layout and needs its sign-off again, so it is not in this release. A
-  trial of it left only +0.003 ns into the index registers in the flow.
-- The static drop fell from 0.22% and 0.13% in r06 to 0.07% and 0.08% with
-  the grid unchanged relative to the macros. The cause was not traced.
+- The static drop assumes that the chip feeds each TopMetal1 stripe along
+  its whole length. Strapped only at the north and south edges, the busiest
+  stripe would add about 0.6% by hand estimate
+  ([integration notes](doc/integration.rst)).
 
-## Release 1.0, the previous release
+## Previous releases
 
-Release 1.0 is commit 798305b. Both revisions were **signed off** at
-their targets. The base revision filters with zero deblocking offsets. The
-ECO revision adds the picture-level offsets as a script on the base
-revision's routed database, with 142 cells added and none moved, and macros,
-pins, grid and clock tree unchanged. The RTL was frozen at commit 10cf3f1
-and has changed since only for two faults of the second design review (DR-11
-and DR-13). The ECO's RTL and bench changes are patches in [eco/](eco/),
-applied by make to a copy, so the frozen sources stay as they are.
+Release 1.0.1 is commit 5f079f2 (run r08, [record](runs/r08_release.rst)).
+It moved every shape of the layout inside the frozen outline: the core, rows
+and macros stand one row inside the north and south edges and 15 sites
+inside the west and east edges ([run record r07](runs/r07_outline.rst)), and
+the own check `outline-shapes` holds the GDS, DEF and abstract to the die.
+Against 1.0 the 90 west pins moved north by 0.42 to 3.36 um and the
+TopMetal1 stripes 7.2 um east. Both revisions were signed off, and its ECO
+package failed its read-back as described above.
 
-Its figures came from run r06 ([record](runs/r06_release.rst)), and its
-layout had supply shapes up to 0.63 um outside the outline (see above). A
-`make signoff` on a clean checkout of commit 4f56755 rebuilt both revisions
-to GDS, ran the whole sign-off of each (SIGNOFF PASS for both), the project's
-own checks (all passed) and the ECO's equivalence proof (passed).
-`make release` then ran both revisions again at the sign-off command's
-release bars, which compare every figure with the record, and both gave
-SIGNOFF PASS again. Later commits up to the release change only the hand-off
-packages, the layout picture and the documents, and rebuild no stage of the
-flow. The packages of both revisions were built from r06's databases at the
-release commit and read back (see [integration notes](doc/integration.rst)).
-
-Open at that release, each with its figure and cause:
-
-- `global_route_overflow` in [signoff/pending](signoff/pending): the global
-  router ends on 25 tracks of overflow on the spine's east edge beside the
-  pin edges of `u_line_y0`, `u_line_y1` and `u_win1`. Every such edge has
-  free tracks, and detailed routing clears them with no violation. Three
-  attempts are recorded, and the one that removed it cost 0.2 ns of setup.
-- `cells_estimate` in the same file: 66,820 cells synthesized and 81,092
-  routed, against the first estimate of about 31,000. Flops are half of the
-  cell area, and the lane count moves the total by less than 2%
-  (specification, section Size). The sign-off size bar is met.
-- Four mutants of the sign-off draw survive. Applied by hand, none changes a
-  port transfer that the interface defines (bench notes, surviving mutants).
-- DRC does not check density, and the SRAM macros are black boxes to DRC and
-  LVS. The package's timing reports use the flow's extraction, not
-  sign-off's.
+Release 1.0 is commit 798305b (run r06, [record](runs/r06_release.rst)).
+Both revisions were signed off, with supply shapes up to 0.63 um outside the
+outline. The ECO revision adds the picture-level deblocking offsets as a
+script on the base revision's routed database, and its RTL and bench changes
+are patches in [eco/](eco/), applied by make to a copy, so the frozen
+sources stay as they are. The RTL was frozen at commit 10cf3f1 and has
+changed since only for two faults of the second design review (DR-11 and
+DR-13).
 
 ## Building and testing
 
@@ -173,7 +147,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow up to that stage; each stage keeps its database in `build/mbrec` |
-| `make tests` | own checks: intra turnaround, four-state reset, scan shift through every chain and one capture, every shape inside the outline |
+| `make tests` | own checks: intra turnaround, four-state reset, scan shift through every chain and one capture, every shape inside the outline, every driven net loaded, routed and annotated |
 | `make views` | the base revision's hand-off package in `build/mbrec/views`, read back file by file (`RUN=` names the run in its manifest) |
 | `make check-views` | the read-back alone, on a package as it stands |
 | `make eco`, `eco-equiv`, `eco-tests`, `eco-views` | the ECO revision: patch of the routed base database to GDS, its equivalence proof against the changed RTL, own checks, hand-off package (all in `build/mbrec/eco`) |
@@ -190,13 +164,13 @@ pointing at a folder with about 15 GB free:
 
     make signoff SIGNOFF_FLAGS=--record
     make release
-    make views RUN=r08
-    make eco-views RUN=r08
+    make views RUN=r09
+    make eco-views RUN=r09
 
-In r08 on 15 cores and 47 GB, the build of both revisions to GDS took 4 min
-25 s, the two sign-off runs side by side 1 h 52 min (DRC with the kit's extra
-rules ends last), the own checks and the ECO's proof about 5 min, and
-`make release` 35 minutes for both revisions side by side. The packages took
+In r09 on 15 cores and 47 GB, the build of both revisions to GDS took about
+5 min, the two sign-off runs side by side 2 h 15 min (DRC with the kit's
+extra rules ends last), the own checks and the ECO's proof about 6 min, and
+`make release` 45 minutes for both revisions side by side. The packages took
 about 4 minutes each, their read-back included. Two sign-off runs side by side need up to about 35 GB. The stages repeat exactly at the pinned
 `THREADS` of 8, which is an input of every stage, so the sign-off runs take
 their own `SIGNOFF_THREADS`.
@@ -219,7 +193,7 @@ Needed on the machine:
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | own checks: intra turnaround, four-state reset, scan shift, shapes inside the outline |
+| `tests/` | own checks: the testbenches of the intra turnaround, four-state reset and scan shift, and their notes (the outline and net checks are scripts in `scripts/`) |
 | `constraints/` | SDC for modes `func` and `scan` |
 | `flow/` | layout stages and settings, the frozen outline, the ECO stage, hand-off views |
 | `eco/` | the ECO revision's RTL and bench patches and its make rules |
