@@ -262,11 +262,11 @@ before the release run. Eight cases were shown.
      - Stated as an exception in the specification, section ECO revision.
      - the scan check of ``make eco-tests``
 
-Coverage on release 1.0.1
+Coverage on release 1.0.2
 =========================
 
 Each case is covered on the release commit by the test or run below. The
-results are those of run r08, the release run, in which ``make signoff`` and
+results are those of run r09, the release run, in which ``make signoff`` and
 ``make release`` ran both revisions from a clean checkout.
 
 .. list-table::
@@ -275,7 +275,7 @@ results are those of run r08, the release run, in which ``make signoff`` and
 
    * - Id
      - Test or run
-     - Result in r08
+     - Result in r09
    * - DR-1
      - bench run ``deblock`` and the occupancy assertions of ``mbrec_dbk``,
        which every bench run carries
@@ -302,7 +302,7 @@ results are those of run r08, the release run, in which ``make signoff`` and
    * - DR-7
      - slack into ``index_alpha`` and ``index_beta``, reported by the last
        flow stage and by the ECO stage
-     - 3.133 ns in the base, 0.199 ns with the ECO's add and clip in place
+     - 3.133 ns in the base, 0.358 ns with the ECO's add and clip in place
    * - DR-8
      - the cell count of synthesis and of the routed layout, and the
        sign-off size check
@@ -337,20 +337,20 @@ results are those of run r08, the release run, in which ``make signoff`` and
      - kept as moved; the integration notes list the moves
    * - DR-17
      - the ECO revision's sign-off (slack, frozen and goals checks)
-     - setup +0.168 ns, 143 cells added or moved, frozen check passed
+     - setup +0.160 ns, 146 cells added or moved, frozen check passed
    * - DR-18
      - none
      - open: density is not checked
    * - DR-19
      - run r07, inset trials
-     - 25 tracks on 20 edges at global route in r08
+     - 25 tracks on 20 edges at global route
    * - DR-20
      - the floorplan note
      - corrected; no run
    * - DR-21
      - the GDS part of the outline check
      - 0 of 63,601,400 GDS shapes outside the die in the base, 0 of
-       63,617,352 in the ECO revision
+       63,617,707 in the ECO revision
    * - DR-22
      - the scan check of ``make eco-tests``
      - passed, chain 0 at 1,450 flops

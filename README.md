@@ -12,9 +12,10 @@ macros. The specification is in [doc/plan.rst](doc/plan.rst) and the ports in
 
 *The routed base layout of run r08, which run r09 (release 1.0.2) rebuilt
 bit for bit, drawn by `make picture` without wires and supply grid. The ten
-SRAM macros are labelled with their wrapper instances, and the cells are coloured by unit. Only flops, ties and
-clock gates keep their unit in their name, so every other cell is drawn in the
-unit of the nearest named cell on its nets. The clock tree is grey.*
+SRAM macros are labelled with their wrapper instances, and the cells are
+coloured by unit. Only flops, ties and clock gates keep their unit in their
+name, so every other cell is drawn in the unit of the nearest named cell on
+its nets. The clock tree is grey.*
 
 ## Targets and results
 
