@@ -567,7 +567,7 @@ kept there, because spreading the ten flops over other chains would restitch
 base cells far from the change. Runs r05 and r08 give the figures.
 
 The link from ``index_valid`` to the next flop of chain 0 ends in a hold delay
-cell of the base (``hold24549`` in release 1.0.1). The new flops are inserted
+cell of the base (``hold24549`` in releases 1.0.1 and 1.0.2). The new flops are inserted
 after that cell, on the net that fed the next flop, and not on the output of
 ``index_valid``. The cell therefore keeps its load and its wire, and the
 script removes nothing from the scan path. Removing the cell instead would
