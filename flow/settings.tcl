@@ -61,7 +61,7 @@ set ::eco_density_max 0.60
 # ECO reserves: cells that the base revision keeps in a fence at this density, and where the fence lies.
 set ::eco_fence_density 0.50
 set ::eco_fences {
-    threshold   {cells {*u_*threshold*} place channel_b_east}
+    threshold   {cells {u_threshold.*} place channel_b_east}
     param_input {cells {*u_seq*param_data_q*} place north_param}
 }
 set ::threshold_index_registers {*threshold*index_*}

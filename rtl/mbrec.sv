@@ -115,6 +115,7 @@ module mbrec #(
   mbrec_seq u_seq (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .param_valid      (param_valid),
     .param_ready      (param_ready),
     .param_data       (param_data),
@@ -215,6 +216,7 @@ module mbrec #(
   ) u_interp (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .win_valid    (win_valid),
     .win_ready    (win_ready),
     .win_part8x8  (win_part8x8),
@@ -394,6 +396,7 @@ module mbrec #(
   mbrec_out u_out (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .obeat_valid (obeat_valid),
     .obeat_ready (obeat_ready),
     .obeat_data  (obeat_data),

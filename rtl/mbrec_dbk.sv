@@ -322,33 +322,17 @@ module mbrec_dbk
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state        <= S_IDLE;
-      job_index    <= 9'd0;
       op_index     <= 3'd0;
       thr_sent     <= 2'd0;
       thr_got      <= 2'd0;
       prev_valid   <= 1'b0;
       cur_cb_slot  <= 3'd4;
       prev_cb_slot <= 3'd5;
-      cur_x        <= 7'd0;
-      cur_y        <= 7'd0;
-      prev_x       <= 7'd0;
-      prev_y       <= 7'd0;
       pic_w        <= 7'd1;
       cur_last     <= 1'b0;
-      cur_bs       <= 16'd0;
-      cur_qp       <= 6'd0;
-      cur_qp_left  <= 6'd0;
-      cur_qp_above <= 6'd0;
-      pix_base     <= 8'd0;
     end else begin
       if (go_op) begin
         op_index <= is_op_last ? 3'd0 : op_index + 3'd1;
-      end
-      if (job_done) begin
-        job_index <= job_index + 9'd1;
-        if (phase_release && job_index[1:0] == 2'd2) begin
-          job_index <= {job_index[8:2] + 7'd1, 2'd0};
-        end
       end
 
       case (state)
@@ -358,19 +342,10 @@ module mbrec_dbk
             thr_sent     <= 2'd0;
             thr_got      <= 2'd0;
             prev_valid   <= !dcmd.first_in_pic;
-            prev_x       <= cur_x;
-            prev_y       <= cur_y;
             prev_cb_slot <= cur_cb_slot;
             cur_cb_slot  <= next_cb_slot;
-            cur_x        <= dcmd.mb_x;
-            cur_y        <= dcmd.mb_y;
             pic_w        <= dcmd.pic_w;
             cur_last     <= dcmd.last_in_pic;
-            cur_bs       <= dcmd.deblock_off ? 16'd0 : dcmd.bs;
-            cur_qp       <= dcmd.qp;
-            cur_qp_left  <= dcmd.qp_left;
-            cur_qp_above <= dcmd.qp_above;
-            pix_base     <= dcmd.pix_base;
           end
         end
         S_LOAD: begin
@@ -381,14 +356,12 @@ module mbrec_dbk
             thr_got <= thr_got + 2'd1;
           end
           if (thr_out_valid && thr_got == 2'd2) begin
-            state     <= S_RECON;
-            job_index <= 9'd0;
+            state <= S_RECON;
           end
         end
         S_RECON: begin
           if (job_done && last_job) begin
-            state     <= S_INNER_V;
-            job_index <= 9'd0;
+            state <= S_INNER_V;
           end
         end
         S_INNER_V: begin
@@ -398,8 +371,7 @@ module mbrec_dbk
         end
         S_WAIT_H: begin
           if (inflight == 4'd0) begin
-            state     <= S_HORIZONTAL;
-            job_index <= (cur_y == 7'd0) ? 9'd2 : 9'd0;
+            state <= S_HORIZONTAL;
           end
         end
         S_HORIZONTAL: begin
@@ -411,9 +383,6 @@ module mbrec_dbk
           if (inflight == 4'd0) begin
             if (cur_last) begin
               state        <= S_FLUSH;
-              job_index    <= 9'd0;
-              prev_x       <= cur_x;
-              prev_y       <= cur_y;
               prev_cb_slot <= cur_cb_slot;
             end else begin
               state <= S_IDLE;
@@ -427,8 +396,7 @@ module mbrec_dbk
         end
         S_WAIT_FLUSH: begin
           if (inflight == 4'd0) begin
-            state     <= S_RELEASE;
-            job_index <= 9'd0;
+            state <= S_RELEASE;
           end
         end
         S_RELEASE: begin
@@ -449,6 +417,151 @@ module mbrec_dbk
     end
   end
 
+  // JOB INDEX
+  // Counts the jobs of a phase and starts again at each phase change.
+  logic       job_load;
+  logic [8:0] job_next;
+
+  always_comb begin
+    job_load = job_done;
+    job_next = job_index + 9'd1;
+    if (phase_release && job_index[1:0] == 2'd2) begin
+      job_next = {job_index[8:2] + 7'd1, 2'd0};
+    end
+
+    case (state)
+      S_LOAD: begin
+        if (thr_out_valid && thr_got == 2'd2) begin
+          job_load = 1'b1;
+          job_next = 9'd0;
+        end
+      end
+      S_RECON: begin
+        if (job_done && last_job) begin
+          job_next = 9'd0;
+        end
+      end
+      S_WAIT_H: begin
+        if (inflight == 4'd0) begin
+          job_load = 1'b1;
+          job_next = (cur_y == 7'd0) ? 9'd2 : 9'd0;
+        end
+      end
+      S_WAIT_END: begin
+        if (inflight == 4'd0 && cur_last) begin
+          job_load = 1'b1;
+          job_next = 9'd0;
+        end
+      end
+      S_WAIT_FLUSH: begin
+        if (inflight == 4'd0) begin
+          job_load = 1'b1;
+          job_next = 9'd0;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_job
+    localparam int LOW   = 8 * slice;
+    localparam int WIDTH = (slice == 0) ? 8 : 1;
+
+    logic             job_clk;
+    logic [WIDTH-1:0] value;
+
+    // Gates of banks with a reset stay open while it is asserted, so that a simulation
+    // that starts inside the reset still clocks the reset value in.
+    mbrec_clock_gate u_job_gate (
+      .clk     (clk),
+      .enable  (job_load | ~rst_n),
+      .scan_en (scan_en),
+      .gclk    (job_clk)
+    );
+
+    always_ff @(posedge job_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= job_next[LOW +: WIDTH];
+      end
+    end
+
+    assign job_index[LOW +: WIDTH] = value;
+  end
+
+  // CONTEXT BANKS
+  // The context is taken with the command, and the previous macroblock's
+  // position is copied then and again when the flush of a picture starts.
+  // Registers with a reset value other than zero (the Cb slots, pic_w,
+  // operand_hold, result_gap) keep the free-running clock. Their reset value
+  // is read before they first load, so it should not rest on a gate being
+  // open in reset.
+  localparam int CONTEXT_BITS  = 56;
+  localparam int PREVIOUS_BITS = 14;
+
+  logic [CONTEXT_BITS-1:0]  context_in;
+  logic [CONTEXT_BITS-1:0]  context_word;
+  logic [PREVIOUS_BITS-1:0] previous_in;
+  logic [PREVIOUS_BITS-1:0] previous_word;
+  logic                     previous_load;
+
+  assign context_in    = {dcmd.mb_x, dcmd.mb_y, dcmd.deblock_off ? 16'd0 : dcmd.bs, dcmd.qp, dcmd.qp_left,
+                          dcmd.qp_above, dcmd.pix_base};
+  assign previous_in   = {cur_x, cur_y};
+  assign previous_load = dcmd_take | ((state == S_WAIT_END) && (inflight == 4'd0) && cur_last);
+
+  assign {cur_x, cur_y, cur_bs, cur_qp, cur_qp_left, cur_qp_above, pix_base} = context_word;
+  assign {prev_x, prev_y} = previous_word;
+
+  for (genvar slice = 0; slice < CONTEXT_BITS / 8; slice++) begin : g_context
+    logic       context_clk;
+    logic [7:0] value;
+
+    mbrec_clock_gate u_context_gate (
+      .clk     (clk),
+      .enable  (dcmd_take | ~rst_n),
+      .scan_en (scan_en),
+      .gclk    (context_clk)
+    );
+
+    always_ff @(posedge context_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= context_in[8*slice +: 8];
+      end
+    end
+
+    assign context_word[8*slice +: 8] = value;
+  end
+
+  for (genvar slice = 0; slice < (PREVIOUS_BITS + 7) / 8; slice++) begin : g_previous
+    localparam int LOW   = 8 * slice;
+    localparam int WIDTH = (PREVIOUS_BITS - LOW < 8) ? PREVIOUS_BITS - LOW : 8;
+
+    logic             previous_clk;
+    logic [WIDTH-1:0] value;
+
+    mbrec_clock_gate u_previous_gate (
+      .clk     (clk),
+      .enable  (previous_load | ~rst_n),
+      .scan_en (scan_en),
+      .gclk    (previous_clk)
+    );
+
+    always_ff @(posedge previous_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= previous_in[LOW +: WIDTH];
+      end
+    end
+
+    assign previous_word[LOW +: WIDTH] = value;
+  end
+
   // THRESHOLD REQUESTS
   // Left, top and inner sets are asked for in that order and come back in
   // the same order two cycles later.
@@ -463,21 +576,36 @@ module mbrec_dbk
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (thr_out_valid && thr_got == 2'd0) begin
-      alpha_left <= thr_alpha;
-      beta_left  <= thr_beta;
-      clip_left  <= thr_clip;
-    end
-    if (thr_out_valid && thr_got == 2'd1) begin
-      alpha_top <= thr_alpha;
-      beta_top  <= thr_beta;
-      clip_top  <= thr_clip;
-    end
-    if (thr_out_valid && thr_got == 2'd2) begin
-      alpha_inner <= thr_alpha;
-      beta_inner  <= thr_beta;
-      clip_inner  <= thr_clip;
+  logic [15:0] threshold_in;
+  logic [15:0] threshold_set [3];   // left, top, inner
+
+  assign threshold_in = {thr_alpha, thr_beta, thr_clip};
+
+  assign {alpha_left, beta_left, clip_left}    = threshold_set[0];
+  assign {alpha_top, beta_top, clip_top}       = threshold_set[1];
+  assign {alpha_inner, beta_inner, clip_inner} = threshold_set[2];
+
+  for (genvar set = 0; set < 3; set++) begin : g_threshold
+    logic threshold_load;
+
+    assign threshold_load = thr_out_valid && thr_got == 2'(set);
+
+    for (genvar slice = 0; slice < 2; slice++) begin : g_slice
+      logic       threshold_clk;
+      logic [7:0] value;
+
+      mbrec_clock_gate u_threshold_gate (
+        .clk     (clk),
+        .enable  (threshold_load),
+        .scan_en (scan_en),
+        .gclk    (threshold_clk)
+      );
+
+      always_ff @(posedge threshold_clk) begin
+        value <= threshold_in[8*slice +: 8];
+      end
+
+      assign threshold_set[set][8*slice +: 8] = value;
     end
   end
 
@@ -550,25 +678,44 @@ module mbrec_dbk
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (go_read) begin
-      tag_slot[0] <= is_op_slot;
-      tag_line[0] <= is_op_line;
-      tag_last[0] <= is_op_last;
-      tag_rec[0]  <= is_op_last & is_uses_rec;
-      tag_job[0]  <= {phase_recon, phase_inner_v, phase_horizontal, phase_flush, phase_release, job_index};
-    end
-  end
+  // Each stage is a bank, loaded when a tag moves into it.
+  localparam int TAG_BITS = 6 + TAG_WIDTH;
 
-  for (genvar stage = 1; stage < READ_LATENCY; stage++) begin : g_tag
-    always_ff @(posedge clk) begin
-      if (tag_valid[stage-1]) begin
-        tag_slot[stage] <= tag_slot[stage-1];
-        tag_line[stage] <= tag_line[stage-1];
-        tag_last[stage] <= tag_last[stage-1];
-        tag_rec[stage]  <= tag_rec[stage-1];
-        tag_job[stage]  <= tag_job[stage-1];
+  logic [TAG_BITS-1:0] tag_word [READ_LATENCY];
+  logic [TAG_BITS-1:0] tag_in [READ_LATENCY];
+  logic                tag_load [READ_LATENCY];
+
+  assign tag_in[0]   = {is_op_slot, is_op_line, is_op_last, is_op_last & is_uses_rec,
+                        phase_recon, phase_inner_v, phase_horizontal, phase_flush, phase_release, job_index};
+  assign tag_load[0] = go_read;
+
+  for (genvar stage = 0; stage < READ_LATENCY; stage++) begin : g_tag
+    if (stage > 0) begin : g_follow
+      assign tag_in[stage]   = tag_word[stage-1];
+      assign tag_load[stage] = tag_valid[stage-1];
+    end
+
+    assign {tag_slot[stage], tag_line[stage], tag_last[stage], tag_rec[stage], tag_job[stage]} = tag_word[stage];
+
+    for (genvar slice = 0; slice < (TAG_BITS + 7) / 8; slice++) begin : g_slice
+      localparam int LOW   = 8 * slice;
+      localparam int WIDTH = (TAG_BITS - LOW < 8) ? TAG_BITS - LOW : 8;
+
+      logic             tag_clk;
+      logic [WIDTH-1:0] value;
+
+      mbrec_clock_gate u_tag_gate (
+        .clk     (clk),
+        .enable  (tag_load[stage]),
+        .scan_en (scan_en),
+        .gclk    (tag_clk)
+      );
+
+      always_ff @(posedge tag_clk) begin
+        value <= tag_in[stage][LOW +: WIDTH];
       end
+
+      assign tag_word[stage][LOW +: WIDTH] = value;
     end
   end
 
@@ -591,20 +738,61 @@ module mbrec_dbk
   assign rec_ready     = go_direct | rec_take;
   assign operand_shift = fire_valid && !fi_vertical && !fire_final;
 
-  always_ff @(posedge clk) begin
-    if (operand_shift) begin
-      for (int slot = 0; slot < 6; slot++) begin
-        operand[slot] <= {{(8*LANES){1'b0}}, operand[slot][63:8*LANES]};
+  for (genvar slot = 0; slot < 6; slot++) begin : g_operand
+    logic        landing;
+    logic        rec_landing;
+    logic        r5_landing;
+    logic        operand_load;
+    logic [63:0] operand_in;
+
+    assign landing      = tag_valid[LAST] && tag_slot[LAST] == 3'(slot);
+    assign rec_landing  = (slot == 3) && rec_take;
+    assign r5_landing   = (slot == 0) && r5_rvalid;
+    assign operand_load = operand_shift | landing | rec_landing | r5_landing;
+
+    always_comb begin
+      operand_in = {{(8*LANES){1'b0}}, operand[slot][63:8*LANES]};
+      if (landing) begin
+        operand_in = tag_line[LAST] ? line_rdata : work_rdata;
+      end
+      if (rec_landing) begin
+        operand_in = rec_data;
+      end
+      if (r5_landing) begin
+        operand_in = r5_cr_sel ? r5_rdata_cr : r5_rdata_cb;
       end
     end
-    if (tag_valid[LAST]) begin
-      operand[tag_slot[LAST]] <= tag_line[LAST] ? line_rdata : work_rdata;
-    end
-    if (rec_take) begin
-      operand[3] <= rec_data;
-    end
-    if (r5_rvalid) begin
-      operand[0] <= r5_cr_sel ? r5_rdata_cr : r5_rdata_cb;
+
+    // Operand 0 keeps its hold multiplexer. Its load condition had only
+    // 0.26 ns of setup slack at the slow corner, too little for a gate.
+    if (slot == 0) begin : g_held
+      logic [63:0] value;
+
+      always_ff @(posedge clk) begin
+        if (operand_load) begin
+          value <= operand_in;
+        end
+      end
+
+      assign operand[slot] = value;
+    end else begin : g_gated
+      for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+        logic       operand_clk;
+        logic [7:0] value;
+
+        mbrec_clock_gate u_operand_gate (
+          .clk     (clk),
+          .enable  (operand_load),
+          .scan_en (scan_en),
+          .gclk    (operand_clk)
+        );
+
+        always_ff @(posedge operand_clk) begin
+          value <= operand_in[8*slice +: 8];
+        end
+
+        assign operand[slot][8*slice +: 8] = value;
+      end
     end
   end
 
@@ -644,16 +832,33 @@ module mbrec_dbk
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire_load) begin
-      fire_job    <= tag_job[LAST];
-      fi_vertical <= ld_vertical;
-      fi_luma     <= ld_luma;
-      fi_bs_a     <= ld_bs_a;
-      fi_bs_b     <= ld_bs_b;
-      fi_thr_left <= ld_thr_left;
-      fi_thr_top  <= ld_thr_top;
+  localparam int FIRE_BITS = TAG_WIDTH + 8;
+
+  logic [FIRE_BITS-1:0] fire_in;
+  logic [FIRE_BITS-1:0] fire_word;
+
+  assign fire_in = {tag_job[LAST], ld_vertical, ld_luma, ld_bs_a, ld_bs_b, ld_thr_left, ld_thr_top};
+  assign {fire_job, fi_vertical, fi_luma, fi_bs_a, fi_bs_b, fi_thr_left, fi_thr_top} = fire_word;
+
+  for (genvar slice = 0; slice < (FIRE_BITS + 7) / 8; slice++) begin : g_fire
+    localparam int LOW   = 8 * slice;
+    localparam int WIDTH = (FIRE_BITS - LOW < 8) ? FIRE_BITS - LOW : 8;
+
+    logic             fire_clk;
+    logic [WIDTH-1:0] value;
+
+    mbrec_clock_gate u_fire_gate (
+      .clk     (clk),
+      .enable  (fire_load),
+      .scan_en (scan_en),
+      .gclk    (fire_clk)
+    );
+
+    always_ff @(posedge fire_clk) begin
+      value <= fire_in[LOW +: WIDTH];
     end
+
+    assign fire_word[LOW +: WIDTH] = value;
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -787,12 +992,16 @@ module mbrec_dbk
   // RESULTS
   // The filter takes two cycles, so the job's identity follows it in a
   // pipeline of the same length.
-  logic [1:0]           flight_valid;
-  logic [1:0]           flight_pass [2];
-  logic [1:0]           flight_final;
-  logic [1:0]           flight_vertical;
-  logic [TAG_WIDTH-1:0] flight_job [2];
-  logic                 land;
+  localparam int FLIGHT_BITS = TAG_WIDTH + 4;
+
+  logic [1:0]             flight_valid;
+  logic [1:0]             flight_pass [2];
+  logic                   flight_final [2];
+  logic                   flight_vertical [2];
+  logic [TAG_WIDTH-1:0]   flight_job [2];
+  logic [FLIGHT_BITS-1:0] flight_word [2];
+  logic [FLIGHT_BITS-1:0] flight_in [2];
+  logic                   land;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -802,18 +1011,34 @@ module mbrec_dbk
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire_valid) begin
-      flight_pass[0]     <= fire_pass;
-      flight_final[0]    <= fire_final;
-      flight_vertical[0] <= fi_vertical;
-      flight_job[0]      <= fire_job;
-    end
-    if (flight_valid[0]) begin
-      flight_pass[1]     <= flight_pass[0];
-      flight_final[1]    <= flight_final[0];
-      flight_vertical[1] <= flight_vertical[0];
-      flight_job[1]      <= flight_job[0];
+  assign flight_in[0] = {fire_pass, fire_final, fi_vertical, fire_job};
+  assign flight_in[1] = flight_word[0];
+
+  for (genvar stage = 0; stage < 2; stage++) begin : g_flight
+    logic flight_load;
+
+    assign flight_load = (stage == 0) ? fire_valid : flight_valid[0];
+    assign {flight_pass[stage], flight_final[stage], flight_vertical[stage], flight_job[stage]} = flight_word[stage];
+
+    for (genvar slice = 0; slice < (FLIGHT_BITS + 7) / 8; slice++) begin : g_slice
+      localparam int LOW   = 8 * slice;
+      localparam int WIDTH = (FLIGHT_BITS - LOW < 8) ? FLIGHT_BITS - LOW : 8;
+
+      logic             flight_clk;
+      logic [WIDTH-1:0] value;
+
+      mbrec_clock_gate u_flight_gate (
+        .clk     (clk),
+        .enable  (flight_load),
+        .scan_en (scan_en),
+        .gclk    (flight_clk)
+      );
+
+      always_ff @(posedge flight_clk) begin
+        value <= flight_in[stage][LOW +: WIDTH];
+      end
+
+      assign flight_word[stage][LOW +: WIDTH] = value;
     end
   end
 
@@ -823,35 +1048,69 @@ module mbrec_dbk
   logic [47:0] shadow [1:4];
   logic [63:0] result [1:4];
 
-  always_ff @(posedge clk) begin
-    if (fire_valid && fi_vertical) begin
-      shadow[1] <= operand[1][47:0];
-      shadow[2] <= operand[2][47:0];
-      shadow[3] <= operand[3][63:16];
-      shadow[4] <= operand[4][63:16];
+  logic shadow_load;
+
+  assign shadow_load = fire_valid && fi_vertical;
+
+  for (genvar index = 1; index <= 4; index++) begin : g_shadow
+    localparam int LOW = (index <= 2) ? 0 : 16;   // bytes the filter leaves
+
+    for (genvar slice = 0; slice < 6; slice++) begin : g_slice
+      logic       shadow_clk;
+      logic [7:0] value;
+
+      mbrec_clock_gate u_shadow_gate (
+        .clk     (clk),
+        .enable  (shadow_load),
+        .scan_en (scan_en),
+        .gclk    (shadow_clk)
+      );
+
+      always_ff @(posedge shadow_clk) begin
+        value <= operand[index][LOW + 8*slice +: 8];
+      end
+
+      assign shadow[index][8*slice +: 8] = value;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (flight_valid[1] && flight_vertical[1]) begin
-      result[1] <= {lane_out_p0[1], lane_out_p1[1], shadow[1]};
-      result[2] <= {lane_out_p0[0], lane_out_p1[0], shadow[2]};
-      result[3] <= {shadow[3], lane_out_q1[0], lane_out_q0[0]};
-      result[4] <= {shadow[4], lane_out_q1[1], lane_out_q0[1]};
-    end
-    if (flight_valid[1] && !flight_vertical[1]) begin
-      // Constant byte positions with a pass compare. The mutant check
-      // rewrites a part-select target with a computed start as a select that
-      // starts below bit 0, and the simulator behind it then takes the wrong
-      // bytes.
-      for (int column = 0; column < 8; column++) begin
-        if (flight_pass[1] == 2'(column / LANES)) begin
-          result[1][8*column +: 8] <= lane_out_p1[column % LANES];
-          result[2][8*column +: 8] <= lane_out_p0[column % LANES];
-          result[3][8*column +: 8] <= lane_out_q0[column % LANES];
-          result[4][8*column +: 8] <= lane_out_q1[column % LANES];
-        end
+  // A vertical job writes whole results. A horizontal job writes byte
+  // columns 2p and 2p + 1 of every result in pass p, so each pair of columns
+  // is a bank of its own.
+  logic [63:0] result_vertical [1:4];
+  logic [7:0]  result_horizontal [1:4][LANES];
+
+  assign result_vertical[1] = {lane_out_p0[1], lane_out_p1[1], shadow[1]};
+  assign result_vertical[2] = {lane_out_p0[0], lane_out_p1[0], shadow[2]};
+  assign result_vertical[3] = {shadow[3], lane_out_q1[0], lane_out_q0[0]};
+  assign result_vertical[4] = {shadow[4], lane_out_q1[1], lane_out_q0[1]};
+
+  assign result_horizontal[1] = lane_out_p1;
+  assign result_horizontal[2] = lane_out_p0;
+  assign result_horizontal[3] = lane_out_q0;
+  assign result_horizontal[4] = lane_out_q1;
+
+  for (genvar column = 0; column < 8; column++) begin : g_column
+    logic column_load;
+
+    assign column_load = flight_valid[1] && (flight_vertical[1] || flight_pass[1] == 2'(column / LANES));
+
+    for (genvar index = 1; index <= 4; index++) begin : g_result
+      logic       result_clk;
+      logic [7:0] value;
+
+      mbrec_clock_gate u_result_gate (
+        .clk     (clk),
+        .enable  (column_load),
+        .scan_en (scan_en),
+        .gclk    (result_clk)
+      );
+
+      always_ff @(posedge result_clk) begin
+        value <= flight_vertical[1] ? result_vertical[index][8*column +: 8] : result_horizontal[index][column % LANES];
       end
+
+      assign result[index][8*column +: 8] = value;
     end
   end
 
@@ -879,10 +1138,25 @@ module mbrec_dbk
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (land) begin
-      drain_job <= flight_job[1];
+  for (genvar slice = 0; slice < (TAG_WIDTH + 7) / 8; slice++) begin : g_drain
+    localparam int LOW   = 8 * slice;
+    localparam int WIDTH = (TAG_WIDTH - LOW < 8) ? TAG_WIDTH - LOW : 8;
+
+    logic             drain_clk;
+    logic [WIDTH-1:0] value;
+
+    mbrec_clock_gate u_drain_gate (
+      .clk     (clk),
+      .enable  (land),
+      .scan_en (scan_en),
+      .gclk    (drain_clk)
+    );
+
+    always_ff @(posedge drain_clk) begin
+      value <= flight_job[1][LOW +: WIDTH];
     end
+
+    assign drain_job[LOW +: WIDTH] = value;
   end
 
   logic [3:0]  dr_work_write;
@@ -1027,13 +1301,31 @@ module mbrec_dbk
   // wait here for the job that filters the other half.
   logic [63:0] hold [2];
 
-  always_ff @(posedge clk) begin
-    if (drain_first && dr_out_hold_luma) begin
-      hold[0] <= result[1];
-      hold[1] <= result[2];
-    end
-    if (drain_first && dr_out_hold_chroma) begin
-      hold[0] <= result[2];
+  logic        hold_load [2];
+  logic [63:0] hold_in [2];
+
+  assign hold_load[0] = drain_first && (dr_out_hold_luma || dr_out_hold_chroma);
+  assign hold_load[1] = drain_first && dr_out_hold_luma;
+  assign hold_in[0]   = dr_out_hold_chroma ? result[2] : result[1];
+  assign hold_in[1]   = result[2];
+
+  for (genvar index = 0; index < 2; index++) begin : g_hold
+    for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+      logic       hold_clk;
+      logic [7:0] value;
+
+      mbrec_clock_gate u_hold_gate (
+        .clk     (clk),
+        .enable  (hold_load[index]),
+        .scan_en (scan_en),
+        .gclk    (hold_clk)
+      );
+
+      always_ff @(posedge hold_clk) begin
+        value <= hold_in[index][8*slice +: 8];
+      end
+
+      assign hold[index][8*slice +: 8] = value;
     end
   end
 
@@ -1066,7 +1358,9 @@ module mbrec_dbk
   logic [1:0]   queue_head;
   logic [1:0]   queue_tail;
   logic [1:0]   queue_count;
+  logic [151:0] queue_in;
 
+  assign queue_in    = {beat_addr, beat_data};
   assign obeat_valid = queue_count != 2'd0;
   assign obeat_data  = queue_data[queue_head];
   assign obeat_addr  = {queue_addr[queue_head][23:22], pix_base, queue_addr[queue_head][21:0]};
@@ -1088,10 +1382,29 @@ module mbrec_dbk
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_push) begin
-      queue_data[queue_tail] <= beat_data;
-      queue_addr[queue_tail] <= beat_addr;
+  for (genvar entry = 0; entry < OUT_DEPTH; entry++) begin : g_queue
+    logic         queue_load;
+    logic [151:0] queue_word;
+
+    assign queue_load = out_push && queue_tail == 2'(entry);
+    assign {queue_addr[entry], queue_data[entry]} = queue_word;
+
+    for (genvar slice = 0; slice < 19; slice++) begin : g_slice
+      logic       queue_clk;
+      logic [7:0] value;
+
+      mbrec_clock_gate u_queue_gate (
+        .clk     (clk),
+        .enable  (queue_load),
+        .scan_en (scan_en),
+        .gclk    (queue_clk)
+      );
+
+      always_ff @(posedge queue_clk) begin
+        value <= queue_in[8*slice +: 8];
+      end
+
+      assign queue_word[8*slice +: 8] = value;
     end
   end
 
@@ -1100,14 +1413,16 @@ module mbrec_dbk
   // first operation of a top chroma job, waits until no write is promised,
   // so the two stay in order on the port.
   logic r5_take;
+  logic r5_send;
+  logic r5_read;
 
   assign r5_take = r5_valid && r5_ready;
+  assign r5_send = drain_first && dr_r5_write;
+  assign r5_read = go_op && is_op_r5;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       r5_valid  <= 1'b0;
-      r5_write  <= 1'b0;
-      r5_col    <= 7'd0;
       r5_busy   <= 1'b0;
       r5_wait   <= 1'b0;
       r5_cr_sel <= 1'b0;
@@ -1118,20 +1433,16 @@ module mbrec_dbk
         r5_busy <= 1'b0;
       end
 
-      if (drain_first && dr_r5_write) begin
+      if (r5_send) begin
         r5_valid <= 1'b1;
-        r5_write <= 1'b1;
-        r5_col   <= dr_r5_col;
-      end else if (go_op && is_op_r5) begin
+      end else if (r5_read) begin
         r5_valid  <= 1'b1;
-        r5_write  <= 1'b0;
-        r5_col    <= cur_x;
         r5_cr_sel <= is_r5_cr;
       end else if (r5_take) begin
         r5_valid <= 1'b0;
       end
 
-      if (go_op && is_op_r5) begin
+      if (r5_read) begin
         r5_wait <= 1'b1;
       end else if (r5_rvalid) begin
         r5_wait <= 1'b0;
@@ -1139,11 +1450,49 @@ module mbrec_dbk
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (drain_first && dr_r5_write) begin
-      r5_wdata_cb <= result[1];
-      r5_wdata_cr <= result[2];
+  // Write flag and column, taken with either kind of access
+  logic r5_clk;
+
+  mbrec_clock_gate u_r5_gate (
+    .clk     (clk),
+    .enable  (r5_send | r5_read),
+    .scan_en (scan_en),
+    .gclk    (r5_clk)
+  );
+
+  always_ff @(posedge r5_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r5_write <= 1'b0;
+      r5_col   <= 7'd0;
+    end else begin
+      r5_write <= r5_send;
+      r5_col   <= r5_send ? dr_r5_col : cur_x;
     end
+  end
+
+  // Write data
+  logic [127:0] r5_wdata_in;
+  logic [127:0] r5_wdata;
+
+  assign r5_wdata_in                = {result[2], result[1]};
+  assign {r5_wdata_cr, r5_wdata_cb} = r5_wdata;
+
+  for (genvar slice = 0; slice < 16; slice++) begin : g_r5_data
+    logic       r5_data_clk;
+    logic [7:0] value;
+
+    mbrec_clock_gate u_r5_data_gate (
+      .clk     (clk),
+      .enable  (r5_send),
+      .scan_en (scan_en),
+      .gclk    (r5_data_clk)
+    );
+
+    always_ff @(posedge r5_data_clk) begin
+      value <= r5_wdata_in[8*slice +: 8];
+    end
+
+    assign r5_wdata[8*slice +: 8] = value;
   end
 
   // LINE BANK

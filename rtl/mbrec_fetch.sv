@@ -105,10 +105,13 @@ module mbrec_fetch
   assign req_push  = req_valid & req_ready;
 
   mbrec_fetch_skid #(
-    .WIDTH (32)
+    .WIDTH       (32),
+    .OUT_GATED   (0),
+    .SPARE_GATED (32)
   ) u_request_skid (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (req_push),
     .in_ready  (req_skid_ready),
     .in_data   (req_word),
@@ -162,10 +165,13 @@ module mbrec_fetch
   logic [127:0]      head_data;
 
   mbrec_fetch_skid #(
-    .WIDTH (BEAT_W)
+    .WIDTH       (BEAT_W),
+    .OUT_GATED   (BEAT_W - 128),
+    .SPARE_GATED (BEAT_W - 128)
   ) u_beat_skid (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (refrd_valid),
     .in_ready  (refrd_ready),
     .in_data   ({tag_list, tag_pair, tag_tail, tag_addr_low, tag_addr_high, tag_last, refrd_data}),
@@ -282,6 +288,7 @@ module mbrec_fetch
     mbrec_fetch_tail u_tail (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .push      (tail_push[d]),
       .push_addr (head_addr_high),
       .push_data (head_data[87:64]),
@@ -317,13 +324,32 @@ module mbrec_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (r5_take) begin
-      r5_write_q <= r5_write;
-      r5_col_q   <= r5_col;
-      r5_cb_q    <= r5_wdata_cb;
-      r5_cr_q    <= r5_wdata_cr;
+  // Access bank
+  localparam int ACCESS_W = 136;
+
+  logic [ACCESS_W-1:0] access_in;
+  logic [ACCESS_W-1:0] access_q;
+
+  assign access_in = {r5_write, r5_col, r5_wdata_cb, r5_wdata_cr};
+
+  assign {r5_write_q, r5_col_q, r5_cb_q, r5_cr_q} = access_q;
+
+  for (genvar s = 0; s < ACCESS_W / 8; s++) begin : g_access_slice
+    logic       slice_clk;
+    logic [7:0] value;
+
+    mbrec_clock_gate u_access_gate (
+      .clk     (clk),
+      .enable  (r5_take),
+      .scan_en (scan_en),
+      .gclk    (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      value <= access_in[8*s +: 8];
     end
+
+    assign access_q[8*s +: 8] = value;
   end
 
   // WINDOW READS
@@ -431,13 +457,37 @@ module mbrec_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fcmd_valid & fcmd_ready) begin
-      win_part8x8  <= fcmd.part8x8;
-      win_lists    <= cmd_lists;
-      win_mvx_frac <= cmd_mvx_frac;
-      win_mvy_frac <= cmd_mvy_frac;
+  // Descriptor bank
+  localparam int DESC_W = 57;
+
+  logic              desc_load;
+  logic [DESC_W-1:0] desc_in;
+  logic [DESC_W-1:0] desc_q;
+
+  assign desc_load = fcmd_valid & fcmd_ready;
+  assign desc_in   = {fcmd.part8x8, cmd_lists, cmd_mvx_frac, cmd_mvy_frac};
+
+  assign {win_part8x8, win_lists, win_mvx_frac, win_mvy_frac} = desc_q;
+
+  for (genvar s = 0; s < (DESC_W + 7) / 8; s++) begin : g_desc_slice
+    localparam int LOW  = 8 * s;
+    localparam int BITS = (DESC_W - LOW < 8) ? DESC_W - LOW : 8;
+
+    logic            slice_clk;
+    logic [BITS-1:0] value;
+
+    mbrec_clock_gate u_desc_gate (
+      .clk     (clk),
+      .enable  (desc_load),
+      .scan_en (scan_en),
+      .gclk    (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      value <= desc_in[LOW +: BITS];
     end
+
+    assign desc_q[LOW +: BITS] = value;
   end
 
 endmodule

@@ -1,9 +1,12 @@
 // Two-entry skid buffer with a registered ready and a registered output.
 module mbrec_fetch_skid #(
-  parameter int WIDTH = 32
+  parameter int WIDTH       = 32,
+  parameter int OUT_GATED   = WIDTH,   // top bits of out_data on clock gates
+  parameter int SPARE_GATED = WIDTH    // top bits of spare_data on clock gates
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             in_valid,
   output logic             in_ready,
@@ -43,18 +46,83 @@ module mbrec_fetch_skid #(
   end
 
   // DATA
-  always_ff @(posedge clk) begin
-    if (advance & spare_valid) begin
-      out_data <= spare_data;
-    end else if (advance & take) begin
-      out_data <= in_data;
+  // Bits below the gated ones capture from or drive a port, so they keep
+  // their clock and hold multiplexer to stay within the port budget.
+  localparam int OUT_HELD   = WIDTH - OUT_GATED;
+  localparam int SPARE_HELD = WIDTH - SPARE_GATED;
+
+  logic             out_load;
+  logic             spare_load;
+  logic [WIDTH-1:0] out_next;
+
+  assign out_load   = advance & (spare_valid | take);
+  assign spare_load = ~advance & take;
+  assign out_next   = spare_valid ? spare_data : in_data;
+
+  if (OUT_HELD > 0) begin : g_out_held
+    logic [OUT_HELD-1:0] value;
+
+    always_ff @(posedge clk) begin
+      if (out_load) begin
+        value <= out_next[OUT_HELD-1:0];
+      end
     end
+
+    assign out_data[OUT_HELD-1:0] = value;
   end
 
-  always_ff @(posedge clk) begin
-    if (~advance & take) begin
-      spare_data <= in_data;
+  for (genvar s = 0; s < (OUT_GATED + 7) / 8; s++) begin : g_out_slice
+    localparam int LOW  = OUT_HELD + 8 * s;
+    localparam int BITS = (WIDTH - LOW < 8) ? WIDTH - LOW : 8;
+
+    logic            slice_clk;
+    logic [BITS-1:0] value;
+
+    mbrec_clock_gate u_out_gate (
+      .clk     (clk),
+      .enable  (out_load),
+      .scan_en (scan_en),
+      .gclk    (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      value <= out_next[LOW +: BITS];
     end
+
+    assign out_data[LOW +: BITS] = value;
+  end
+
+  if (SPARE_HELD > 0) begin : g_spare_held
+    logic [SPARE_HELD-1:0] value;
+
+    always_ff @(posedge clk) begin
+      if (spare_load) begin
+        value <= in_data[SPARE_HELD-1:0];
+      end
+    end
+
+    assign spare_data[SPARE_HELD-1:0] = value;
+  end
+
+  for (genvar s = 0; s < (SPARE_GATED + 7) / 8; s++) begin : g_spare_slice
+    localparam int LOW  = SPARE_HELD + 8 * s;
+    localparam int BITS = (WIDTH - LOW < 8) ? WIDTH - LOW : 8;
+
+    logic            slice_clk;
+    logic [BITS-1:0] value;
+
+    mbrec_clock_gate u_spare_gate (
+      .clk     (clk),
+      .enable  (spare_load),
+      .scan_en (scan_en),
+      .gclk    (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      value <= in_data[LOW +: BITS];
+    end
+
+    assign spare_data[LOW +: BITS] = value;
   end
 
 endmodule

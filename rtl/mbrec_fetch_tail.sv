@@ -2,6 +2,7 @@
 module mbrec_fetch_tail (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        push,
   input  logic [6:0]  push_addr,
@@ -15,18 +16,19 @@ module mbrec_fetch_tail (
   output logic        full
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH   = 8;
+  localparam int ENTRY_W = 31;          // address above data
 
-  logic [DEPTH-1:0][6:0]  addr_store;
-  logic [DEPTH-1:0][23:0] data_store;
-  logic [2:0]             write_ptr;
-  logic [2:0]             read_ptr;
-  logic [3:0]             count;
+  logic [DEPTH-1:0][ENTRY_W-1:0] store;
+  logic [ENTRY_W-1:0]            entry_in;
+  logic [2:0]                    write_ptr;
+  logic [2:0]                    read_ptr;
+  logic [3:0]                    count;
 
-  assign head_addr = addr_store[read_ptr];
-  assign head_data = data_store[read_ptr];
-  assign empty     = (count == 4'd0);
-  assign full      = count[3];
+  assign entry_in               = {push_addr, push_data};
+  assign {head_addr, head_data} = store[read_ptr];
+  assign empty                  = (count == 4'd0);
+  assign full                   = count[3];
 
   // POINTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -50,10 +52,30 @@ module mbrec_fetch_tail (
   end
 
   // STORAGE
-  always_ff @(posedge clk) begin
-    if (push) begin
-      addr_store[write_ptr] <= push_addr;
-      data_store[write_ptr] <= push_data;
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_load;
+
+    assign entry_load = push & (write_ptr == 3'(e));
+
+    for (genvar s = 0; s < (ENTRY_W + 7) / 8; s++) begin : g_slice
+      localparam int LOW  = 8 * s;
+      localparam int BITS = (ENTRY_W - LOW < 8) ? ENTRY_W - LOW : 8;
+
+      logic            slice_clk;
+      logic [BITS-1:0] value;
+
+      mbrec_clock_gate u_entry_gate (
+        .clk     (clk),
+        .enable  (entry_load),
+        .scan_en (scan_en),
+        .gclk    (slice_clk)
+      );
+
+      always_ff @(posedge slice_clk) begin
+        value <= entry_in[LOW +: BITS];
+      end
+
+      assign store[e][LOW +: BITS] = value;
     end
   end
 

@@ -6,6 +6,7 @@ module mbrec_interp
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
 
   // WINDOWS
   input  logic                            win_valid,
@@ -53,13 +54,35 @@ module mbrec_interp
   assign win_ready = ~active;
   assign start     = win_valid & win_ready;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      part8x8  <= win_part8x8;
-      lists    <= win_lists;
-      mvx_frac <= win_mvx_frac;
-      mvy_frac <= win_mvy_frac;
+  // Descriptor bank
+  localparam int DESC_W = 57;
+
+  logic [DESC_W-1:0] desc_in;
+  logic [DESC_W-1:0] desc_q;
+
+  assign desc_in = {win_part8x8, win_lists, win_mvx_frac, win_mvy_frac};
+
+  assign {part8x8, lists, mvx_frac, mvy_frac} = desc_q;
+
+  for (genvar s = 0; s < (DESC_W + 7) / 8; s++) begin : g_desc_slice
+    localparam int LOW  = 8 * s;
+    localparam int BITS = (DESC_W - LOW < 8) ? DESC_W - LOW : 8;
+
+    logic            slice_clk;
+    logic [BITS-1:0] value;
+
+    mbrec_clock_gate u_desc_gate (
+      .clk     (clk),
+      .enable  (start),
+      .scan_en (scan_en),
+      .gclk    (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      value <= desc_in[LOW +: BITS];
     end
+
+    assign desc_q[LOW +: BITS] = value;
   end
 
   // READ ORDER
@@ -300,6 +323,7 @@ module mbrec_interp
   for (genvar l = 0; l < 2; l++) begin : g_list
     mbrec_interp_filter u_filter (
       .clk            (clk),
+      .scan_en        (scan_en),
       .capture        (capture_valid),
       .capture_low    (capture_valid & capture_token.low),
       .capture_upper  (~capture_token.low),
@@ -346,12 +370,27 @@ module mbrec_interp
   logic           out_push;
 
   if (P == 8) begin : g_pack
+    logic            left_load;
     logic [3:0][7:0] left;
 
-    always_ff @(posedge clk) begin
-      if (out_valid & out_token.produce & out_token.low) begin
-        left <= average;
+    assign left_load = out_valid & out_token.produce & out_token.low;
+
+    for (genvar c = 0; c < 4; c++) begin : g_left_slice
+      logic       slice_clk;
+      logic [7:0] value;
+
+      mbrec_clock_gate u_left_gate (
+        .clk     (clk),
+        .enable  (left_load),
+        .scan_en (scan_en),
+        .gclk    (slice_clk)
+      );
+
+      always_ff @(posedge slice_clk) begin
+        value <= average[c];
       end
+
+      assign left[c] = value;
     end
 
     assign beat_data = {average, left};
@@ -367,9 +406,28 @@ module mbrec_interp
   logic [PTR_W-1:0]          queue_read;
   logic [3:0]                queue_count;
 
-  always_ff @(posedge clk) begin
-    if (out_push) begin
-      queue[queue_write] <= beat_data;
+  // Entry banks
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_load;
+
+    assign entry_load = out_push & (queue_write == PTR_W'(e));
+
+    for (genvar s = 0; s < P; s++) begin : g_slice
+      logic       slice_clk;
+      logic [7:0] value;
+
+      mbrec_clock_gate u_entry_gate (
+        .clk     (clk),
+        .enable  (entry_load),
+        .scan_en (scan_en),
+        .gclk    (slice_clk)
+      );
+
+      always_ff @(posedge slice_clk) begin
+        value <= beat_data[8*s +: 8];
+      end
+
+      assign queue[e][8*s +: 8] = value;
     end
   end
 

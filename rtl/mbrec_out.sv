@@ -2,6 +2,7 @@
 module mbrec_out (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         obeat_valid,
   output logic         obeat_ready,
   input  logic [127:0] obeat_data,
@@ -46,6 +47,7 @@ module mbrec_out (
     end
   end
 
+  // The pixel registers drive the port, so their clock stays ungated.
   always_ff @(posedge clk) begin
     if (output_free) begin
       if (skid_valid) begin
@@ -58,32 +60,78 @@ module mbrec_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      skid_data <= obeat_data;
-      skid_addr <= obeat_addr;
+  localparam int SKID_BITS = 160;
+
+  logic [SKID_BITS-1:0] skid_in;
+  logic [SKID_BITS-1:0] skid_value;
+
+  assign skid_in                = {obeat_addr, obeat_data};
+  assign {skid_addr, skid_data} = skid_value;
+
+  for (genvar slice = 0; slice < SKID_BITS / 8; slice++) begin : g_skid
+    logic       skid_clk;
+    logic [7:0] value;
+
+    mbrec_clock_gate u_skid_gate (
+      .clk     (clk),
+      .enable  (take),
+      .scan_en (scan_en),
+      .gclk    (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      value <= skid_in[8*slice +: 8];
     end
+
+    assign skid_value[8*slice +: 8] = value;
   end
 
   // PICTURE BEAT COUNT
   // A beat sent in the pic_start cycle counts towards the new picture.
-  logic [17:0] beats_left;
-  logic        last_beat;
+  localparam int COUNT_BITS = 18;
 
-  assign last_beat = send & (beats_left == 18'd1) & ~pic_start;
+  logic [COUNT_BITS-1:0] beats_left;
+  logic [COUNT_BITS-1:0] beats_next;
+  logic                  count_load;
+  logic                  last_beat;
+
+  assign count_load = pic_start | (send & (beats_left != 18'd0));
+  assign beats_next = pic_start ? (send ? pic_beats - 18'd1 : pic_beats) : beats_left - 18'd1;
+  assign last_beat  = send & (beats_left == 18'd1) & ~pic_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beats_left <= 18'd0;
-      pic_done   <= 1'b0;
+      pic_done <= 1'b0;
     end else begin
-      if (pic_start) begin
-        beats_left <= send ? pic_beats - 18'd1 : pic_beats;
-      end else if (send && beats_left != 18'd0) begin
-        beats_left <= beats_left - 18'd1;
-      end
       pic_done <= last_beat | (pic_start & send & (pic_beats == 18'd1));
     end
+  end
+
+  for (genvar slice = 0; slice < (COUNT_BITS + 7) / 8; slice++) begin : g_count
+    localparam int LOW   = 8 * slice;
+    localparam int WIDTH = (COUNT_BITS - LOW < 8) ? COUNT_BITS - LOW : 8;
+
+    logic             count_clk;
+    logic [WIDTH-1:0] value;
+
+    // Gates of banks with a reset stay open while it is asserted, so that a simulation
+    // that starts inside the reset still clocks the reset value in.
+    mbrec_clock_gate u_count_gate (
+      .clk     (clk),
+      .enable  (count_load | ~rst_n),
+      .scan_en (scan_en),
+      .gclk    (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= beats_next[LOW +: WIDTH];
+      end
+    end
+
+    assign beats_left[LOW +: WIDTH] = value;
   end
 
 endmodule

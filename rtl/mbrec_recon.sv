@@ -130,19 +130,37 @@ module mbrec_recon
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      rrow_data <= rec;
-      if (P == 8) begin
-        rrow_block <= beat[5:3];
-        rrow_row   <= beat[2:0];
-        rrow_half  <= 1'b0;
-      end else begin
-        rrow_block <= beat[6:4];
-        rrow_row   <= beat[3:1];
-        rrow_half  <= beat[0];
-      end
+  // Row data and position
+  localparam int ROW_BITS = 8 * P + 7;
+
+  logic [6:0]          row_position;
+  logic [ROW_BITS-1:0] row_in;
+  logic [ROW_BITS-1:0] row_value;
+
+  assign row_position = (P == 8) ? {1'b0, beat[2:0], beat[5:3]} : {beat[0], beat[3:1], beat[6:4]};
+  assign row_in       = {row_position, rec};
+
+  assign {rrow_half, rrow_row, rrow_block, rrow_data} = row_value;
+
+  for (genvar slice = 0; slice < (ROW_BITS + 7) / 8; slice++) begin : g_row
+    localparam int LOW   = 8 * slice;
+    localparam int WIDTH = (ROW_BITS - LOW < 8) ? ROW_BITS - LOW : 8;
+
+    logic             row_clk;
+    logic [WIDTH-1:0] value;
+
+    mbrec_clock_gate u_row_gate (
+      .clk     (clk),
+      .enable  (take),
+      .scan_en (scan_en),
+      .gclk    (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      value <= row_in[LOW +: WIDTH];
     end
+
+    assign row_value[LOW +: WIDTH] = value;
   end
 
   // WORD ASSEMBLY
@@ -154,10 +172,22 @@ module mbrec_recon
   end else begin : g_word_halves
     logic [31:0] left_half;
 
-    always_ff @(posedge clk) begin
-      if (rrow_valid && !rrow_half) begin
-        left_half <= rrow_data;
+    for (genvar slice = 0; slice < 4; slice++) begin : g_left
+      logic       left_clk;
+      logic [7:0] value;
+
+      mbrec_clock_gate u_left_gate (
+        .clk     (clk),
+        .enable  (rrow_valid && !rrow_half),
+        .scan_en (scan_en),
+        .gclk    (left_clk)
+      );
+
+      always_ff @(posedge left_clk) begin
+        value <= rrow_data[8*slice +: 8];
       end
+
+      assign left_half[8*slice +: 8] = value;
     end
 
     assign word      = {rrow_data, left_half};
@@ -190,10 +220,28 @@ module mbrec_recon
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_push) begin
-      word_queue[word_tail] <= word;
+  for (genvar entry = 0; entry < WORD_DEPTH; entry++) begin : g_entry
+    logic [63:0] stored;
+
+    for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+      logic       entry_clk;
+      logic [7:0] value;
+
+      mbrec_clock_gate u_entry_gate (
+        .clk     (clk),
+        .enable  (word_push && word_tail == 2'(entry)),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value <= word[8*slice +: 8];
+      end
+
+      assign stored[8*slice +: 8] = value;
     end
+
+    assign word_queue[entry] = stored;
   end
 
   // WORKING BUFFER

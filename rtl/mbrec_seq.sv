@@ -4,6 +4,7 @@ module mbrec_seq
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // PARAMETERS IN
   input  logic        param_valid,
@@ -188,6 +189,7 @@ module mbrec_seq
     end
   end
 
+  // Captured straight from the port, so its clock stays ungated.
   always_ff @(posedge clk) begin
     if (port_take) begin
       param_data_q <= param_data;
@@ -195,53 +197,48 @@ module mbrec_seq
   end
 
   // DECODE
+  logic load_pic;
+  logic load_mb;
+  logic load_edge;
+  logic load_mv;
+
+  assign load_pic  = consume && is_pic;
+  assign load_mb   = consume && is_mb;
+  assign load_edge = consume && is_edge;
+  assign load_mv   = consume && is_mv;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       expect_type      <= EXPECT_PIC;
-      pic_w            <= 7'd1;
-      pic_h            <= 7'd1;
       mb_x             <= 7'd0;
       mb_y             <= 7'd0;
       pic_open         <= 1'b0;
       pic_deblock_off  <= 1'b0;
-      pic_pix_base     <= 8'd0;
       mb_type          <= MB_INTRA;
-      mv_pending       <= 8'd0;
       mv_present       <= 8'd0;
       stat_param_error <= 1'b0;
-      stat_pic_count   <= 8'd0;
     end else begin
       expect_type <= expect_next;
 
       if (pic_take) begin
         pic_open        <= 1'b1;
         pic_deblock_off <= cfg_deblock_off;
-        pic_pix_base    <= cfg_pix_base;
       end else if (pic_done) begin
         pic_open <= 1'b0;
-      end
-      if (pic_done) begin
-        stat_pic_count <= stat_pic_count + 8'd1;
       end
       if (type_error) begin
         stat_param_error <= 1'b1;
       end
 
-      if (consume && is_pic) begin
-        pic_w <= word_width;
-        pic_h <= word_height;
-        mb_x  <= 7'd0;
-        mb_y  <= 7'd0;
+      if (load_pic) begin
+        mb_x <= 7'd0;
+        mb_y <= 7'd0;
       end
-      if (consume && is_mb) begin
+      if (load_mb) begin
         mb_type <= word_mb_type;
       end
-      if (consume && is_edge) begin
-        mv_pending <= word_mv_need;
+      if (load_edge) begin
         mv_present <= word_mv_need;
-      end
-      if (consume && is_mv) begin
-        mv_pending <= mv_pending & ~mv_slot;
       end
       if (push) begin
         mb_x <= (mb_x == pic_w - 7'd1) ? 7'd0 : mb_x + 7'd1;
@@ -250,56 +247,242 @@ module mbrec_seq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (consume && is_mb) begin
-      mb_qp          <= param_data_q[25:20];
-      mb_chroma_mode <= param_data_q[19:18];
-      mb_modes       <= word_modes;
+  // Picture fields
+  logic base_clk;
+  logic width_clk;
+  logic height_clk;
+
+  // Gates of banks with a reset stay open while it is asserted, so that a simulation
+  // that starts inside the reset still clocks the reset value in.
+  mbrec_clock_gate u_base_gate (
+    .clk     (clk),
+    .enable  (pic_take | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (base_clk)
+  );
+
+  always_ff @(posedge base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pic_pix_base <= 8'd0;
+    end else begin
+      pic_pix_base <= cfg_pix_base;
     end
-    if (consume && is_edge) begin
-      mb_bs       <= word_bs;
-      mb_qp_left  <= param_data_q[11:6];
-      mb_qp_above <= param_data_q[5:0];
+  end
+
+  mbrec_clock_gate u_width_gate (
+    .clk     (clk),
+    .enable  (load_pic | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (width_clk)
+  );
+
+  always_ff @(posedge width_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pic_w <= 7'd1;
+    end else begin
+      pic_w <= word_width;
     end
+  end
+
+  mbrec_clock_gate u_height_gate (
+    .clk     (clk),
+    .enable  (load_pic | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (height_clk)
+  );
+
+  always_ff @(posedge height_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pic_h <= 7'd1;
+    end else begin
+      pic_h <= word_height;
+    end
+  end
+
+  // Picture count
+  logic count_clk;
+
+  mbrec_clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (pic_done | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_pic_count <= 8'd0;
+    end else begin
+      stat_pic_count <= stat_pic_count + 8'd1;
+    end
+  end
+
+  // Pending vectors
+  logic pending_clk;
+
+  mbrec_clock_gate u_pending_gate (
+    .clk     (clk),
+    .enable  (load_edge || load_mv || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mv_pending <= 8'd0;
+    end else begin
+      mv_pending <= load_edge ? word_mv_need : mv_pending & ~mv_slot;
+    end
+  end
+
+  // Fields of the MB word
+  localparam int MB_BITS = 20;
+
+  logic [MB_BITS-1:0] mb_in;
+  logic [MB_BITS-1:0] mb_value;
+
+  assign mb_in                            = {param_data_q[25:20], param_data_q[19:18], word_modes};
+  assign {mb_qp, mb_chroma_mode, mb_modes} = mb_value;
+
+  for (genvar slice = 0; slice < (MB_BITS + 7) / 8; slice++) begin : g_mb
+    localparam int LOW   = 8 * slice;
+    localparam int WIDTH = (MB_BITS - LOW < 8) ? MB_BITS - LOW : 8;
+
+    logic             mb_clk;
+    logic [WIDTH-1:0] value;
+
+    mbrec_clock_gate u_mb_gate (
+      .clk     (clk),
+      .enable  (load_mb),
+      .scan_en (scan_en),
+      .gclk    (mb_clk)
+    );
+
+    always_ff @(posedge mb_clk) begin
+      value <= mb_in[LOW +: WIDTH];
+    end
+
+    assign mb_value[LOW +: WIDTH] = value;
+  end
+
+  // Fields of the EDGE word
+  localparam int EDGE_BITS = 28;
+
+  logic [EDGE_BITS-1:0] edge_in;
+  logic [EDGE_BITS-1:0] edge_value;
+
+  assign edge_in                          = {word_bs, param_data_q[11:6], param_data_q[5:0]};
+  assign {mb_bs, mb_qp_left, mb_qp_above} = edge_value;
+
+  for (genvar slice = 0; slice < (EDGE_BITS + 7) / 8; slice++) begin : g_edge
+    localparam int LOW   = 8 * slice;
+    localparam int WIDTH = (EDGE_BITS - LOW < 8) ? EDGE_BITS - LOW : 8;
+
+    logic             edge_clk;
+    logic [WIDTH-1:0] value;
+
+    mbrec_clock_gate u_edge_gate (
+      .clk     (clk),
+      .enable  (load_edge),
+      .scan_en (scan_en),
+      .gclk    (edge_clk)
+    );
+
+    always_ff @(posedge edge_clk) begin
+      value <= edge_in[LOW +: WIDTH];
+    end
+
+    assign edge_value[LOW +: WIDTH] = value;
   end
 
   // PICTURE SIZE
   // 24 W H is formed by shift and add over the seven bits of the height,
   // well before the picture's first beat can reach the output.
-  logic [17:0] size_step;      // 24 W shifted by the bit in hand
-  logic [6:0]  size_bits;      // height bits still to add
-  logic [2:0]  size_count;
-  logic        size_busy;
+  localparam int SIZE_BITS  = 28;
+  localparam int BEATS_BITS = 18;
+
+  logic [17:0]           size_step;      // 24 W shifted by the bit in hand
+  logic [6:0]            size_bits;      // height bits still to add
+  logic [2:0]            size_count;
+  logic                  size_busy;
+  logic [17:0]           step_next;
+  logic [6:0]            bits_next;
+  logic [2:0]            count_next;
+  logic [SIZE_BITS-1:0]  size_in;
+  logic [SIZE_BITS-1:0]  size_value;
+  logic [BEATS_BITS-1:0] beats_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      size_step  <= 18'd0;
-      size_bits  <= 7'd0;
-      size_count <= 3'd0;
-      size_busy  <= 1'b0;
-      pic_start  <= 1'b0;
-      pic_beats  <= 18'd0;
+      size_busy <= 1'b0;
+      pic_start <= 1'b0;
     end else begin
       pic_start <= 1'b0;
-      if (consume && is_pic) begin
-        size_step  <= {6'd0, word_width, 4'd0} + {7'd0, word_width, 3'd0};
-        size_bits  <= word_height;
-        size_count <= 3'd0;
-        size_busy  <= 1'b1;
-        pic_beats  <= 18'd0;
-      end else if (size_busy) begin
-        if (size_bits[0]) begin
-          pic_beats <= pic_beats + size_step;
-        end
-        size_step  <= {size_step[16:0], 1'b0};
-        size_bits  <= {1'b0, size_bits[6:1]};
-        size_count <= size_count + 3'd1;
-        if (size_count == 3'd6) begin
-          size_busy <= 1'b0;
-          pic_start <= 1'b1;
-        end
+      if (load_pic) begin
+        size_busy <= 1'b1;
+      end else if (size_busy && size_count == 3'd6) begin
+        size_busy <= 1'b0;
+        pic_start <= 1'b1;
       end
     end
+  end
+
+  assign step_next  = load_pic ? {6'd0, word_width, 4'd0} + {7'd0, word_width, 3'd0} : {size_step[16:0], 1'b0};
+  assign bits_next  = load_pic ? word_height : {1'b0, size_bits[6:1]};
+  assign count_next = load_pic ? 3'd0 : size_count + 3'd1;
+  assign beats_next = load_pic ? 18'd0 : pic_beats + size_step;
+
+  assign size_in                            = {count_next, bits_next, step_next};
+  assign {size_count, size_bits, size_step} = size_value;
+
+  for (genvar slice = 0; slice < (SIZE_BITS + 7) / 8; slice++) begin : g_size
+    localparam int LOW   = 8 * slice;
+    localparam int WIDTH = (SIZE_BITS - LOW < 8) ? SIZE_BITS - LOW : 8;
+
+    logic             size_clk;
+    logic [WIDTH-1:0] value;
+
+    mbrec_clock_gate u_size_gate (
+      .clk     (clk),
+      .enable  (load_pic || size_busy || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (size_clk)
+    );
+
+    always_ff @(posedge size_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= size_in[LOW +: WIDTH];
+      end
+    end
+
+    assign size_value[LOW +: WIDTH] = value;
+  end
+
+  for (genvar slice = 0; slice < (BEATS_BITS + 7) / 8; slice++) begin : g_beats
+    localparam int LOW   = 8 * slice;
+    localparam int WIDTH = (BEATS_BITS - LOW < 8) ? BEATS_BITS - LOW : 8;
+
+    logic             beats_clk;
+    logic [WIDTH-1:0] value;
+
+    mbrec_clock_gate u_beats_gate (
+      .clk     (clk),
+      .enable  (load_pic || (size_busy && size_bits[0]) || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (beats_clk)
+    );
+
+    always_ff @(posedge beats_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= beats_next[LOW +: WIDTH];
+      end
+    end
+
+    assign pic_beats[LOW +: WIDTH] = value;
   end
 
   assign stat_busy = pic_open;
@@ -310,13 +493,30 @@ module mbrec_seq
   // all three have taken it.
   localparam int QUEUE_DEPTH = 4;
 
-  mb_cmd_t    queue [QUEUE_DEPTH];
+  // An entry holds a command without its picture fields.
+  typedef struct packed {
+    logic [6:0]  mb_x;
+    logic [6:0]  mb_y;
+    logic        first_in_pic;
+    logic        last_in_pic;
+    logic [1:0]  mb_type;
+    logic [5:0]  qp;
+    logic [5:0]  qp_left;
+    logic [5:0]  qp_above;
+    logic [11:0] luma_modes;
+    logic [1:0]  chroma_mode;
+    logic [15:0] bs;
+  } entry_t;
+
+  localparam int ENTRY_BITS = $bits(entry_t);
+
+  entry_t     queue [QUEUE_DEPTH];
   logic [2:0] write_ptr;
   logic [2:0] recon_ptr;
   logic [2:0] intra_ptr;
   logic [2:0] dbk_ptr;
   logic       queue_full;
-  mb_cmd_t    new_cmd;
+  entry_t     new_entry;
 
   assign queue_full = ((write_ptr - recon_ptr) == 3'(QUEUE_DEPTH))
                    || ((write_ptr - intra_ptr) == 3'(QUEUE_DEPTH))
@@ -324,25 +524,39 @@ module mbrec_seq
   assign push_ok    = !queue_full && (mb_type == MB_INTRA || !fcmd_valid);
 
   always_comb begin
-    new_cmd.mb_x         = mb_x;
-    new_cmd.mb_y         = mb_y;
-    new_cmd.pic_w        = pic_w;
-    new_cmd.first_in_pic = (mb_x == 7'd0) && (mb_y == 7'd0);
-    new_cmd.last_in_pic  = last_mb;
-    new_cmd.mb_type      = mb_type;
-    new_cmd.qp           = mb_qp;
-    new_cmd.qp_left      = mb_qp_left;
-    new_cmd.qp_above     = mb_qp_above;
-    new_cmd.luma_modes   = mb_modes;
-    new_cmd.chroma_mode  = mb_chroma_mode;
-    new_cmd.bs           = is_edge ? word_bs : mb_bs;
-    new_cmd.deblock_off  = 1'b0;
-    new_cmd.pix_base     = 8'd0;
+    new_entry.mb_x         = mb_x;
+    new_entry.mb_y         = mb_y;
+    new_entry.first_in_pic = (mb_x == 7'd0) && (mb_y == 7'd0);
+    new_entry.last_in_pic  = last_mb;
+    new_entry.mb_type      = mb_type;
+    new_entry.qp           = mb_qp;
+    new_entry.qp_left      = mb_qp_left;
+    new_entry.qp_above     = mb_qp_above;
+    new_entry.luma_modes   = mb_modes;
+    new_entry.chroma_mode  = mb_chroma_mode;
+    new_entry.bs           = is_edge ? word_bs : mb_bs;
     if (is_edge) begin
-      new_cmd.qp_left  = param_data_q[11:6];
-      new_cmd.qp_above = param_data_q[5:0];
+      new_entry.qp_left  = param_data_q[11:6];
+      new_entry.qp_above = param_data_q[5:0];
     end
   end
+
+  function automatic mb_cmd_t command(entry_t entry);
+    mb_cmd_t result;
+    result              = '0;
+    result.mb_x         = entry.mb_x;
+    result.mb_y         = entry.mb_y;
+    result.first_in_pic = entry.first_in_pic;
+    result.last_in_pic  = entry.last_in_pic;
+    result.mb_type      = entry.mb_type;
+    result.qp           = entry.qp;
+    result.qp_left      = entry.qp_left;
+    result.qp_above     = entry.qp_above;
+    result.luma_modes   = entry.luma_modes;
+    result.chroma_mode  = entry.chroma_mode;
+    result.bs           = entry.bs;
+    return result;
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -366,10 +580,31 @@ module mbrec_seq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[write_ptr[1:0]] <= new_cmd;
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic [ENTRY_BITS-1:0] stored;
+
+    for (genvar slice = 0; slice < (ENTRY_BITS + 7) / 8; slice++) begin : g_slice
+      localparam int LOW   = 8 * slice;
+      localparam int WIDTH = (ENTRY_BITS - LOW < 8) ? ENTRY_BITS - LOW : 8;
+
+      logic             entry_clk;
+      logic [WIDTH-1:0] value;
+
+      mbrec_clock_gate u_entry_gate (
+        .clk     (clk),
+        .enable  (push && write_ptr[1:0] == 2'(entry)),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value <= new_entry[LOW +: WIDTH];
+      end
+
+      assign stored[LOW +: WIDTH] = value;
     end
+
+    assign queue[entry] = stored;
   end
 
   assign rcmd_valid = write_ptr != recon_ptr;
@@ -379,26 +614,40 @@ module mbrec_seq
   // starts only when every unit is through the last one, so they are not
   // queued.
   always_comb begin
-    rcmd             = queue[recon_ptr[1:0]];
+    rcmd             = command(queue[recon_ptr[1:0]]);
     rcmd.pic_w       = pic_w;
     rcmd.deblock_off = pic_deblock_off;
     rcmd.pix_base    = pic_pix_base;
-    icmd             = queue[intra_ptr[1:0]];
+    icmd             = command(queue[intra_ptr[1:0]]);
     icmd.pic_w       = pic_w;
     icmd.deblock_off = pic_deblock_off;
     icmd.pix_base    = pic_pix_base;
-    dcmd             = queue[dbk_ptr[1:0]];
+    dcmd             = command(queue[dbk_ptr[1:0]]);
     dcmd.pic_w       = pic_w;
     dcmd.deblock_off = pic_deblock_off;
     dcmd.pix_base    = pic_pix_base;
   end
 
   // FETCH COMMAND
+  localparam int HEADER_BITS = 23;
+  localparam int VECTOR_BITS = $bits(mv_t);
+
+  logic                   fetch_load;
+  logic [HEADER_BITS-1:0] header_in;
+  logic [HEADER_BITS-1:0] header_value;
+  logic [7:0]             fetch_mv_valid;
+  logic [VECTOR_BITS-1:0] vector_in;       // mvy, mvx
+  mv_t                    fetch_mv [8];
+
+  assign fetch_load = push && mb_type != MB_INTRA;
+  assign header_in  = {mb_x, mb_y, mb_type == MB_INTER8, mb_modes[7:0]};
+  assign vector_in  = {param_data_q[27:14], param_data_q[13:0]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fcmd_valid <= 1'b0;
     end else begin
-      if (push && mb_type != MB_INTRA) begin
+      if (fetch_load) begin
         fcmd_valid <= 1'b1;
       end else if (fcmd_ready) begin
         fcmd_valid <= 1'b0;
@@ -406,18 +655,69 @@ module mbrec_seq
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 8; slot++) begin
-      if (consume && is_mv && mv_slot[slot]) begin
-        fcmd.mv[slot/2][slot%2] <= {param_data_q[27:14], param_data_q[13:0]};
-      end
+  // Position, partitioning and directions
+  for (genvar slice = 0; slice < (HEADER_BITS + 7) / 8; slice++) begin : g_header
+    localparam int LOW   = 8 * slice;
+    localparam int WIDTH = (HEADER_BITS - LOW < 8) ? HEADER_BITS - LOW : 8;
+
+    logic             header_clk;
+    logic [WIDTH-1:0] value;
+
+    mbrec_clock_gate u_header_gate (
+      .clk     (clk),
+      .enable  (fetch_load),
+      .scan_en (scan_en),
+      .gclk    (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      value <= header_in[LOW +: WIDTH];
     end
-    if (push && mb_type != MB_INTRA) begin
-      fcmd.mb_x     <= mb_x;
-      fcmd.mb_y     <= mb_y;
-      fcmd.part8x8  <= mb_type == MB_INTER8;
-      fcmd.dir      <= mb_modes[7:0];
-      fcmd.mv_valid <= mv_present;
+
+    assign header_value[LOW +: WIDTH] = value;
+  end
+
+  // The fetch unit does not read mv_valid, so synthesis removes these flops
+  // and a gate would clock nothing.
+  always_ff @(posedge clk) begin
+    if (fetch_load) begin
+      fetch_mv_valid <= mv_present;
+    end
+  end
+
+  // Vectors, each MV word into the slot of the lowest pending vector
+  for (genvar slot = 0; slot < 8; slot++) begin : g_vector
+    logic [VECTOR_BITS-1:0] stored;
+
+    for (genvar slice = 0; slice < (VECTOR_BITS + 7) / 8; slice++) begin : g_slice
+      localparam int LOW   = 8 * slice;
+      localparam int WIDTH = (VECTOR_BITS - LOW < 8) ? VECTOR_BITS - LOW : 8;
+
+      logic             vector_clk;
+      logic [WIDTH-1:0] value;
+
+      mbrec_clock_gate u_vector_gate (
+        .clk     (clk),
+        .enable  (load_mv && mv_slot[slot]),
+        .scan_en (scan_en),
+        .gclk    (vector_clk)
+      );
+
+      always_ff @(posedge vector_clk) begin
+        value <= vector_in[LOW +: WIDTH];
+      end
+
+      assign stored[LOW +: WIDTH] = value;
+    end
+
+    assign fetch_mv[slot] = stored;
+  end
+
+  always_comb begin
+    {fcmd.mb_x, fcmd.mb_y, fcmd.part8x8, fcmd.dir} = header_value;
+    fcmd.mv_valid                                  = fetch_mv_valid;
+    for (int slot = 0; slot < 8; slot++) begin
+      fcmd.mv[slot/2][slot%2] = fetch_mv[slot];
     end
   end
 
