@@ -117,11 +117,19 @@ eco-scan-shift: $(ECO_TESTS)/scan_lengths
 	$(call run_check,scan shift of the ECO layout,$(ECO_SCAN_SHIFT),$(ECO_TESTS)/scan.log,scan_shift,'CHECK scan_capture PASS')
 
 ECO_XCHECK_RTL = $(call four_state_run,$(ECO_TESTS)/xcheck_rtl,xcheck_tb,\
-	$(ECO_RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) tests/xcheck_tb.sv,$(MODEL_DEFINES),+view=rtl)
+	$(ECO_RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) tests/xcheck_tb.sv,$(MODEL_DEFINES),\
+	+view=rtl $(shell cat $(ECO_TESTS)/xcheck_rtl_gates))
 ECO_XCHECK_NETLIST = $(call four_state_gates,$(ECO_TESTS)/xcheck_netlist,xcheck_tb,\
-	$(ECO_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tests/xcheck_tb.sv,$(MODEL_DEFINES),+view=netlist)
+	$(ECO_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tests/xcheck_tb.sv,$(MODEL_DEFINES),\
+	+view=netlist $(shell cat $(ECO_TESTS)/xcheck_netlist_gates))
 
-eco-xcheck: $(ECO_NETLIST) $(ECO_RTL_FILES)
+$(ECO_TESTS)/xcheck_rtl_gates: $(ECO_RTL_FILES) $(XCHECK_LIBS) FORCE
+	$(call rtl_gate_count,$(ECO_RTL_FILES),xcheck_rtl)
+
+$(ECO_TESTS)/xcheck_netlist_gates: $(ECO_NETLIST) FORCE
+	$(call netlist_gate_count,$(ECO_NETLIST))
+
+eco-xcheck: $(ECO_TESTS)/xcheck_rtl_gates $(ECO_TESTS)/xcheck_netlist_gates
 	$(call run_check,four-state reset check on the changed RTL,$(ECO_XCHECK_RTL),$(ECO_TESTS)/xcheck_rtl.log,xcheck_rtl)
 	$(call run_check,four-state reset check on the changed netlist,$(ECO_XCHECK_NETLIST),$(ECO_TESTS)/xcheck_netlist.log,xcheck_netlist)
 

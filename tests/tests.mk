@@ -52,17 +52,45 @@ turnaround: $(TESTS)/turnaround/sim
 	$(call run_check,intra turnaround four-state,$(TURNAROUND_FOUR_STATE),$(TESTS)/turnaround_four_state.log,intra_turnaround,'BENCH PASS')
 
 # FOUR-STATE RESET CHECK
+# The testbench watches every clock gate cell and must find as many as a count of its own view gives: Yosys
+# elaborates the RTL with the Liberty cells as black boxes, and the netlist's cell lines are counted.
+GATE_CELLS := sg13g2_slgcp
+XCHECK_LIBS := $(STDCELL_LIB) $(MACRO_LIBS)
+
+# Plusargs with the gate count of RTL files or of a netlist. Arguments: files, result name.
+define rtl_gate_count
+	@mkdir -p $(@D)
+	@rm -f $@.txt
+	@yosys -p 'read_liberty -lib $(XCHECK_LIBS); read_slang --top $(TOP) $(1); hierarchy -top $(TOP); flatten; \
+		tee -q -o $@.txt select -count t:$(GATE_CELLS)*' > $@.log 2>&1 \
+		|| { tail -20 $@.log; echo "CHECK $(2) FAIL (RTL not elaborated)"; exit 1; }
+	@sed -n 's/^\([0-9][0-9]*\) objects\.$$/+gates=\1/p' $@.txt > $@
+	@grep -q '^+gates=' $@ || { echo "CHECK $(2) FAIL (no gate count)"; rm -f $@; exit 1; }
+endef
+define netlist_gate_count
+	@mkdir -p $(@D)
+	@echo "+gates=$$(grep -c '^ *$(GATE_CELLS)' $(1))" > $@
+endef
+
+$(TESTS)/xcheck_rtl_gates: $(XCHECK_LIBS) FORCE
+	$(call rtl_gate_count,$(RTL_FILES),xcheck_rtl)
+
+$(TESTS)/xcheck_netlist_gates: $(SUMS)/synth.out FORCE
+	$(call netlist_gate_count,$(NETLIST))
+
 XCHECK_RTL = $(call four_state_run,$(TESTS)/xcheck_rtl,xcheck_tb,\
-	$(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) tests/xcheck_tb.sv,$(MODEL_DEFINES),+view=rtl)
+	$(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) tests/xcheck_tb.sv,$(MODEL_DEFINES),\
+	+view=rtl $(shell cat $(TESTS)/xcheck_rtl_gates))
 XCHECK_NETLIST = $(call four_state_gates,$(TESTS)/xcheck_netlist,xcheck_tb,\
-	$(NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tests/xcheck_tb.sv,$(MODEL_DEFINES),+view=netlist)
+	$(NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tests/xcheck_tb.sv,$(MODEL_DEFINES),\
+	+view=netlist $(shell cat $(TESTS)/xcheck_netlist_gates))
 
 xcheck: xcheck-rtl xcheck-netlist
 
-xcheck-rtl:
+xcheck-rtl: $(TESTS)/xcheck_rtl_gates
 	$(call run_check,four-state reset check on the RTL,$(XCHECK_RTL),$(TESTS)/xcheck_rtl.log,xcheck_rtl)
 
-xcheck-netlist: $(SUMS)/synth.out
+xcheck-netlist: $(TESTS)/xcheck_netlist_gates
 	$(call run_check,four-state reset check on the synthesized netlist,$(XCHECK_NETLIST),$(TESTS)/xcheck_netlist.log,xcheck_netlist)
 
 # SCAN SHIFT

@@ -91,6 +91,7 @@ module xcheck_tb;
   int           pixel_beats;
   bit           stalled;                  // a picture did not come out
   longint       cycle;
+  string        faults;
 
   function automatic int unsigned next_random();
     random_state ^= random_state << 13;
@@ -147,6 +148,30 @@ module xcheck_tb;
         unknown("ring_out_data", $sformatf("%h", ring_out_data));
     end
   end
+
+  // CLOCK GATES
+  // A gate with an unknown enable still clocks its bank in simulation (0 to x is a rising edge), so the
+  // outputs stay known. The watchers bound into the kit cell below judge GATE and SCE at every rising edge
+  // from the first release of the core reset to the end.
+  bit     gate_checking;
+  int     gates_expected;                 // from the view's own count, -1 without it
+  int     gates_watched;
+  int     gates_unknown;                  // gates with at least one unknown
+  longint gate_cycles;
+  longint gate_edges;
+  int     gate_unknowns;
+
+  function automatic void gate_unknown(string gate, string pin, logic value, bit first);
+    gate_unknowns++;
+    if (first)
+      gates_unknown++;
+    if (first && gates_unknown <= REPORT_LIMIT)
+      $display("xcheck: %s of gate %s is %b at %0t, core cycle %0d", pin, gate, value, $realtime, cycle);
+  endfunction
+
+  always @(posedge clk)
+    if (gate_checking)
+      gate_cycles++;
 
   // CORE DRIVERS
   // Inputs change at the falling edge. A transfer is judged a nanosecond later and counted at the
@@ -308,6 +333,13 @@ module xcheck_tb;
     ring_checking = 0;
     samples = 0;
     unknowns = 0;
+    gate_checking = 0;
+    if (!$value$plusargs("gates=%d", gates_expected))
+      gates_expected = -1;
+    gate_cycles = 0;
+    gate_edges = 0;
+    gate_unknowns = 0;
+    gates_unknown = 0;
     cycle = 0;
     pixel_beats = 0;
     stalled = 0;
@@ -324,6 +356,7 @@ module xcheck_tb;
     ring_rst_n = 1'b1;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
+    gate_checking = 1;
 
     // Idle, data inputs unknown
     repeat (100) @(negedge clk);
@@ -363,14 +396,80 @@ module xcheck_tb;
     traffic = 0;
     repeat (100) @(negedge clk);
 
+    // RESULT
     $display("xcheck %s: %0d samples over %0d core cycles, %0d unknown", view, samples, cycle, unknowns);
+    $display("xcheck %s: %0d clock gates watched, %0d edges over %0d core cycles, %0d unknown at %0d gates",
+             view, gates_watched, gate_edges, gate_cycles, gate_unknowns, gates_unknown);
+    $display("xcheck %s: %0d gates counted in the view", view, gates_expected);
     $display("FIGURE xcheck_unknown_%s %0d", view, unknowns);
-    if (unknowns == 0 && !stalled && samples > 0)
+    $display("FIGURE xcheck_gates_%s %0d", view, gates_watched);
+    $display("FIGURE xcheck_gate_edges_%s %0d", view, gate_edges);
+    $display("FIGURE xcheck_gate_unknown_%s %0d", view, gate_unknowns);
+
+    faults = "";
+    if (unknowns > 0)
+      faults = {faults, $sformatf(", %0d unknown samples", unknowns)};
+    if (samples == 0)
+      faults = {faults, ", no output sampled"};
+    if (stalled)
+      faults = {faults, ", traffic stalled"};
+    if (gate_unknowns > 0)
+      faults = {faults, $sformatf(", %0d unknown at %0d clock gates", gate_unknowns, gates_unknown)};
+    if (gates_watched == 0)
+      faults = {faults, ", no clock gate watched"};
+    if (gates_expected < 0)
+      faults = {faults, ", no gate count given"};
+    else if (gates_watched != gates_expected)
+      faults = {faults, $sformatf(", %0d gates watched against %0d counted", gates_watched, gates_expected)};
+    if (gate_edges != gates_watched * gate_cycles)
+      faults = {faults, $sformatf(", %0d gate edges against %0d", gate_edges, gates_watched * gate_cycles)};
+
+    if (faults == "")
       $display("CHECK xcheck_%s PASS", view);
     else
-      $display("CHECK xcheck_%s FAIL (%0d unknown samples%s)", view, unknowns,
-               stalled ? ", traffic stalled" : "");
+      $display("CHECK xcheck_%s FAIL (%s)", view, faults.substr(2, faults.len() - 1));
     $finish;
   end
 
 endmodule
+
+// GATE WATCHER
+// Bound into the kit's gate cell, so the RTL, where the cell sits inside mbrec_clock_gate, and the flat
+// netlist are watched alike. The pins are taken as they stood before the edge, which is what the latch
+// closes on.
+module xcheck_gate_watch (
+  input logic clk,
+  input logic enable,
+  input logic scan_en
+);
+
+  string gate;
+  bit    seen;                            // this gate has had an unknown
+
+  initial begin
+    gate = $sformatf("%m");
+    gate = gate.substr(0, gate.len() - 9);  // without ".u_watch"
+    xcheck_tb.gates_watched++;
+  end
+
+  always @(posedge clk) begin
+    if (xcheck_tb.gate_checking) begin
+      xcheck_tb.gate_edges++;
+      if ($isunknown($sampled(enable))) begin
+        xcheck_tb.gate_unknown(gate, "GATE", $sampled(enable), !seen);
+        seen = 1;
+      end
+      if ($isunknown($sampled(scan_en))) begin
+        xcheck_tb.gate_unknown(gate, "SCE", $sampled(scan_en), !seen);
+        seen = 1;
+      end
+    end
+  end
+
+endmodule
+
+bind sg13g2_slgcp_1 xcheck_gate_watch u_watch (
+  .clk     (CLK),
+  .enable  (GATE),
+  .scan_en (SCE)
+);
