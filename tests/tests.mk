@@ -1,6 +1,6 @@
 # OWN CHECKS
 # Each prints FIGURE and CHECK lines and fails unless its log holds a PASS line from a clean exit.
-.PHONY: tests turnaround xcheck xcheck-rtl xcheck-netlist scan-shift outline-shapes layout-nets
+.PHONY: tests turnaround xcheck xcheck-rtl xcheck-netlist scan-shift outline-shapes layout-nets gate-duty
 tests: turnaround xcheck scan-shift outline-shapes layout-nets
 
 TESTS := $(BUILD)/tests
@@ -148,3 +148,21 @@ LAYOUT_NETS = STAGE_IN=$(1) CHECK_DIR=$(2) $(PNR_RUN) scripts/check_layout_nets.
 
 layout-nets: $(SUMS)/14_eco.out
 	$(call run_check,nets of the final layout,$(call LAYOUT_NETS,$(BUILD)/14_eco.odb,$(TESTS)),$(TESTS)/layout_nets.log,layout_nets)
+
+# CLOCK GATE DUTY
+# The workload run with a counter bound into every clock gate. Not a check: it fails only when the bench
+# does or when no gate reports.
+DUTY_SOURCES := $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) $(BENCH_FILES) tests/gate_duty.sv
+DUTY_LOG := $(TESTS)/gate_duty.log
+
+$(TESTS)/duty/sim: $(DUTY_SOURCES)
+	@mkdir -p $(@D)
+	@$(call two_state_build,$(@D),mbrec_tb,$(DUTY_SOURCES),$(MODEL_DEFINES)) > $(TESTS)/duty_build.log 2>&1 \
+		|| { tail -20 $(TESTS)/duty_build.log; exit 1; }
+
+gate-duty: $(TESTS)/duty/sim
+	@timeout $(TEST_SECONDS) $(call two_state_run,$(TESTS)/duty,,,,+test=workload +period_ns=$(CORE_PERIOD_NS)) > $(DUTY_LOG) 2>&1
+	@grep -q '^BENCH PASS' $(DUTY_LOG) && grep -q '^DUTY ' $(DUTY_LOG) || { echo "gate duty: no clean workload run, see $(DUTY_LOG)"; exit 1; }
+	@grep '^DUTY ' $(DUTY_LOG)
+	@awk '/^DUTY / { split($$2, path, "."); gates[path[3]]++; duty[path[3]] += $$5 } \
+		END { for (unit in gates) printf "UNIT %s %d gates, mean duty %.4f\n", unit, gates[unit], duty[unit] / gates[unit] }' $(DUTY_LOG)
