@@ -1455,7 +1455,7 @@ module mbrec_dbk
 
   mbrec_clock_gate u_r5_gate (
     .clk     (clk),
-    .enable  (r5_send | r5_read),
+    .enable  (r5_send | r5_read | ~rst_n),
     .scan_en (scan_en),
     .gclk    (r5_clk)
   );
