@@ -43,7 +43,7 @@ FLOW_COMMON := flow/load.tcl flow/settings.tcl $(SDC)
 
 .DELETE_ON_ERROR:
 .PHONY: all ci ci-function ci-flow ci-equiv ci-early synth floorplan place cts global-route route final clocks congestion \
-	check-floorplan def picture early outline clean-flow FORCE
+	check-floorplan check-tree check-final def picture early outline clean-flow FORCE
 all: place
 
 # CONTENT STAMPS
@@ -200,6 +200,14 @@ ci-flow: $(SUMS)/6_global_place.out $(GLOBAL_DEF)
 
 check-floorplan: $(SUMS)/8_detail_place.out
 	$(call check_floorplan,$(BUILD)/8_detail_place.odb,detail)
+
+# From the clock tree on, the check also counts the free pins that the ECO's flops can take near the
+# threshold fence. The final layout's check is one of the own checks.
+check-tree: $(SUMS)/9_cts.out
+	$(call check_floorplan,$(BUILD)/9_cts.odb,tree)
+
+check-final: $(SUMS)/14_eco.out
+	$(call check_floorplan,$(BUILD)/14_eco.odb,final)
 
 # The testbench, coverage and mutants on the RTL. The list may be narrowed while the bench grows.
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants

@@ -74,6 +74,22 @@ proc source_of_net {net} {
     return {}
 }
 
+# Whether a clock gate drives a net, directly or through buffers and inverters of the tree
+proc behind_gate {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        set master [[$driver getMaster] getName]
+        if {[string match $::clock_gate_masters $master]} { return 1 }
+        if {![regexp {^sg13g2_(buf|inv)} $master]} { return 0 }
+        set net [[$driver getFirstInput] getNet]
+    }
+    return 0
+}
+
 # CONSTRAINTS
 # A query in the constraints that finds nothing stops the stage, because the constraint would be lost.
 foreach query {get_ports get_clocks get_pins get_cells get_nets} {

@@ -75,10 +75,12 @@ foreach inst [$block getInsts] {
     }
 }
 set start_utilization [expr {([dict get $synthesis cell_area_um2] + $macro_area) / ($die_width_um * $die_height_um)}]
+# Once the outline is frozen the die is bound and the utilization only reported: the gated register
+# banks of release 1.1 took about 3.5 points of cell area out of a die sized at 52%.
 if {[file exists flow/outline.tcl]} {
     source flow/outline.tcl
     check outline.frozen [expr {abs($die_width - $die_width_um) < 0.001 && abs($die_height - $die_height_um) < 0.001}] \
-        "die frozen at $die_width x $die_height um"
+        "die frozen at [format %.2f $die_width] x [format %.2f $die_height] um, synthesis cells and macros fill [format %.4f $start_utilization] of it"
 } else {
     check outline.utilization [expr {$start_utilization <= $target_utilization &&
         $start_utilization > $target_utilization - 0.005}] \
@@ -428,6 +430,7 @@ foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
         set used 0.0
         foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
             set ibox [$inst getBBox]
             set dx [expr {min([$ibox xMax], [$box xMax]) - max([$ibox xMin], [$box xMin])}]
             set dy [expr {min([$ibox yMax], [$box yMax]) - max([$ibox yMin], [$box yMin])}]
@@ -440,6 +443,61 @@ foreach region [$block getRegions] {
 foreach name [dict keys $::eco_fences] {
     if {[$block findRegion $name] eq "NULL"} { check eco.$name 0 "no fence" }
 }
+# From legal placement on, no clock gate within reach of the threshold fence, and from the clock tree on,
+# enough free pins on the ungated leaves there for the ECO's flops, which load under an enable of their own.
+# The gates move out after legalization, so global placement has them anywhere.
+set fence [lindex [[$block findRegion threshold] getBoundaries] 0]
+set reach [expr {$::gate_keepout * $dbu}]
+proc fence_distance {x y} {
+    set dx [expr {max([$::fence xMin] - $x, 0, $x - [$::fence xMax])}]
+    set dy [expr {max([$::fence yMin] - $y, 0, $y - [$::fence yMax])}]
+    expr {hypot($dx, $dy)}
+}
+set near_gates {}
+foreach inst [$block getInsts] {
+    if {![string match $::clock_gate_masters [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set closest [tcl::mathfunc::min {*}[lmap corner [list [list [$box xMin] [$box yMin]] [list [$box xMax] [$box yMin]] \
+        [list [$box xMin] [$box yMax]] [list [$box xMax] [$box yMax]]] { fence_distance {*}$corner }]]
+    if {$closest <= $reach || [fence_distance [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] <= $reach} {
+        lappend near_gates [$inst getName]
+    }
+}
+if {$stage ne "global"} {
+    check eco.gates_clear [expr {![llength $near_gates]}] \
+        "[llength $near_gates] clock gates within [format %.0f $::gate_keepout] um of the threshold fence [lrange $near_gates 0 2]"
+}
+
+if {$stage in {tree final}} {
+    # Leaves are the tree's clock nets that reach registers. The tree builder puts a buffer under most
+    # gates, so a leaf counts as gated when a gate stands anywhere between it and the clock port.
+    set leaves 0
+    set slots 0
+    set gated_leaves 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set registers 0
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            } elseif {[[$term getMTerm] getName] eq "CLK" && [[[$term getInst] getMaster] getName] in [dict values $::scan_swap]} {
+                incr registers
+            }
+        }
+        if {$driver eq "" || !$registers} continue
+        if {[fence_distance {*}[$driver getLocation]] > $reach} continue
+        if {[behind_gate $net]} {
+            incr gated_leaves
+            continue
+        }
+        incr leaves
+        incr slots [expr {$::clock_fanout_max - [llength [$net getITerms]] + 1}]
+    }
+    check eco.clock_slots [expr {$slots >= $::eco_clock_slots_min}] \
+        "$slots free pins on $leaves ungated leaves within [format %.0f $::gate_keepout] um of the threshold fence, $gated_leaves gated leaves there not counted"
+}
+
 # The ECO gives alpha and beta offsets of their own, so each needs its own index register. With zero
 # offsets the two are equal, and a merge would leave the ECO short of six flops.
 foreach table {alpha beta} {

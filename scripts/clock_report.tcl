@@ -36,6 +36,30 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     }
 }
 
+# Registers behind a clock gate, through the tree's buffers below it, and the gates' own clock pins
+set block [ord::get_db_block]
+set gated {}
+set gate_pins {}
+foreach inst [$block getInsts] {
+    if {![string match $::clock_gate_masters [[$inst getMaster] getName]]} continue
+    lappend gate_pins [get_pins [$inst getName]/CLK]
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set sink [$term getInst]
+            if {[regexp {^sg13g2_(buf|inv)} [[$sink getMaster] getName]]} {
+                foreach output [$sink getITerms] {
+                    if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+                }
+            } else {
+                dict set gated [string map {\\ {}} [$sink getName]] 1
+            }
+        }
+    }
+}
+
 set report [open $::env(CLOCK_REPORT) w]
 proc say {text} {
     puts $text
@@ -60,6 +84,28 @@ foreach corner {slow fast} {
         say [format "  %-9s %8d %8.3f %8.3f %8.3f %7.3f" $clock $count $low $mean $high [expr {$high - $low}]]
     }
 
+    # The same registers split by whether a gate clocks them, and the gates' clock pins
+    set split {}
+    foreach pin $registers {
+        if {![dict exists $by_pin [get_full_name $pin]]} continue
+        if {[get_property [lindex [get_property $pin clocks] 0] name] ne "clk"} continue
+        set kind [expr {[dict exists $gated [string map {\\ {}} [get_full_name [$pin instance]]]] ? "gated" : "free"}]
+        dict lappend split $kind [dict get $by_pin [get_full_name $pin]]
+    }
+    foreach pin $gate_pins {
+        set found [arrival $pin $corner]
+        if {[llength $found]} { dict lappend split gates [lindex $found 1] }
+    }
+    say "  clk by branch"
+    foreach kind {free gated gates} {
+        if {![dict exists $split $kind]} {
+            say [format "  %-9s %8d" $kind 0]
+            continue
+        }
+        lassign [stats [dict get $split $kind]] low mean high count
+        say [format "  %-9s %8d %8.3f %8.3f %8.3f %7.3f" $kind $count $low $mean $high [expr {$high - $low}]]
+    }
+
     # A macro against the registers of its own wrapper, which drive its inputs and capture its output.
     say [format "  %-32s %8s %8s %8s" macro clock registers offset]
     foreach pin $macros {
@@ -75,9 +121,10 @@ foreach corner {slow fast} {
 }
 
 # ECO LEAVES
-# Free fanout on the leaf nets of clk whose driver stands within 60 um of the threshold fence, for the
-# ECO's new flops.
-set block [ord::get_db_block]
+# Free fanout on the ungated leaf nets of clk whose driver stands within 60 um of the threshold fence, for
+# the ECO's new flops, which load under an enable of their own. A leaf with a gate anywhere above it does
+# not count.
+say "clock gates: [llength $gate_pins], registers behind them: [dict size $gated]"
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {60 * $dbu}]
 set fence [lindex [[$block findRegion threshold] getBoundaries] 0]
@@ -95,6 +142,7 @@ foreach net [$block getNets] {
         }
     }
     if {$driver eq "" || !$sinks} continue
+    if {[behind_gate $net]} continue
     lassign [$driver getLocation] x y
     set dx [expr {max([$fence xMin] - $x, 0, $x - [$fence xMax])}]
     set dy [expr {max([$fence yMin] - $y, 0, $y - [$fence yMax])}]
@@ -102,5 +150,5 @@ foreach net [$block getNets] {
     incr leaves
     incr free [expr {$::clock_fanout_max - [llength [$net getITerms]] + 1}]
 }
-say "leaves within 60 um of the threshold fence: $leaves, free fanout slots $free"
+say "ungated leaves within 60 um of the threshold fence: $leaves, free fanout slots $free"
 close $report

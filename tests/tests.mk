@@ -1,7 +1,7 @@
 # OWN CHECKS
 # Each prints FIGURE and CHECK lines and fails unless its log holds a PASS line from a clean exit.
 .PHONY: tests turnaround xcheck xcheck-rtl xcheck-netlist scan-shift outline-shapes layout-nets gate-duty
-tests: turnaround xcheck scan-shift outline-shapes layout-nets
+tests: turnaround xcheck scan-shift outline-shapes layout-nets check-final
 
 TESTS := $(BUILD)/tests
 TEST_SECONDS := 300
