@@ -21,14 +21,19 @@ layers = ["TopMetal1", "TopVia1"]
 except = [
     "u_threshold.offset_alpha*",
     "u_threshold.offset_beta*",
-    "rebuffer6161",
-    "u_threshold._240_",
-    "u_threshold._241_",
-    "u_threshold._371_",
-    "u_threshold._372_",
-    "u_threshold._382_",
-    "u_threshold._383_",
-    "u_threshold._384_",
+    "rebuffer21456",
+    "rebuffer4746",
+    "rebuffer5589",
+    "u_threshold._334_",
+    "u_threshold._335_",
+    "u_threshold._336_",
+    "u_threshold._337_",
+    "u_threshold._394_",
+    "u_threshold._395_",
+    "u_threshold._396_",
+    "u_threshold._397_",
+    "u_threshold._398_",
+    "u_threshold._399_",
     "u_threshold._400_",
     "u_threshold._401_",
     "u_threshold._402_",
@@ -42,8 +47,6 @@ except = [
     "u_threshold._410_",
     "u_threshold._411_",
     "u_threshold._412_",
-    "u_threshold._413_",
-    "u_threshold._414_",
 ]
 reason = "functional ECO on the routed base revision: the offset flops are new clock sinks, and the cells removed are the threshold index logic that the offsets replace"
 
