@@ -763,36 +763,22 @@ module mbrec_dbk
       end
     end
 
-    // Operand 0 keeps its hold multiplexer. Its load condition had only
-    // 0.26 ns of setup slack at the slow corner, too little for a gate.
-    if (slot == 0) begin : g_held
-      logic [63:0] value;
+    for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+      logic       operand_clk;
+      logic [7:0] value;
 
-      always_ff @(posedge clk) begin
-        if (operand_load) begin
-          value <= operand_in;
-        end
+      mbrec_clock_gate u_operand_gate (
+        .clk     (clk),
+        .enable  (operand_load),
+        .scan_en (scan_en),
+        .gclk    (operand_clk)
+      );
+
+      always_ff @(posedge operand_clk) begin
+        value <= operand_in[8*slice +: 8];
       end
 
-      assign operand[slot] = value;
-    end else begin : g_gated
-      for (genvar slice = 0; slice < 8; slice++) begin : g_slice
-        logic       operand_clk;
-        logic [7:0] value;
-
-        mbrec_clock_gate u_operand_gate (
-          .clk     (clk),
-          .enable  (operand_load),
-          .scan_en (scan_en),
-          .gclk    (operand_clk)
-        );
-
-        always_ff @(posedge operand_clk) begin
-          value <= operand_in[8*slice +: 8];
-        end
-
-        assign operand[slot][8*slice +: 8] = value;
-      end
+      assign operand[slot][8*slice +: 8] = value;
     end
   end
 
