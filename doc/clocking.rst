@@ -2,11 +2,127 @@
 mbrec clocking
 ================
 
-``mbrec`` has two clock trees. ``clk`` clocks about 11,500 registers, 140
-clock gates and the ten SRAM macros. ``ring_clk`` clocks the 125 registers of
-the ring node. Both come in on the west edge. The trees are built in the
-clock tree stage (``flow/cts.tcl``) from the detailed placement, and are not
-changed after that stage.
+``mbrec`` has two clock trees. ``clk`` clocks 11,526 registers and the ten
+SRAM macros, 8,101 of the registers through 821 clock gates. ``ring_clk``
+clocks the 125 registers of the ring node. Both come in on the west edge. The
+trees are built in the clock tree stage (``flow/cts.tcl``) from the detailed
+placement, and are not changed after that stage.
+
+Clock gates
+===========
+
+A register bank of 8 or more bits that loads under one enable takes its clock
+through ``mbrec_clock_gate`` (``sg13g2_slgcp_1``, test enable on ``scan_en``)
+and has no hold multiplexer. The gates are written in the RTL. Gating inferred
+by synthesis is not used, because the register policy that the sign-off RTL
+comparison needs keeps every register, and inference leaves a kept register's
+multiplexer in place.
+
+Release 1.0.2 gated only the inverse transform and intra prediction (141
+gates, 2,832 flops). Every other unit held its registers through a
+multiplexer, so 8,694 flops saw every edge of ``clk``. In run r09 the flops
+drew 45.6 of the 85.7 mW at the workload's activity and the clock tree 24.1
+(run record r10). Release 1.1 therefore gates the banks of ``u_fetch``,
+``u_interp``, ``u_recon``, ``u_dbk``, ``u_seq`` and ``u_out`` as well: 680
+more gates on 5,269 flops.
+
+- One gate drives at most 8 flops of one bank, so it is a leaf of the tree in
+  its bank's own cluster. A wider bank has one gate per 8 bits, all with the
+  same enable.
+- The enable loses only the gate's own delay against the flops it feeds. Every
+  enable path of the six units had at least 0.5 ns of setup slack at the slow
+  corner in r09, so none stays ungated for timing.
+- A gate whose bank has a reset is also open while the reset is asserted.
+  The bank then takes its reset value at a clock edge as well, also in a
+  simulation that starts with the reset already asserted and so has no reset
+  edge.
+- In shift ``scan_en`` opens every gate, so each chain clocks as before.
+- After reset every gate's enable and ``scan_en`` are known at every edge of
+  ``clk``. The four-state reset check asserts this at each gate (DR-23).
+
+.. list-table:: Gated banks of release 1.1
+   :header-rows: 1
+
+   * - Unit
+     - Banks
+     - Gates
+     - Flops
+   * - ``u_fetch``
+     - chroma row 5 access, window descriptor, request skid spare entry,
+       tags of both beat skid entries, the eight entries of each row-tail
+       queue
+     - 99
+     - 757
+   * - ``u_interp``
+     - descriptor, the eight output queue entries, and in each list filter
+       the captured words, samples, row history, column results and rounded
+       output
+     - 196
+     - 1,553
+   * - ``u_recon``
+     - reconstructed row with its position, left half word, the four word
+       queue entries
+     - 41
+     - 327
+   * - ``u_dbk``
+     - macroblock context, previous position, job index, the three
+       threshold sets, the three read-tag stages, operands 1 to 5, fire
+       state, the two flight stages, shadow, results, drain job, the two hold
+       words, the three output queue entries, row 5 write flag, column and
+       data
+     - 231
+     - 1,811
+   * - ``u_seq``
+     - picture base, width, height, count, pending vectors, the fields of
+       the MB and EDGE words, picture size, picture beats, the four command
+       queue entries, fetch command header, the eight motion vector slots
+     - 90
+     - 643
+   * - ``u_out``
+     - skid data and address, picture beat count
+     - 23
+     - 178
+
+.. list-table:: Banks that stay on the free clock, with their multiplexers
+   :header-rows: 1
+
+   * - Bank
+     - Bits
+     - Reason
+   * - ``u_fetch.u_request_skid`` output data
+     - 32
+     - drives ``refreq_data``, so its skew is part of the port budget
+   * - ``u_fetch.u_beat_skid`` data of both entries
+     - 256
+     - captures ``refrd_data``, part of the port budget
+   * - ``u_seq.param_data_q``
+     - 32
+     - captures ``param_data``, part of the port budget
+   * - ``u_out`` pixel data and address
+     - 160
+     - drive ``pix_data`` and ``pix_addr``, part of the port budget
+   * - ``u_dbk`` Cb slots, ``pic_w``, ``operand_hold`` and ``result_gap``
+     - 21
+     - reset values other than zero are read before the first load, so they
+       do not rest on a gate being open in reset
+   * - address, data and capture registers of every SRAM wrapper
+     - 
+     - clocked against the macros' early clock
+   * - ``mbrec_sync``, ``mbrec_reset_sync`` and the ring node's crossings
+     - 
+     - synchronizers and crossing registers
+   * - every register of ``mbrec_dbk_threshold``
+     - 
+     - the ECO's offsets load into this module, and its flops need ungated
+       leaves (see ECO provisions)
+   * - ``u_seq`` ``mv_present`` and the command's ``mv_valid``
+     - 16
+     - no reader, so synthesis removes both registers
+
+Registers under 8 bits keep their multiplexers, and so do the banks of
+``u_itx`` and ``u_intra`` that release 1.0.2 did not gate. The gates of
+``u_itx`` and ``u_intra`` from release 1.0.2 stay as they were, some of them
+with more than 8 flops behind a branch of the tree.
 
 Tree
 ====
@@ -16,6 +132,13 @@ fanout limit of 8 that binds clock nets too. The tree builder therefore
 groups the sinks into clusters of at most 8 and at most 60 um across, and we
 bound the skew between registers at 0.15 ns. Without that bound the builder
 spends skew on timing.
+
+The clock gates are sinks of the tree like registers, and the builder
+balances the branches behind them against the free registers. It puts a
+buffer or inverter under nearly every gate (808 of 821 in run r10), because
+``sg13g2_slgcp_1``, the kit's only gate cell, cannot drive eight flops within
+the clock slew aim. A gate is therefore a branch point one level above its
+bank's leaf, and its clock pin arrives about 0.3 ns before its registers.
 
 The macros' clock pins sit on an earlier branch of ``clk``. Before the tree is
 built, each ``A_CLK`` gets a clock latency 0.5 ns under that of the
@@ -49,8 +172,9 @@ Measured figures
 
 ``make clocks`` runs ``scripts/clock_report.tcl``. It takes the rising edge
 at every register clock pin, midway between early and late arrival, at each
-corner. Clock gates are left out, because they are branch points of the
-tree. A macro's offset is its own arrival less the mean arrival of the
+corner. Clock gates are branch points of the tree and stay out of the
+register figures, which are also split into free registers and those behind a
+gate, and the gates' own clock pins are reported apart. A macro's offset is its own arrival less the mean arrival of the
 registers of its wrapper, which drive its inputs and capture its output. The
 figures below are from the final routed database of run r08. Its parasitics are
 extracted with the kit's via resistances, and the capacitance is taken 12%
@@ -195,7 +319,15 @@ ECO provisions
 ==============
 
 The ECO's ten flops join existing leaves of ``clk`` near the threshold logic.
-The report counts the leaf nets whose driver stands within 60 um of the
-threshold fence and the pins that each could still take under the limit of
-8. In r08, 15 such leaves have 33 free pins, against the 12 that the
-ECO needs.
+They load under an enable of their own, and the frozen tree takes no new gate,
+so only ungated leaves can take them: a gate's leaf opens only with its own
+bank (DR-24). The report counts the ungated leaf nets whose driver stands
+within 60 um of the threshold fence and the pins that each could still take
+under the limit of 8. In r08, 15 such leaves have 33 free pins, against the
+12 that the ECO needs.
+
+Clock gates are kept out of that reach. After legal placement the flow moves
+any gate that stands within 60 um of the fence to the nearest free site
+beyond it (``flow/detail_place.tcl``). From the clock tree on, the floorplan
+check fails on a gate within the reach and on fewer than 12 free pins on the
+ungated leaves there.

@@ -262,6 +262,51 @@ before the release run. Eight cases were shown.
      - Stated as an exception in the specification, section ECO revision.
      - the scan check of ``make eco-tests``
 
+Review of release 1.1
+=====================
+
+Release 1.1 gates the clocks of the register banks that release 1.0.2 held
+through multiplexers (specification, section Release 1.1 and clocking note,
+section Clock gates). The change was reviewed the same way, by a reviewer
+with no part in it who had the requirements and the plan. Two faults were
+shown, neither of high severity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - The four-state reset check cannot see an unknown gate enable. A gated
+       8-bit counter in ``u_seq`` whose enable comes from a register without
+       reset makes its gate clock go from 0 to x at every edge, which
+       simulation counts as a rising edge. The bank loads as if enabled, the
+       outputs stay known and the check passes, while silicon loads or holds
+       at random.
+     - medium
+     - After reset every gate's enable and ``scan_en`` must be known at
+       each ``clk`` edge. The check watches every gate cell directly.
+     - ``make xcheck``: 821 gates in both views with no unknown; fails on a
+       planted enable from a flop without reset (tests, section Seen to
+       fail)
+   * - DR-24
+     - The ECO's clock reserve cannot be met by gate leaves. About 70 flops
+       on 9 leaves lie within 60 um of the threshold fence, mostly ``u_dbk``
+       banks that the release gates, and a gate's enable is low when a
+       picture's first word is accepted, so an offset flop on a gate leaf
+       would never load.
+     - medium
+     - Only free pins on ungated leaves count, at least 12 within 60 um of
+       the fence. Clock gates are kept out of that reach, and the floorplan
+       check counts both.
+     - ``make check-tree`` and ``make check-final`` (``eco.gates_clear``,
+       ``eco.clock_slots``); fails on a layout with gates beside the fence
+       (run record r10); the ECO revision's bench and sign-off
+
 Coverage on release 1.0.2
 =========================
 

@@ -333,3 +333,13 @@ stacks between rails and stripes, the ECO fence densities, scan flops and
 chains, and the flow's own settings. On the current
 RTL every item passes. On a copy with ``u_win0`` turned to R0 and one
 coefficient pin moved to the south edge it failed seven items.
+
+Once the outline is frozen the check holds the die to its frozen size and
+only reports the utilization, because the gated banks of release 1.1 took the
+synthesized cells and macros from 0.520 of the die to 0.499. From legal
+placement on it fails on a clock gate within 60 um of the threshold fence,
+and from the clock tree on (``make check-tree``, and ``make check-final`` on
+the routed layout) on fewer than 12 free pins on the ungated leaves within
+that reach (clocking note, section ECO provisions). On a trial layout whose
+three threshold banks of ``u_dbk`` had their six gates beside the fence, it
+failed on those gates (run record r10).

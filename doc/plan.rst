@@ -94,6 +94,9 @@ The first estimate was about 31,000 cells. The first synthesis (run r01) gave
    * - Synthesized, frozen RTL with the second-review fixes
      - 66,820 (11,651 flops, 141 clock gates, 1.079 mm2)
      - r04, r06, r08, r09
+   * - Synthesized, release 1.1 with gated register banks
+     - 55,658 (11,651 flops, 821 clock gates, 1.000 mm2)
+     - r10
    * - Placed and routed, with scan, clock tree, repair and antenna cells
      - 80,647 (1.368 mm2); 81,092 (1.375 mm2) before the core inset
      - r08, r09; r04, r06
@@ -431,7 +434,20 @@ through a toggle handshake. Status returns the same way.
 
 Mode ``func`` has ``scan_mode`` and ``scan_en`` low. Mode ``scan`` has both
 high and both clocks at 50 MHz. Clock gates are ``sg13g2_slgcp_1`` behind
-``mbrec_clock_gate``, with their test enable on ``scan_en``. The reset
+``mbrec_clock_gate``, with their test enable on ``scan_en``. Which register
+banks are gated, and which are not and why, is listed in *mbrec clocking*,
+section Clock gates.
+
+Release 1.1 gates every register bank of 8 or more bits that loads under one
+enable, one gate for at most 8 flops, in all units but the inverse transform
+and intra prediction, which were gated before. The reason is the power that
+run r10 measured on release 1.0.2 (run r09) at the workload's activity: of
+85.658 mW, the flops drew 45.648 mW and the clock tree 24.078 mW, while 8,694
+of the 11,651 flops saw every ``clk`` edge and held their value through a
+multiplexer. The held flops drew about 5 uW each and the gated ones about
+0.5 uW. The hold multiplexers themselves drew 0.4 mW. Function, ports, cycle
+counts, macros, pins, outline, power grid and ECO provisions are those of
+release 1.0.2. The reset
 synchronizers are bypassed by the static ``scan_mode``, which the tester holds
 high through shift and capture, so flop resets come straight from the ports
 for the whole test. A bypass on ``scan_en`` would switch at the capture edge

@@ -238,7 +238,10 @@ The units contain the parts below, which are not used on their own.
    * - ``mbrec_fetch_skid``
      - ``mbrec_fetch``, in front of ``refreq`` and behind ``refrd``
      - two-entry skid buffer, parameter ``WIDTH``, registered ready and
-       output
+       output; parameters ``OUT_GATED`` and ``SPARE_GATED`` give the top bits
+       of each entry that load through clock gates, while the bits below
+       keep their multiplexers because they meet a port (the request skid
+       gates its spare entry only, the beat skid the 18 tag bits of both)
    * - ``mbrec_fetch_tail``
      - ``mbrec_fetch``, one for each list
      - queue of eight row tails of up to three samples, written when the

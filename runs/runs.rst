@@ -115,3 +115,14 @@ Runs
      - 0 router violations, 0 DRC markers
      - 1.368, 1.370
      - 80,647, 80,770
+   * - r10 (release 1.1 trial, gated banks, working build)
+     - 2b1efdf
+     - GDS and ECO revision, flow timing; sign-off power, slack, clocks and
+       electrical on a first trial layout
+     - +0.192, +0.151 (flow)
+     - 0
+     - +0.053 (flow)
+     - 30 tracks on 26 edges (global route)
+     - 0 router violations, DRC not run
+     - 1.300
+     - 71,401
