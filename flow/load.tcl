@@ -90,6 +90,41 @@ proc behind_gate {net} {
     return 0
 }
 
+# Clock leaves for the ECO's flops: the tree's clock nets that reach registers and whose driver stands
+# within a reach of the threshold fence. The tree builder puts a buffer under most gates, so a leaf counts
+# as gated when a gate stands anywhere between it and the clock port. Returns the ungated leaves, their
+# free pins under the fanout limit, and the gated leaves.
+proc fence_leaves {block reach} {
+    set fence [lindex [[$block findRegion threshold] getBoundaries] 0]
+    set leaves 0
+    set slots 0
+    set gated 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set registers 0
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            } elseif {[[$term getMTerm] getName] eq "CLK" && [[[$term getInst] getMaster] getName] in [dict values $::scan_swap]} {
+                incr registers
+            }
+        }
+        if {$driver eq "" || !$registers} continue
+        lassign [$driver getLocation] x y
+        set dx [expr {max([$fence xMin] - $x, 0, $x - [$fence xMax])}]
+        set dy [expr {max([$fence yMin] - $y, 0, $y - [$fence yMax])}]
+        if {hypot($dx, $dy) > $reach} continue
+        if {[behind_gate $net]} {
+            incr gated
+            continue
+        }
+        incr leaves
+        incr slots [expr {$::clock_fanout_max - [llength [$net getITerms]] + 1}]
+    }
+    list $leaves $slots $gated
+}
+
 # CONSTRAINTS
 # A query in the constraints that finds nothing stops the stage, because the constraint would be lost.
 foreach query {get_ports get_clocks get_pins get_cells get_nets} {

@@ -469,31 +469,7 @@ if {$stage ne "global"} {
 }
 
 if {$stage in {tree final}} {
-    # Leaves are the tree's clock nets that reach registers. The tree builder puts a buffer under most
-    # gates, so a leaf counts as gated when a gate stands anywhere between it and the clock port.
-    set leaves 0
-    set slots 0
-    set gated_leaves 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver ""
-        set registers 0
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} {
-                set driver [$term getInst]
-            } elseif {[[$term getMTerm] getName] eq "CLK" && [[[$term getInst] getMaster] getName] in [dict values $::scan_swap]} {
-                incr registers
-            }
-        }
-        if {$driver eq "" || !$registers} continue
-        if {[fence_distance {*}[$driver getLocation]] > $reach} continue
-        if {[behind_gate $net]} {
-            incr gated_leaves
-            continue
-        }
-        incr leaves
-        incr slots [expr {$::clock_fanout_max - [llength [$net getITerms]] + 1}]
-    }
+    lassign [fence_leaves $block $reach] leaves slots gated_leaves
     check eco.clock_slots [expr {$slots >= $::eco_clock_slots_min}] \
         "$slots free pins on $leaves ungated leaves within [format %.0f $::gate_keepout] um of the threshold fence, $gated_leaves gated leaves there not counted"
 }

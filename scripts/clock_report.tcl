@@ -121,34 +121,9 @@ foreach corner {slow fast} {
 }
 
 # ECO LEAVES
-# Free fanout on the ungated leaf nets of clk whose driver stands within 60 um of the threshold fence, for
-# the ECO's new flops, which load under an enable of their own. A leaf with a gate anywhere above it does
-# not count.
+# Free fanout on the ungated leaves within 60 um of the threshold fence, for the ECO's new flops, which
+# load under an enable of their own.
 say "clock gates: [llength $gate_pins], registers behind them: [dict size $gated]"
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {60 * $dbu}]
-set fence [lindex [[$block findRegion threshold] getBoundaries] 0]
-set leaves 0
-set free 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set sinks 0
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            set driver [$term getInst]
-        } elseif {[[$term getMTerm] getName] eq "CLK" && [string match *sdfr* [[[$term getInst] getMaster] getName]]} {
-            incr sinks
-        }
-    }
-    if {$driver eq "" || !$sinks} continue
-    if {[behind_gate $net]} continue
-    lassign [$driver getLocation] x y
-    set dx [expr {max([$fence xMin] - $x, 0, $x - [$fence xMax])}]
-    set dy [expr {max([$fence yMin] - $y, 0, $y - [$fence yMax])}]
-    if {hypot($dx, $dy) > $reach} continue
-    incr leaves
-    incr free [expr {$::clock_fanout_max - [llength [$net getITerms]] + 1}]
-}
-say "ungated leaves within 60 um of the threshold fence: $leaves, free fanout slots $free"
+lassign [fence_leaves $block [expr {$::gate_keepout * [$block getDbUnitsPerMicron]}]] leaves free gated_leaves
+say "ungated leaves within 60 um of the threshold fence: $leaves, free fanout slots $free, gated leaves there $gated_leaves"
 close $report
