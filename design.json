@@ -13,6 +13,7 @@
     "rtl/mbrec_fetch_skid.sv",
     "rtl/mbrec_fetch_tail.sv",
     "rtl/mbrec_fetch_track.sv",
+    "rtl/mbrec_gated_bank.sv",
     "rtl/mbrec_interp.sv",
     "rtl/mbrec_interp_filter.sv",
     "rtl/mbrec_intra.sv",

@@ -13,7 +13,8 @@ Clock gates
 
 A register bank of 8 or more bits that loads under one enable takes its clock
 through ``mbrec_clock_gate`` (``sg13g2_slgcp_1``, test enable on ``scan_en``)
-and has no hold multiplexer. The gates are written in the RTL. Gating inferred
+and has no hold multiplexer. Every such bank of release 1.1 is an instance of
+``mbrec_gated_bank``. The gates are written in the RTL. Gating inferred
 by synthesis is not used, because the register policy that the sign-off RTL
 comparison needs keeps every register, and inference leaves a kept register's
 multiplexer in place.

@@ -246,6 +246,14 @@ The units contain the parts below, which are not used on their own.
      - ``mbrec_fetch``, one for each list
      - queue of eight row tails of up to three samples, written when the
        window macro is free
+   * - ``mbrec_gated_bank``
+     - every unit but ``mbrec_itx`` and ``mbrec_intra``, for each gated
+       register bank
+     - parameters ``WIDTH``, ``RESET`` and ``RESET_VALUE``; ``clk``,
+       ``rst_n``, ``scan_en``, ``load``, ``d``, ``q``: the bank loads ``d`` at
+       a clock edge while ``load`` is high, through one ``mbrec_clock_gate``
+       for every 8 bits from bit 0; with ``RESET`` its gates are also open
+       while ``rst_n`` is low
    * - ``mbrec_interp_filter``
      - ``mbrec_interp``, one for each list
      - four lanes of the row and column filters with rounding and clip; no

@@ -464,32 +464,17 @@ module mbrec_dbk
     endcase
   end
 
-  for (genvar slice = 0; slice < 2; slice++) begin : g_job
-    localparam int LOW   = 8 * slice;
-    localparam int WIDTH = (slice == 0) ? 8 : 1;
-
-    logic             job_clk;
-    logic [WIDTH-1:0] value;
-
-    // Gates of banks with a reset stay open while it is asserted, so that a simulation
-    // that starts inside the reset still clocks the reset value in.
-    mbrec_clock_gate u_job_gate (
-      .clk     (clk),
-      .enable  (job_load | ~rst_n),
-      .scan_en (scan_en),
-      .gclk    (job_clk)
-    );
-
-    always_ff @(posedge job_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        value <= '0;
-      end else begin
-        value <= job_next[LOW +: WIDTH];
-      end
-    end
-
-    assign job_index[LOW +: WIDTH] = value;
-  end
+  mbrec_gated_bank #(
+    .WIDTH (9),
+    .RESET (1'b1)
+  ) u_job (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (job_load),
+    .d       (job_next),
+    .q       (job_index)
+  );
 
   // CONTEXT BANKS
   // The context is taken with the command, and the previous macroblock's
@@ -515,52 +500,29 @@ module mbrec_dbk
   assign {cur_x, cur_y, cur_bs, cur_qp, cur_qp_left, cur_qp_above, pix_base} = context_word;
   assign {prev_x, prev_y} = previous_word;
 
-  for (genvar slice = 0; slice < CONTEXT_BITS / 8; slice++) begin : g_context
-    logic       context_clk;
-    logic [7:0] value;
+  mbrec_gated_bank #(
+    .WIDTH (CONTEXT_BITS),
+    .RESET (1'b1)
+  ) u_context (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (dcmd_take),
+    .d       (context_in),
+    .q       (context_word)
+  );
 
-    mbrec_clock_gate u_context_gate (
-      .clk     (clk),
-      .enable  (dcmd_take | ~rst_n),
-      .scan_en (scan_en),
-      .gclk    (context_clk)
-    );
-
-    always_ff @(posedge context_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        value <= '0;
-      end else begin
-        value <= context_in[8*slice +: 8];
-      end
-    end
-
-    assign context_word[8*slice +: 8] = value;
-  end
-
-  for (genvar slice = 0; slice < (PREVIOUS_BITS + 7) / 8; slice++) begin : g_previous
-    localparam int LOW   = 8 * slice;
-    localparam int WIDTH = (PREVIOUS_BITS - LOW < 8) ? PREVIOUS_BITS - LOW : 8;
-
-    logic             previous_clk;
-    logic [WIDTH-1:0] value;
-
-    mbrec_clock_gate u_previous_gate (
-      .clk     (clk),
-      .enable  (previous_load | ~rst_n),
-      .scan_en (scan_en),
-      .gclk    (previous_clk)
-    );
-
-    always_ff @(posedge previous_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        value <= '0;
-      end else begin
-        value <= previous_in[LOW +: WIDTH];
-      end
-    end
-
-    assign previous_word[LOW +: WIDTH] = value;
-  end
+  mbrec_gated_bank #(
+    .WIDTH (PREVIOUS_BITS),
+    .RESET (1'b1)
+  ) u_previous (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (previous_load),
+    .d       (previous_in),
+    .q       (previous_word)
+  );
 
   // THRESHOLD REQUESTS
   // Left, top and inner sets are asked for in that order and come back in
@@ -590,23 +552,16 @@ module mbrec_dbk
 
     assign threshold_load = thr_out_valid && thr_got == 2'(set);
 
-    for (genvar slice = 0; slice < 2; slice++) begin : g_slice
-      logic       threshold_clk;
-      logic [7:0] value;
-
-      mbrec_clock_gate u_threshold_gate (
-        .clk     (clk),
-        .enable  (threshold_load),
-        .scan_en (scan_en),
-        .gclk    (threshold_clk)
-      );
-
-      always_ff @(posedge threshold_clk) begin
-        value <= threshold_in[8*slice +: 8];
-      end
-
-      assign threshold_set[set][8*slice +: 8] = value;
-    end
+    mbrec_gated_bank #(
+      .WIDTH (16)
+    ) u_threshold (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (threshold_load),
+      .d       (threshold_in),
+      .q       (threshold_set[set])
+    );
   end
 
   // SPACING AND CREDITS
@@ -697,26 +652,16 @@ module mbrec_dbk
 
     assign {tag_slot[stage], tag_line[stage], tag_last[stage], tag_rec[stage], tag_job[stage]} = tag_word[stage];
 
-    for (genvar slice = 0; slice < (TAG_BITS + 7) / 8; slice++) begin : g_slice
-      localparam int LOW   = 8 * slice;
-      localparam int WIDTH = (TAG_BITS - LOW < 8) ? TAG_BITS - LOW : 8;
-
-      logic             tag_clk;
-      logic [WIDTH-1:0] value;
-
-      mbrec_clock_gate u_tag_gate (
-        .clk     (clk),
-        .enable  (tag_load[stage]),
-        .scan_en (scan_en),
-        .gclk    (tag_clk)
-      );
-
-      always_ff @(posedge tag_clk) begin
-        value <= tag_in[stage][LOW +: WIDTH];
-      end
-
-      assign tag_word[stage][LOW +: WIDTH] = value;
-    end
+    mbrec_gated_bank #(
+      .WIDTH (TAG_BITS)
+    ) u_tag (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (tag_load[stage]),
+      .d       (tag_in[stage]),
+      .q       (tag_word[stage])
+    );
   end
 
   // FIRE STATE, used by the operand registers
@@ -763,23 +708,16 @@ module mbrec_dbk
       end
     end
 
-    for (genvar slice = 0; slice < 8; slice++) begin : g_slice
-      logic       operand_clk;
-      logic [7:0] value;
-
-      mbrec_clock_gate u_operand_gate (
-        .clk     (clk),
-        .enable  (operand_load),
-        .scan_en (scan_en),
-        .gclk    (operand_clk)
-      );
-
-      always_ff @(posedge operand_clk) begin
-        value <= operand_in[8*slice +: 8];
-      end
-
-      assign operand[slot][8*slice +: 8] = value;
-    end
+    mbrec_gated_bank #(
+      .WIDTH (64)
+    ) u_operand (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (operand_load),
+      .d       (operand_in),
+      .q       (operand[slot])
+    );
   end
 
   // FIRE
@@ -826,26 +764,16 @@ module mbrec_dbk
   assign fire_in = {tag_job[LAST], ld_vertical, ld_luma, ld_bs_a, ld_bs_b, ld_thr_left, ld_thr_top};
   assign {fire_job, fi_vertical, fi_luma, fi_bs_a, fi_bs_b, fi_thr_left, fi_thr_top} = fire_word;
 
-  for (genvar slice = 0; slice < (FIRE_BITS + 7) / 8; slice++) begin : g_fire
-    localparam int LOW   = 8 * slice;
-    localparam int WIDTH = (FIRE_BITS - LOW < 8) ? FIRE_BITS - LOW : 8;
-
-    logic             fire_clk;
-    logic [WIDTH-1:0] value;
-
-    mbrec_clock_gate u_fire_gate (
-      .clk     (clk),
-      .enable  (fire_load),
-      .scan_en (scan_en),
-      .gclk    (fire_clk)
-    );
-
-    always_ff @(posedge fire_clk) begin
-      value <= fire_in[LOW +: WIDTH];
-    end
-
-    assign fire_word[LOW +: WIDTH] = value;
-  end
+  mbrec_gated_bank #(
+    .WIDTH (FIRE_BITS)
+  ) u_fire (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (fire_load),
+    .d       (fire_in),
+    .q       (fire_word)
+  );
 
   /* verilator lint_off PINCONNECTEMPTY */
   mbrec_dbk_job u_fire_job (
@@ -1006,26 +934,16 @@ module mbrec_dbk
     assign flight_load = (stage == 0) ? fire_valid : flight_valid[0];
     assign {flight_pass[stage], flight_final[stage], flight_vertical[stage], flight_job[stage]} = flight_word[stage];
 
-    for (genvar slice = 0; slice < (FLIGHT_BITS + 7) / 8; slice++) begin : g_slice
-      localparam int LOW   = 8 * slice;
-      localparam int WIDTH = (FLIGHT_BITS - LOW < 8) ? FLIGHT_BITS - LOW : 8;
-
-      logic             flight_clk;
-      logic [WIDTH-1:0] value;
-
-      mbrec_clock_gate u_flight_gate (
-        .clk     (clk),
-        .enable  (flight_load),
-        .scan_en (scan_en),
-        .gclk    (flight_clk)
-      );
-
-      always_ff @(posedge flight_clk) begin
-        value <= flight_in[stage][LOW +: WIDTH];
-      end
-
-      assign flight_word[stage][LOW +: WIDTH] = value;
-    end
+    mbrec_gated_bank #(
+      .WIDTH (FLIGHT_BITS)
+    ) u_flight (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (flight_load),
+      .d       (flight_in[stage]),
+      .q       (flight_word[stage])
+    );
   end
 
   // A vertical job keeps the bytes it does not change in a shadow of its
@@ -1041,23 +959,16 @@ module mbrec_dbk
   for (genvar index = 1; index <= 4; index++) begin : g_shadow
     localparam int LOW = (index <= 2) ? 0 : 16;   // bytes the filter leaves
 
-    for (genvar slice = 0; slice < 6; slice++) begin : g_slice
-      logic       shadow_clk;
-      logic [7:0] value;
-
-      mbrec_clock_gate u_shadow_gate (
-        .clk     (clk),
-        .enable  (shadow_load),
-        .scan_en (scan_en),
-        .gclk    (shadow_clk)
-      );
-
-      always_ff @(posedge shadow_clk) begin
-        value <= operand[index][LOW + 8*slice +: 8];
-      end
-
-      assign shadow[index][8*slice +: 8] = value;
-    end
+    mbrec_gated_bank #(
+      .WIDTH (48)
+    ) u_shadow (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (shadow_load),
+      .d       (operand[index][LOW +: 48]),
+      .q       (shadow[index])
+    );
   end
 
   // A vertical job writes whole results. A horizontal job writes byte
@@ -1082,21 +993,16 @@ module mbrec_dbk
     assign column_load = flight_valid[1] && (flight_vertical[1] || flight_pass[1] == 2'(column / LANES));
 
     for (genvar index = 1; index <= 4; index++) begin : g_result
-      logic       result_clk;
-      logic [7:0] value;
-
-      mbrec_clock_gate u_result_gate (
+      mbrec_gated_bank #(
+        .WIDTH (8)
+      ) u_result (
         .clk     (clk),
-        .enable  (column_load),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
-        .gclk    (result_clk)
+        .load    (column_load),
+        .d       (flight_vertical[1] ? result_vertical[index][8*column +: 8] : result_horizontal[index][column % LANES]),
+        .q       (result[index][8*column +: 8])
       );
-
-      always_ff @(posedge result_clk) begin
-        value <= flight_vertical[1] ? result_vertical[index][8*column +: 8] : result_horizontal[index][column % LANES];
-      end
-
-      assign result[index][8*column +: 8] = value;
     end
   end
 
@@ -1124,26 +1030,16 @@ module mbrec_dbk
     end
   end
 
-  for (genvar slice = 0; slice < (TAG_WIDTH + 7) / 8; slice++) begin : g_drain
-    localparam int LOW   = 8 * slice;
-    localparam int WIDTH = (TAG_WIDTH - LOW < 8) ? TAG_WIDTH - LOW : 8;
-
-    logic             drain_clk;
-    logic [WIDTH-1:0] value;
-
-    mbrec_clock_gate u_drain_gate (
-      .clk     (clk),
-      .enable  (land),
-      .scan_en (scan_en),
-      .gclk    (drain_clk)
-    );
-
-    always_ff @(posedge drain_clk) begin
-      value <= flight_job[1][LOW +: WIDTH];
-    end
-
-    assign drain_job[LOW +: WIDTH] = value;
-  end
+  mbrec_gated_bank #(
+    .WIDTH (TAG_WIDTH)
+  ) u_drain (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (land),
+    .d       (flight_job[1]),
+    .q       (drain_job)
+  );
 
   logic [3:0]  dr_work_write;
   logic [5:0]  dr_work_addr1;
@@ -1296,23 +1192,16 @@ module mbrec_dbk
   assign hold_in[1]   = result[2];
 
   for (genvar index = 0; index < 2; index++) begin : g_hold
-    for (genvar slice = 0; slice < 8; slice++) begin : g_slice
-      logic       hold_clk;
-      logic [7:0] value;
-
-      mbrec_clock_gate u_hold_gate (
-        .clk     (clk),
-        .enable  (hold_load[index]),
-        .scan_en (scan_en),
-        .gclk    (hold_clk)
-      );
-
-      always_ff @(posedge hold_clk) begin
-        value <= hold_in[index][8*slice +: 8];
-      end
-
-      assign hold[index][8*slice +: 8] = value;
-    end
+    mbrec_gated_bank #(
+      .WIDTH (64)
+    ) u_hold (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (hold_load[index]),
+      .d       (hold_in[index]),
+      .q       (hold[index])
+    );
   end
 
   // OUTPUT QUEUE
@@ -1375,23 +1264,16 @@ module mbrec_dbk
     assign queue_load = out_push && queue_tail == 2'(entry);
     assign {queue_addr[entry], queue_data[entry]} = queue_word;
 
-    for (genvar slice = 0; slice < 19; slice++) begin : g_slice
-      logic       queue_clk;
-      logic [7:0] value;
-
-      mbrec_clock_gate u_queue_gate (
-        .clk     (clk),
-        .enable  (queue_load),
-        .scan_en (scan_en),
-        .gclk    (queue_clk)
-      );
-
-      always_ff @(posedge queue_clk) begin
-        value <= queue_in[8*slice +: 8];
-      end
-
-      assign queue_word[8*slice +: 8] = value;
-    end
+    mbrec_gated_bank #(
+      .WIDTH (152)
+    ) u_queue (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (queue_load),
+      .d       (queue_in),
+      .q       (queue_word)
+    );
   end
 
   // CHROMA ROW 5
@@ -1437,24 +1319,23 @@ module mbrec_dbk
   end
 
   // Write flag and column, taken with either kind of access
-  logic r5_clk;
+  logic [7:0] r5_in;
+  logic [7:0] r5_word;
 
-  mbrec_clock_gate u_r5_gate (
+  assign r5_in              = {r5_send, r5_send ? dr_r5_col : cur_x};
+  assign {r5_write, r5_col} = r5_word;
+
+  mbrec_gated_bank #(
+    .WIDTH (8),
+    .RESET (1'b1)
+  ) u_r5 (
     .clk     (clk),
-    .enable  (r5_send | r5_read | ~rst_n),
+    .rst_n   (rst_n),
     .scan_en (scan_en),
-    .gclk    (r5_clk)
+    .load    (r5_send | r5_read),
+    .d       (r5_in),
+    .q       (r5_word)
   );
-
-  always_ff @(posedge r5_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      r5_write <= 1'b0;
-      r5_col   <= 7'd0;
-    end else begin
-      r5_write <= r5_send;
-      r5_col   <= r5_send ? dr_r5_col : cur_x;
-    end
-  end
 
   // Write data
   logic [127:0] r5_wdata_in;
@@ -1463,23 +1344,16 @@ module mbrec_dbk
   assign r5_wdata_in                = {result[2], result[1]};
   assign {r5_wdata_cr, r5_wdata_cb} = r5_wdata;
 
-  for (genvar slice = 0; slice < 16; slice++) begin : g_r5_data
-    logic       r5_data_clk;
-    logic [7:0] value;
-
-    mbrec_clock_gate u_r5_data_gate (
-      .clk     (clk),
-      .enable  (r5_send),
-      .scan_en (scan_en),
-      .gclk    (r5_data_clk)
-    );
-
-    always_ff @(posedge r5_data_clk) begin
-      value <= r5_wdata_in[8*slice +: 8];
-    end
-
-    assign r5_wdata[8*slice +: 8] = value;
-  end
+  mbrec_gated_bank #(
+    .WIDTH (128)
+  ) u_r5_data (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (r5_send),
+    .d       (r5_wdata_in),
+    .q       (r5_wdata)
+  );
 
   // LINE BANK
   // Five macros share one address, one write bus and one read-data return.

@@ -334,23 +334,16 @@ module mbrec_fetch
 
   assign {r5_write_q, r5_col_q, r5_cb_q, r5_cr_q} = access_q;
 
-  for (genvar s = 0; s < ACCESS_W / 8; s++) begin : g_access_slice
-    logic       slice_clk;
-    logic [7:0] value;
-
-    mbrec_clock_gate u_access_gate (
-      .clk     (clk),
-      .enable  (r5_take),
-      .scan_en (scan_en),
-      .gclk    (slice_clk)
-    );
-
-    always_ff @(posedge slice_clk) begin
-      value <= access_in[8*s +: 8];
-    end
-
-    assign access_q[8*s +: 8] = value;
-  end
+  mbrec_gated_bank #(
+    .WIDTH (ACCESS_W)
+  ) u_access (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (r5_take),
+    .d       (access_in),
+    .q       (access_q)
+  );
 
   // WINDOW READS
   logic win_read;
@@ -469,25 +462,15 @@ module mbrec_fetch
 
   assign {win_part8x8, win_lists, win_mvx_frac, win_mvy_frac} = desc_q;
 
-  for (genvar s = 0; s < (DESC_W + 7) / 8; s++) begin : g_desc_slice
-    localparam int LOW  = 8 * s;
-    localparam int BITS = (DESC_W - LOW < 8) ? DESC_W - LOW : 8;
-
-    logic            slice_clk;
-    logic [BITS-1:0] value;
-
-    mbrec_clock_gate u_desc_gate (
-      .clk     (clk),
-      .enable  (desc_load),
-      .scan_en (scan_en),
-      .gclk    (slice_clk)
-    );
-
-    always_ff @(posedge slice_clk) begin
-      value <= desc_in[LOW +: BITS];
-    end
-
-    assign desc_q[LOW +: BITS] = value;
-  end
+  mbrec_gated_bank #(
+    .WIDTH (DESC_W)
+  ) u_desc (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (desc_load),
+    .d       (desc_in),
+    .q       (desc_q)
+  );
 
 endmodule

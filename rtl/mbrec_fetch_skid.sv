@@ -71,25 +71,17 @@ module mbrec_fetch_skid #(
     assign out_data[OUT_HELD-1:0] = value;
   end
 
-  for (genvar s = 0; s < (OUT_GATED + 7) / 8; s++) begin : g_out_slice
-    localparam int LOW  = OUT_HELD + 8 * s;
-    localparam int BITS = (WIDTH - LOW < 8) ? WIDTH - LOW : 8;
-
-    logic            slice_clk;
-    logic [BITS-1:0] value;
-
-    mbrec_clock_gate u_out_gate (
+  if (OUT_GATED > 0) begin : g_out_gated
+    mbrec_gated_bank #(
+      .WIDTH (OUT_GATED)
+    ) u_out (
       .clk     (clk),
-      .enable  (out_load),
+      .rst_n   (rst_n),
       .scan_en (scan_en),
-      .gclk    (slice_clk)
+      .load    (out_load),
+      .d       (out_next[WIDTH-1:OUT_HELD]),
+      .q       (out_data[WIDTH-1:OUT_HELD])
     );
-
-    always_ff @(posedge slice_clk) begin
-      value <= out_next[LOW +: BITS];
-    end
-
-    assign out_data[LOW +: BITS] = value;
   end
 
   if (SPARE_HELD > 0) begin : g_spare_held
@@ -104,25 +96,17 @@ module mbrec_fetch_skid #(
     assign spare_data[SPARE_HELD-1:0] = value;
   end
 
-  for (genvar s = 0; s < (SPARE_GATED + 7) / 8; s++) begin : g_spare_slice
-    localparam int LOW  = SPARE_HELD + 8 * s;
-    localparam int BITS = (WIDTH - LOW < 8) ? WIDTH - LOW : 8;
-
-    logic            slice_clk;
-    logic [BITS-1:0] value;
-
-    mbrec_clock_gate u_spare_gate (
+  if (SPARE_GATED > 0) begin : g_spare_gated
+    mbrec_gated_bank #(
+      .WIDTH (SPARE_GATED)
+    ) u_spare (
       .clk     (clk),
-      .enable  (spare_load),
+      .rst_n   (rst_n),
       .scan_en (scan_en),
-      .gclk    (slice_clk)
+      .load    (spare_load),
+      .d       (in_data[WIDTH-1:SPARE_HELD]),
+      .q       (spare_data[WIDTH-1:SPARE_HELD])
     );
-
-    always_ff @(posedge slice_clk) begin
-      value <= in_data[LOW +: BITS];
-    end
-
-    assign spare_data[LOW +: BITS] = value;
   end
 
 endmodule

@@ -57,26 +57,16 @@ module mbrec_fetch_tail (
 
     assign entry_load = push & (write_ptr == 3'(e));
 
-    for (genvar s = 0; s < (ENTRY_W + 7) / 8; s++) begin : g_slice
-      localparam int LOW  = 8 * s;
-      localparam int BITS = (ENTRY_W - LOW < 8) ? ENTRY_W - LOW : 8;
-
-      logic            slice_clk;
-      logic [BITS-1:0] value;
-
-      mbrec_clock_gate u_entry_gate (
-        .clk     (clk),
-        .enable  (entry_load),
-        .scan_en (scan_en),
-        .gclk    (slice_clk)
-      );
-
-      always_ff @(posedge slice_clk) begin
-        value <= entry_in[LOW +: BITS];
-      end
-
-      assign store[e][LOW +: BITS] = value;
-    end
+    mbrec_gated_bank #(
+      .WIDTH (ENTRY_W)
+    ) u_entry (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (entry_load),
+      .d       (entry_in),
+      .q       (store[e])
+    );
   end
 
 endmodule

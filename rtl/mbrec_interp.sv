@@ -64,26 +64,16 @@ module mbrec_interp
 
   assign {part8x8, lists, mvx_frac, mvy_frac} = desc_q;
 
-  for (genvar s = 0; s < (DESC_W + 7) / 8; s++) begin : g_desc_slice
-    localparam int LOW  = 8 * s;
-    localparam int BITS = (DESC_W - LOW < 8) ? DESC_W - LOW : 8;
-
-    logic            slice_clk;
-    logic [BITS-1:0] value;
-
-    mbrec_clock_gate u_desc_gate (
-      .clk     (clk),
-      .enable  (start),
-      .scan_en (scan_en),
-      .gclk    (slice_clk)
-    );
-
-    always_ff @(posedge slice_clk) begin
-      value <= desc_in[LOW +: BITS];
-    end
-
-    assign desc_q[LOW +: BITS] = value;
-  end
+  mbrec_gated_bank #(
+    .WIDTH (DESC_W)
+  ) u_desc (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (start),
+    .d       (desc_in),
+    .q       (desc_q)
+  );
 
   // READ ORDER
   // Blocks 0 to 5, the window rows each block needs, two words a row.
@@ -375,23 +365,16 @@ module mbrec_interp
 
     assign left_load = out_valid & out_token.produce & out_token.low;
 
-    for (genvar c = 0; c < 4; c++) begin : g_left_slice
-      logic       slice_clk;
-      logic [7:0] value;
-
-      mbrec_clock_gate u_left_gate (
-        .clk     (clk),
-        .enable  (left_load),
-        .scan_en (scan_en),
-        .gclk    (slice_clk)
-      );
-
-      always_ff @(posedge slice_clk) begin
-        value <= average[c];
-      end
-
-      assign left[c] = value;
-    end
+    mbrec_gated_bank #(
+      .WIDTH (32)
+    ) u_left (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (left_load),
+      .d       (average),
+      .q       (left)
+    );
 
     assign beat_data = {average, left};
   end else begin : g_direct
@@ -412,23 +395,16 @@ module mbrec_interp
 
     assign entry_load = out_push & (queue_write == PTR_W'(e));
 
-    for (genvar s = 0; s < P; s++) begin : g_slice
-      logic       slice_clk;
-      logic [7:0] value;
-
-      mbrec_clock_gate u_entry_gate (
-        .clk     (clk),
-        .enable  (entry_load),
-        .scan_en (scan_en),
-        .gclk    (slice_clk)
-      );
-
-      always_ff @(posedge slice_clk) begin
-        value <= beat_data[8*s +: 8];
-      end
-
-      assign queue[e][8*s +: 8] = value;
-    end
+    mbrec_gated_bank #(
+      .WIDTH (8 * P)
+    ) u_entry (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (entry_load),
+      .d       (beat_data),
+      .q       (queue[e])
+    );
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

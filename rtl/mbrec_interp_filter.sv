@@ -35,55 +35,46 @@ module mbrec_interp_filter (
   // taps or unused.
   logic [4:0][7:0]  low_bytes;
   logic [14:0][7:0] extended;
+  logic [6:0][7:0]  samples_in;
   logic [6:0][7:0]  samples;
 
-  for (genvar b = 0; b < 5; b++) begin : g_low_slice
-    logic       slice_clk;
-    logic [7:0] value;
-
-    mbrec_clock_gate u_low_gate (
-      .clk     (clk),
-      .enable  (capture_low),
-      .scan_en (scan_en),
-      .gclk    (slice_clk)
-    );
-
-    always_ff @(posedge slice_clk) begin
-      value <= rdata[24 + 8*b +: 8];
-    end
-
-    assign low_bytes[b] = value;
-  end
+  mbrec_gated_bank #(
+    .WIDTH (40)
+  ) u_low (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .scan_en (scan_en),
+    .load    (capture_low),
+    .d       (rdata[63:24]),
+    .q       (low_bytes)
+  );
 
   assign extended = capture_low ? {rdata[47:0], rdata, 8'd0} : {rdata[47:0], low_bytes, 32'd0};
 
-  for (genvar m = 0; m < 7; m++) begin : g_sample_slice
-    logic       slice_clk;
-    logic [7:0] value;
-
-    mbrec_clock_gate u_sample_gate (
-      .clk     (clk),
-      .enable  (capture),
-      .scan_en (scan_en),
-      .gclk    (slice_clk)
-    );
-
-    always_ff @(posedge slice_clk) begin
-      if (!capture_upper & !capture_chroma) begin
-        value <= extended[m + 1];
-      end else if (!capture_upper) begin
-        value <= extended[m];
-      end else if (!capture_chroma) begin
-        value <= extended[m + 5];
-      end else if (!capture_split) begin
-        value <= extended[m + 4];
-      end else begin
-        value <= extended[m + 8];
-      end
+  always_comb begin
+    if (!capture_upper & !capture_chroma) begin
+      samples_in = extended[7:1];
+    end else if (!capture_upper) begin
+      samples_in = extended[6:0];
+    end else if (!capture_chroma) begin
+      samples_in = extended[11:5];
+    end else if (!capture_split) begin
+      samples_in = extended[10:4];
+    end else begin
+      samples_in = extended[14:8];
     end
-
-    assign samples[m] = value;
   end
+
+  mbrec_gated_bank #(
+    .WIDTH (56)
+  ) u_samples (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .scan_en (scan_en),
+    .load    (capture),
+    .d       (samples_in),
+    .q       (samples)
+  );
 
   // ROW FILTER
   // A = 8 s1 + outer (2 s1 - s0 - s3) + coef (s2 - s1), which gives the luma
@@ -129,26 +120,16 @@ module mbrec_interp_filter (
   end
 
   // History bank
-  for (genvar s = 0; s < (HISTORY_W + 7) / 8; s++) begin : g_history_slice
-    localparam int LOW  = 8 * s;
-    localparam int BITS = (HISTORY_W - LOW < 8) ? HISTORY_W - LOW : 8;
-
-    logic            slice_clk;
-    logic [BITS-1:0] value;
-
-    mbrec_clock_gate u_history_gate (
-      .clk     (clk),
-      .enable  (row_enable),
-      .scan_en (scan_en),
-      .gclk    (slice_clk)
-    );
-
-    always_ff @(posedge slice_clk) begin
-      value <= history_in[LOW +: BITS];
-    end
-
-    assign history_q[LOW +: BITS] = value;
-  end
+  mbrec_gated_bank #(
+    .WIDTH (HISTORY_W)
+  ) u_history (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .scan_en (scan_en),
+    .load    (row_enable),
+    .d       (history_in),
+    .q       (history_q)
+  );
 
   // COLUMN FILTER
   // Luma takes rows y to y + 3 with the centre at y + 1. Chroma takes rows
@@ -179,23 +160,16 @@ module mbrec_interp_filter (
 
     assign column_in = {base, slope};
 
-    for (genvar s = 0; s < 4; s++) begin : g_slice
-      logic       slice_clk;
-      logic [7:0] value;
-
-      mbrec_clock_gate u_column_gate (
-        .clk     (clk),
-        .enable  (column_enable),
-        .scan_en (scan_en),
-        .gclk    (slice_clk)
-      );
-
-      always_ff @(posedge slice_clk) begin
-        value <= column_in[8*s +: 8];
-      end
-
-      assign column_q[8*s +: 8] = value;
-    end
+    mbrec_gated_bank #(
+      .WIDTH (32)
+    ) u_column (
+      .clk     (clk),
+      .rst_n   (1'b1),
+      .scan_en (scan_en),
+      .load    (column_enable),
+      .d       (column_in),
+      .q       (column_q)
+    );
 
     assign {column_base[c], column_slope[c]} = column_q;
   end
@@ -204,30 +178,31 @@ module mbrec_interp_filter (
   for (genvar c = 0; c < 4; c++) begin : g_round
     logic signed [15:0] sum;
     logic signed [9:0]  scaled;
-    logic               slice_clk;
-    logic [7:0]         value;
+    logic [7:0]         clipped;
 
     assign sum    = column_base[c] + column_slope[c];
     assign scaled = 10'(sum >>> 6);
 
-    mbrec_clock_gate u_round_gate (
-      .clk     (clk),
-      .enable  (round_enable),
-      .scan_en (scan_en),
-      .gclk    (slice_clk)
-    );
-
-    always_ff @(posedge slice_clk) begin
+    always_comb begin
       if (scaled < 0) begin
-        value <= 8'd0;
+        clipped = 8'd0;
       end else if (scaled > 10'sd255) begin
-        value <= 8'd255;
+        clipped = 8'd255;
       end else begin
-        value <= scaled[7:0];
+        clipped = scaled[7:0];
       end
     end
 
-    assign pred[c] = value;
+    mbrec_gated_bank #(
+      .WIDTH (8)
+    ) u_round (
+      .clk     (clk),
+      .rst_n   (1'b1),
+      .scan_en (scan_en),
+      .load    (round_enable),
+      .d       (clipped),
+      .q       (pred[c])
+    );
   end
 
 endmodule

@@ -68,23 +68,16 @@ module mbrec_out (
   assign skid_in                = {obeat_addr, obeat_data};
   assign {skid_addr, skid_data} = skid_value;
 
-  for (genvar slice = 0; slice < SKID_BITS / 8; slice++) begin : g_skid
-    logic       skid_clk;
-    logic [7:0] value;
-
-    mbrec_clock_gate u_skid_gate (
-      .clk     (clk),
-      .enable  (take),
-      .scan_en (scan_en),
-      .gclk    (skid_clk)
-    );
-
-    always_ff @(posedge skid_clk) begin
-      value <= skid_in[8*slice +: 8];
-    end
-
-    assign skid_value[8*slice +: 8] = value;
-  end
+  mbrec_gated_bank #(
+    .WIDTH (SKID_BITS)
+  ) u_skid (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (take),
+    .d       (skid_in),
+    .q       (skid_value)
+  );
 
   // PICTURE BEAT COUNT
   // A beat sent in the pic_start cycle counts towards the new picture.
@@ -107,31 +100,16 @@ module mbrec_out (
     end
   end
 
-  for (genvar slice = 0; slice < (COUNT_BITS + 7) / 8; slice++) begin : g_count
-    localparam int LOW   = 8 * slice;
-    localparam int WIDTH = (COUNT_BITS - LOW < 8) ? COUNT_BITS - LOW : 8;
-
-    logic             count_clk;
-    logic [WIDTH-1:0] value;
-
-    // Gates of banks with a reset stay open while it is asserted, so that a simulation
-    // that starts inside the reset still clocks the reset value in.
-    mbrec_clock_gate u_count_gate (
-      .clk     (clk),
-      .enable  (count_load | ~rst_n),
-      .scan_en (scan_en),
-      .gclk    (count_clk)
-    );
-
-    always_ff @(posedge count_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        value <= '0;
-      end else begin
-        value <= beats_next[LOW +: WIDTH];
-      end
-    end
-
-    assign beats_left[LOW +: WIDTH] = value;
-  end
+  mbrec_gated_bank #(
+    .WIDTH (COUNT_BITS),
+    .RESET (1'b1)
+  ) u_count (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (count_load),
+    .d       (beats_next),
+    .q       (beats_left)
+  );
 
 endmodule

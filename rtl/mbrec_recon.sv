@@ -142,26 +142,16 @@ module mbrec_recon
 
   assign {rrow_half, rrow_row, rrow_block, rrow_data} = row_value;
 
-  for (genvar slice = 0; slice < (ROW_BITS + 7) / 8; slice++) begin : g_row
-    localparam int LOW   = 8 * slice;
-    localparam int WIDTH = (ROW_BITS - LOW < 8) ? ROW_BITS - LOW : 8;
-
-    logic             row_clk;
-    logic [WIDTH-1:0] value;
-
-    mbrec_clock_gate u_row_gate (
-      .clk     (clk),
-      .enable  (take),
-      .scan_en (scan_en),
-      .gclk    (row_clk)
-    );
-
-    always_ff @(posedge row_clk) begin
-      value <= row_in[LOW +: WIDTH];
-    end
-
-    assign row_value[LOW +: WIDTH] = value;
-  end
+  mbrec_gated_bank #(
+    .WIDTH (ROW_BITS)
+  ) u_row (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (take),
+    .d       (row_in),
+    .q       (row_value)
+  );
 
   // WORD ASSEMBLY
   logic [63:0] word;
@@ -172,23 +162,16 @@ module mbrec_recon
   end else begin : g_word_halves
     logic [31:0] left_half;
 
-    for (genvar slice = 0; slice < 4; slice++) begin : g_left
-      logic       left_clk;
-      logic [7:0] value;
-
-      mbrec_clock_gate u_left_gate (
-        .clk     (clk),
-        .enable  (rrow_valid && !rrow_half),
-        .scan_en (scan_en),
-        .gclk    (left_clk)
-      );
-
-      always_ff @(posedge left_clk) begin
-        value <= rrow_data[8*slice +: 8];
-      end
-
-      assign left_half[8*slice +: 8] = value;
-    end
+    mbrec_gated_bank #(
+      .WIDTH (32)
+    ) u_left (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (rrow_valid && !rrow_half),
+      .d       (rrow_data[31:0]),
+      .q       (left_half)
+    );
 
     assign word      = {rrow_data, left_half};
     assign word_push = rrow_valid && rrow_half;
@@ -221,27 +204,16 @@ module mbrec_recon
   end
 
   for (genvar entry = 0; entry < WORD_DEPTH; entry++) begin : g_entry
-    logic [63:0] stored;
-
-    for (genvar slice = 0; slice < 8; slice++) begin : g_slice
-      logic       entry_clk;
-      logic [7:0] value;
-
-      mbrec_clock_gate u_entry_gate (
-        .clk     (clk),
-        .enable  (word_push && word_tail == 2'(entry)),
-        .scan_en (scan_en),
-        .gclk    (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        value <= word[8*slice +: 8];
-      end
-
-      assign stored[8*slice +: 8] = value;
-    end
-
-    assign word_queue[entry] = stored;
+    mbrec_gated_bank #(
+      .WIDTH (64)
+    ) u_entry (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (word_push && word_tail == 2'(entry)),
+      .d       (word),
+      .q       (word_queue[entry])
+    );
   end
 
   // WORKING BUFFER

@@ -248,92 +248,69 @@ module mbrec_seq
   end
 
   // Picture fields
-  logic base_clk;
-  logic width_clk;
-  logic height_clk;
-
-  // Gates of banks with a reset stay open while it is asserted, so that a simulation
-  // that starts inside the reset still clocks the reset value in.
-  mbrec_clock_gate u_base_gate (
+  mbrec_gated_bank #(
+    .WIDTH (8),
+    .RESET (1'b1)
+  ) u_base (
     .clk     (clk),
-    .enable  (pic_take | ~rst_n),
+    .rst_n   (rst_n),
     .scan_en (scan_en),
-    .gclk    (base_clk)
+    .load    (pic_take),
+    .d       (cfg_pix_base),
+    .q       (pic_pix_base)
   );
 
-  always_ff @(posedge base_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pic_pix_base <= 8'd0;
-    end else begin
-      pic_pix_base <= cfg_pix_base;
-    end
-  end
-
-  mbrec_clock_gate u_width_gate (
+  mbrec_gated_bank #(
+    .WIDTH       (7),
+    .RESET       (1'b1),
+    .RESET_VALUE (7'd1)
+  ) u_width (
     .clk     (clk),
-    .enable  (load_pic | ~rst_n),
+    .rst_n   (rst_n),
     .scan_en (scan_en),
-    .gclk    (width_clk)
+    .load    (load_pic),
+    .d       (word_width),
+    .q       (pic_w)
   );
 
-  always_ff @(posedge width_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pic_w <= 7'd1;
-    end else begin
-      pic_w <= word_width;
-    end
-  end
-
-  mbrec_clock_gate u_height_gate (
+  mbrec_gated_bank #(
+    .WIDTH       (7),
+    .RESET       (1'b1),
+    .RESET_VALUE (7'd1)
+  ) u_height (
     .clk     (clk),
-    .enable  (load_pic | ~rst_n),
+    .rst_n   (rst_n),
     .scan_en (scan_en),
-    .gclk    (height_clk)
+    .load    (load_pic),
+    .d       (word_height),
+    .q       (pic_h)
   );
-
-  always_ff @(posedge height_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pic_h <= 7'd1;
-    end else begin
-      pic_h <= word_height;
-    end
-  end
 
   // Picture count
-  logic count_clk;
-
-  mbrec_clock_gate u_count_gate (
+  mbrec_gated_bank #(
+    .WIDTH (8),
+    .RESET (1'b1)
+  ) u_count (
     .clk     (clk),
-    .enable  (pic_done | ~rst_n),
+    .rst_n   (rst_n),
     .scan_en (scan_en),
-    .gclk    (count_clk)
+    .load    (pic_done),
+    .d       (stat_pic_count + 8'd1),
+    .q       (stat_pic_count)
   );
-
-  always_ff @(posedge count_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stat_pic_count <= 8'd0;
-    end else begin
-      stat_pic_count <= stat_pic_count + 8'd1;
-    end
-  end
 
   // Pending vectors
-  logic pending_clk;
-
-  mbrec_clock_gate u_pending_gate (
+  mbrec_gated_bank #(
+    .WIDTH (8),
+    .RESET (1'b1)
+  ) u_pending (
     .clk     (clk),
-    .enable  (load_edge || load_mv || !rst_n),
+    .rst_n   (rst_n),
     .scan_en (scan_en),
-    .gclk    (pending_clk)
+    .load    (load_edge || load_mv),
+    .d       (load_edge ? word_mv_need : mv_pending & ~mv_slot),
+    .q       (mv_pending)
   );
-
-  always_ff @(posedge pending_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mv_pending <= 8'd0;
-    end else begin
-      mv_pending <= load_edge ? word_mv_need : mv_pending & ~mv_slot;
-    end
-  end
 
   // Fields of the MB word
   localparam int MB_BITS = 20;
@@ -344,26 +321,16 @@ module mbrec_seq
   assign mb_in                            = {param_data_q[25:20], param_data_q[19:18], word_modes};
   assign {mb_qp, mb_chroma_mode, mb_modes} = mb_value;
 
-  for (genvar slice = 0; slice < (MB_BITS + 7) / 8; slice++) begin : g_mb
-    localparam int LOW   = 8 * slice;
-    localparam int WIDTH = (MB_BITS - LOW < 8) ? MB_BITS - LOW : 8;
-
-    logic             mb_clk;
-    logic [WIDTH-1:0] value;
-
-    mbrec_clock_gate u_mb_gate (
-      .clk     (clk),
-      .enable  (load_mb),
-      .scan_en (scan_en),
-      .gclk    (mb_clk)
-    );
-
-    always_ff @(posedge mb_clk) begin
-      value <= mb_in[LOW +: WIDTH];
-    end
-
-    assign mb_value[LOW +: WIDTH] = value;
-  end
+  mbrec_gated_bank #(
+    .WIDTH (MB_BITS)
+  ) u_mb (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (load_mb),
+    .d       (mb_in),
+    .q       (mb_value)
+  );
 
   // Fields of the EDGE word
   localparam int EDGE_BITS = 28;
@@ -374,26 +341,16 @@ module mbrec_seq
   assign edge_in                          = {word_bs, param_data_q[11:6], param_data_q[5:0]};
   assign {mb_bs, mb_qp_left, mb_qp_above} = edge_value;
 
-  for (genvar slice = 0; slice < (EDGE_BITS + 7) / 8; slice++) begin : g_edge
-    localparam int LOW   = 8 * slice;
-    localparam int WIDTH = (EDGE_BITS - LOW < 8) ? EDGE_BITS - LOW : 8;
-
-    logic             edge_clk;
-    logic [WIDTH-1:0] value;
-
-    mbrec_clock_gate u_edge_gate (
-      .clk     (clk),
-      .enable  (load_edge),
-      .scan_en (scan_en),
-      .gclk    (edge_clk)
-    );
-
-    always_ff @(posedge edge_clk) begin
-      value <= edge_in[LOW +: WIDTH];
-    end
-
-    assign edge_value[LOW +: WIDTH] = value;
-  end
+  mbrec_gated_bank #(
+    .WIDTH (EDGE_BITS)
+  ) u_edge (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (load_edge),
+    .d       (edge_in),
+    .q       (edge_value)
+  );
 
   // PICTURE SIZE
   // 24 W H is formed by shift and add over the seven bits of the height,
@@ -435,55 +392,29 @@ module mbrec_seq
   assign size_in                            = {count_next, bits_next, step_next};
   assign {size_count, size_bits, size_step} = size_value;
 
-  for (genvar slice = 0; slice < (SIZE_BITS + 7) / 8; slice++) begin : g_size
-    localparam int LOW   = 8 * slice;
-    localparam int WIDTH = (SIZE_BITS - LOW < 8) ? SIZE_BITS - LOW : 8;
+  mbrec_gated_bank #(
+    .WIDTH (SIZE_BITS),
+    .RESET (1'b1)
+  ) u_size (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (load_pic || size_busy),
+    .d       (size_in),
+    .q       (size_value)
+  );
 
-    logic             size_clk;
-    logic [WIDTH-1:0] value;
-
-    mbrec_clock_gate u_size_gate (
-      .clk     (clk),
-      .enable  (load_pic || size_busy || !rst_n),
-      .scan_en (scan_en),
-      .gclk    (size_clk)
-    );
-
-    always_ff @(posedge size_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        value <= '0;
-      end else begin
-        value <= size_in[LOW +: WIDTH];
-      end
-    end
-
-    assign size_value[LOW +: WIDTH] = value;
-  end
-
-  for (genvar slice = 0; slice < (BEATS_BITS + 7) / 8; slice++) begin : g_beats
-    localparam int LOW   = 8 * slice;
-    localparam int WIDTH = (BEATS_BITS - LOW < 8) ? BEATS_BITS - LOW : 8;
-
-    logic             beats_clk;
-    logic [WIDTH-1:0] value;
-
-    mbrec_clock_gate u_beats_gate (
-      .clk     (clk),
-      .enable  (load_pic || (size_busy && size_bits[0]) || !rst_n),
-      .scan_en (scan_en),
-      .gclk    (beats_clk)
-    );
-
-    always_ff @(posedge beats_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        value <= '0;
-      end else begin
-        value <= beats_next[LOW +: WIDTH];
-      end
-    end
-
-    assign pic_beats[LOW +: WIDTH] = value;
-  end
+  mbrec_gated_bank #(
+    .WIDTH (BEATS_BITS),
+    .RESET (1'b1)
+  ) u_beats (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (load_pic || (size_busy && size_bits[0])),
+    .d       (beats_next),
+    .q       (pic_beats)
+  );
 
   assign stat_busy = pic_open;
 
@@ -581,30 +512,16 @@ module mbrec_seq
   end
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
-    logic [ENTRY_BITS-1:0] stored;
-
-    for (genvar slice = 0; slice < (ENTRY_BITS + 7) / 8; slice++) begin : g_slice
-      localparam int LOW   = 8 * slice;
-      localparam int WIDTH = (ENTRY_BITS - LOW < 8) ? ENTRY_BITS - LOW : 8;
-
-      logic             entry_clk;
-      logic [WIDTH-1:0] value;
-
-      mbrec_clock_gate u_entry_gate (
-        .clk     (clk),
-        .enable  (push && write_ptr[1:0] == 2'(entry)),
-        .scan_en (scan_en),
-        .gclk    (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        value <= new_entry[LOW +: WIDTH];
-      end
-
-      assign stored[LOW +: WIDTH] = value;
-    end
-
-    assign queue[entry] = stored;
+    mbrec_gated_bank #(
+      .WIDTH (ENTRY_BITS)
+    ) u_entry (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (push && write_ptr[1:0] == 2'(entry)),
+      .d       (new_entry),
+      .q       (queue[entry])
+    );
   end
 
   assign rcmd_valid = write_ptr != recon_ptr;
@@ -656,26 +573,16 @@ module mbrec_seq
   end
 
   // Position, partitioning and directions
-  for (genvar slice = 0; slice < (HEADER_BITS + 7) / 8; slice++) begin : g_header
-    localparam int LOW   = 8 * slice;
-    localparam int WIDTH = (HEADER_BITS - LOW < 8) ? HEADER_BITS - LOW : 8;
-
-    logic             header_clk;
-    logic [WIDTH-1:0] value;
-
-    mbrec_clock_gate u_header_gate (
-      .clk     (clk),
-      .enable  (fetch_load),
-      .scan_en (scan_en),
-      .gclk    (header_clk)
-    );
-
-    always_ff @(posedge header_clk) begin
-      value <= header_in[LOW +: WIDTH];
-    end
-
-    assign header_value[LOW +: WIDTH] = value;
-  end
+  mbrec_gated_bank #(
+    .WIDTH (HEADER_BITS)
+  ) u_header (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (fetch_load),
+    .d       (header_in),
+    .q       (header_value)
+  );
 
   // The fetch unit does not read mv_valid, so synthesis removes these flops
   // and a gate would clock nothing.
@@ -687,30 +594,16 @@ module mbrec_seq
 
   // Vectors, each MV word into the slot of the lowest pending vector
   for (genvar slot = 0; slot < 8; slot++) begin : g_vector
-    logic [VECTOR_BITS-1:0] stored;
-
-    for (genvar slice = 0; slice < (VECTOR_BITS + 7) / 8; slice++) begin : g_slice
-      localparam int LOW   = 8 * slice;
-      localparam int WIDTH = (VECTOR_BITS - LOW < 8) ? VECTOR_BITS - LOW : 8;
-
-      logic             vector_clk;
-      logic [WIDTH-1:0] value;
-
-      mbrec_clock_gate u_vector_gate (
-        .clk     (clk),
-        .enable  (load_mv && mv_slot[slot]),
-        .scan_en (scan_en),
-        .gclk    (vector_clk)
-      );
-
-      always_ff @(posedge vector_clk) begin
-        value <= vector_in[LOW +: WIDTH];
-      end
-
-      assign stored[LOW +: WIDTH] = value;
-    end
-
-    assign fetch_mv[slot] = stored;
+    mbrec_gated_bank #(
+      .WIDTH (VECTOR_BITS)
+    ) u_vector (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (load_mv && mv_slot[slot]),
+      .d       (vector_in),
+      .q       (fetch_mv[slot])
+    );
   end
 
   always_comb begin
