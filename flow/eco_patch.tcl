@@ -32,19 +32,6 @@ proc load_count {net} {
     }
     return $count
 }
-# A clock net behind a clock gate carries an enable, which a new flop must not take.
-proc behind_gate {net} {
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set driver ""
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} { set driver [$term getInst] }
-        }
-        if {$driver eq ""} { return 0 }
-        if {[string match sg13g2_slgcp* [[$driver getMaster] getName]]} { return 1 }
-        set net [[$driver getFirstInput] getNet]
-    }
-    return 0
-}
 proc unique_net {block name} {
     set candidate $name
     for {set index 1} {[$block findNet $candidate] ne "NULL"} {incr index} {
