@@ -20,7 +20,7 @@ source $::env(CLOCK_TREE_HOOK)
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement

@@ -5,7 +5,7 @@ file mkdir $reports
 # PORTS AND DESIGN RULES
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin $::slew_margin
 detailed_placement
 
 # TIMING

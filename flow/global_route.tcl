@@ -18,7 +18,7 @@ write_guides $reports/route.guide
 # On the routes' own parasitics. The edits are routed again incrementally.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement

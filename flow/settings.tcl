@@ -57,6 +57,9 @@ set ::synchronizer_first_stages {*_sync.stage1*}
 
 # PLACEMENT
 set ::place_density 0.60
+# Percent of each slew limit that design repair keeps in hand. The ECO's incremental route lengthened a
+# base net that stood at 2.29 of its 2.51 ns limit past it, and took setup to -0.091 ns (r10).
+set ::slew_margin 20
 set ::eco_density_max 0.60
 # ECO reserves: cells that the base revision keeps in a fence at this density, and where the fence lies.
 set ::eco_fence_density 0.50
