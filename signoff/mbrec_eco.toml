@@ -21,14 +21,15 @@ layers = ["TopMetal1", "TopVia1"]
 except = [
     "u_threshold.offset_alpha*",
     "u_threshold.offset_beta*",
-    "rebuffer4551",
-    "u_threshold._362_",
-    "u_threshold._363_",
-    "u_threshold._394_",
-    "u_threshold._395_",
-    "u_threshold._396_",
+    "rebuffer17476",
+    "rebuffer4757",
+    "u_threshold._309_",
+    "u_threshold._310_",
     "u_threshold._397_",
     "u_threshold._398_",
+    "u_threshold._399_",
+    "u_threshold._400_",
+    "u_threshold._401_",
     "u_threshold._402_",
     "u_threshold._403_",
     "u_threshold._404_",
@@ -44,10 +45,6 @@ except = [
     "u_threshold._414_",
     "u_threshold._415_",
     "u_threshold._416_",
-    "u_threshold._417_",
-    "u_threshold._418_",
-    "u_threshold._419_",
-    "u_threshold._420_",
 ]
 reason = "functional ECO on the routed base revision: the offset flops are new clock sinks, and the cells removed are the threshold index logic that the offsets replace"
 
