@@ -324,8 +324,9 @@ They load under an enable of their own, and the frozen tree takes no new gate,
 so only ungated leaves can take them: a gate's leaf opens only with its own
 bank (DR-24). The report counts the ungated leaf nets whose driver stands
 within 60 um of the threshold fence and the pins that each could still take
-under the limit of 8. In r08, 15 such leaves have 33 free pins, against the
-12 that the ECO needs.
+under the limit of 8. In r08, 15 such leaves have 33 free pins, and on the
+gated working build of r10, 21 leaves have 73, against the 12 that the ECO
+needs.
 
 Clock gates are kept out of that reach. After legal placement the flow moves
 any gate that stands within 60 um of the fence to the nearest free site

@@ -95,7 +95,7 @@ The first estimate was about 31,000 cells. The first synthesis (run r01) gave
      - 66,820 (11,651 flops, 141 clock gates, 1.079 mm2)
      - r04, r06, r08, r09
    * - Synthesized, release 1.1 with gated register banks
-     - 55,658 (11,651 flops, 821 clock gates, 1.000 mm2)
+     - 55,672 (11,651 flops, 821 clock gates, 1.000 mm2)
      - r10
    * - Placed and routed, with scan, clock tree, repair and antenna cells
      - 80,647 (1.368 mm2); 81,092 (1.375 mm2) before the core inset

@@ -179,7 +179,7 @@ RTL
 Three units were gated side by side, each with the locked testbench passing
 all eleven runs at 309 and 385 cycles, and each also compared cycle by cycle
 with the release 1.0.2 RTL on the testbench's runs. The rules are in the
-clocking note, section Clock gates. Two corrections followed on the merged
+clocking note, section Clock gates. Three corrections followed on the merged
 RTL:
 
 * The gate of ``u_dbk``'s row-5 write flag and column lacked the reset term
@@ -187,6 +187,12 @@ RTL:
 * Operand 0 of ``u_dbk`` had been left ungated for a slack of 0.26 ns, which
   was its D-pin slack. Its enable paths had 1.344 ns, so it is gated like the
   other operands.
+* The banks were written out as a loop of gates and flop slices each, about
+  a hundred copies of the same lines. They are now instances of one module,
+  ``mbrec_gated_bank``. Gates, flops and the grouping of flops under gates
+  stayed the same, which the gate-to-flop grouping of the old and new
+  netlists and an equivalence proof of the new RTL against the old netlist
+  confirmed for ``u_fetch``, ``u_interp`` and ``u_dbk``.
 
 .. list-table:: Synthesis
    :header-rows: 1
@@ -196,7 +202,7 @@ RTL:
      - r10
    * - Cells
      - 66,820
-     - 55,658
+     - 55,672
    * - Flops
      - 11,651
      - 11,651
@@ -216,16 +222,21 @@ RTL:
      - -1.179
      - -1.3 (varies by 0.1 between runs)
 
-The target was 7,500 to 10,000 cells fewer. The change removes 11,162,
+The target was 7,500 to 10,000 cells fewer. The change removes 11,148,
 because about 2,200 flops had a hold structure of two cells and the enables'
 buffer trees went with it. This is listed in ``signoff/pending``.
 
 On the working build the testbench passes all runs with 309 and 385 cycles,
-coverage passes, and the mutants pass their bars. Three mutants survive that
-did not before (14, 90 and 105 of the draw), each listed in
-``signoff/pending`` with its cause and the run that would kill it, since the
-testbench is locked for this release. The four that survived before still
-do. The equivalence of global placement with the RTL passes, and the sign-off
+coverage passes, and the mutants pass their bars. Six mutants survive. The
+four of release 1.0.2 still do, renumbered by the new module (8, 14, 25 and
+95 of the draw). Two are new: 104, the row-5 send of ``u_dbk`` on every drain
+cycle, and 19, the first stage of the ring reset synchronizer on ``clk``
+without its reset, which the new module's place in the draw brought in. Each
+is listed in ``signoff/pending`` with its cause and the run that would kill
+it, since the testbench is locked for this release. Before the bank module,
+two other mutants survived (the test pin of one output queue gate and the job
+index without its reset); with the banks in one module they are no longer
+drawn. The equivalence of global placement with the RTL passes, and the sign-off
 command's size, rtl, structure, crossings, equiv and gatesim checks pass on
 this build (the rtl check with 98 of 38,003 compare points resting on random
 cycles, as in earlier runs).
@@ -276,19 +287,19 @@ and counted those gated leaves as free.
      - r10 fast
    * - Mean insertion delay
      - 1.990
-     - 2.368
+     - 2.079
      - 0.955
-     - 1.125
+     - 1.032
    * - Skew over all registers
      - 0.101
-     - 0.094
+     - 0.097
      - 0.102
-     - 0.122
+     - 0.125
    * - Gates' clock pins, mean
      - 1.604 (141)
-     - 2.041 (821)
+     - 1.752 (821)
      - 0.782
-     - 0.982
+     - 0.886
 
 .. list-table:: clk, routed and extracted (ns)
    :header-rows: 1
@@ -300,20 +311,28 @@ and counted those gated leaves as free.
      - r10 fast
    * - Mean insertion delay
      - 1.991
-     - 2.321
+     - 2.026
      - 0.870
-     - 1.013
+     - 0.917
    * - Skew
      - 0.272
-     - 0.232
+     - 0.304
      - 0.170
-     - 0.086
+     - 0.122
 
 Free registers and gated registers arrive together: at the slow corner after
-routing the 3,425 free ones have a mean of 2.321 ns and the 8,101 gated ones
-2.322 ns. The insertion delay rose by about 0.33 ns, and it varied between
-builds of this session from 1.96 to 2.37 ns on the placement estimates with
-small changes to the RTL.
+routing the 3,425 free ones have a mean of 2.037 ns and the 8,101 gated ones
+2.022 ns. Between builds of this session the mean insertion delay on the
+placement estimates moved from 1.96 to 2.37 ns with small changes to the RTL,
+so the tree's depth is not stable to a tenth of a nanosecond.
+
+A trial build showed the ECO revision at -0.091 ns of setup. The path ran
+through a base net of the line bank's read multiplexer, an ``a22oi_1`` in
+channel A driving 283 um to a ``nand3`` in channel B. In the base it stood at
+0.176 pF and 2.29 ns of slew against a limit of 2.51 ns, and the ECO's
+incremental route lengthened it to 0.199 pF and 2.57 ns. The base's design
+repairs now keep 20% of each slew limit in hand, and the ECO revision then
+met setup with +0.207 ns.
 
 .. list-table:: Base revision on the working build, flow figures
    :header-rows: 1
@@ -326,27 +345,32 @@ small changes to the RTL.
      - 0.4986
    * - Global route overflow, then after repair
      - 25 on 20, 19 on 16
-     - 30 on 26, 28 on 26
+     - 35 on 35, 38 on 38
    * - Setup at slow, hold at fast, extracted (ns)
      - +0.149, +0.068
-     - +0.192, +0.053
+     - +0.219, +0.081
    * - Index slack (ns)
      - 3.133
-     - 3.062
+     - 3.281
    * - Routed cells
      - 80,647
-     - 71,401
+     - 71,287
+   * - Gates moved out of the fence's reach
+     - 
+     - 2
    * - Free pins on ungated leaves near the fence
      - 33 on 15 leaves
-     - 40 on 15 leaves
+     - 73 on 21 leaves (4 gated leaves not counted)
 
 The overflow stays on the spine's east edge beside the wrappers' pin edges,
 as before, so ``global_route_overflow`` stays in ``signoff/pending`` with the
 new figures.
 
-A first trial layout of this run (operand 0 still ungated, 813 gates) was
-given to the sign-off command's power, slack, clocks and electrical checks,
-all of which passed: power 57.311 mW, setup +0.204 ns and hold +0.043 ns.
+A first trial layout of this run (operand 0 still ungated, 813 gates, no slew
+margin) was given to the sign-off command's power, slack, clocks and
+electrical checks, all of which passed: power 57.311 mW, setup +0.204 ns and
+hold +0.043 ns. The size, rtl, structure, crossings, equiv and gatesim checks
+passed on a later build of the same RTL.
 
 .. list-table:: Power of that trial at the workload's activity (mW)
    :header-rows: 1
@@ -380,8 +404,9 @@ every gate: the tree holds 4,245 buffers and inverters against r09's 3,072.
 ECO revision
 ============
 
-The ECO script ran unchanged on the routed gated base. The ``[frozen]``
-exceptions now list exactly the 27 cells that it removes, with the ten offset
+The ECO script ran on the routed gated base with only its copy of the gate
+test removed, which the flow's common procedures now hold. The ``[frozen]``
+exceptions list exactly the 24 cells that it removes, with the ten offset
 flops.
 
 .. list-table:: ECO revision on the working build
@@ -392,22 +417,25 @@ flops.
      - r10
    * - Cells added (sign-off's frozen check), limit 250
      - 146
-     - 235
+     - 205
    * - Cells removed, moved
      - 23, 0
-     - 27, 0
+     - 24, 0
    * - Setup, hold, index slack, flow (ns)
      - +0.160, +0.064, +0.358
-     - +0.151, +0.053, +0.616
+     - +0.207, +0.081, +0.751
 
-Of the 235 cells, 172 are repair buffers. Eighteen of the patch's cells found
-no free place near the fence and moved up to 93 um away, and the long nets
-that followed needed buffers. The margin to 250 is small.
+The ECO's equivalence proof and its own checks pass. Of the 205 cells added,
+124 are repair buffers. Some of the patch's cells find no free place beside
+the fence and go up to about 90 um away, so the count moved between 182 and
+235 over the builds of this session. It stays under 250, with less margin
+than in r09.
 
 Not run or not checked
 ======================
 
 * The whole sign-off of either revision, the release bars, DRC, LVS,
   antennas and IR drop: the next run does them from a clean checkout.
-* The power figure is that of the first trial layout, not of the final RTL.
+* The power figure is that of the first trial layout, not of the final RTL
+  and flow.
 * The layout picture and the hand-off packages are not renewed here.

@@ -116,13 +116,13 @@ Runs
      - 1.368, 1.370
      - 80,647, 80,770
    * - r10 (release 1.1 trial, gated banks, working build)
-     - 2b1efdf
+     - 904abc7
      - GDS and ECO revision, flow timing; sign-off power, slack, clocks and
        electrical on a first trial layout
-     - +0.192, +0.151 (flow)
+     - +0.219, +0.207 (flow)
      - 0
-     - +0.053 (flow)
-     - 30 tracks on 26 edges (global route)
+     - +0.081 (flow)
+     - 35 tracks on 35 edges (global route)
      - 0 router violations, DRC not run
-     - 1.300
-     - 71,401
+     - 1.302
+     - 71,287
