@@ -16,9 +16,9 @@ detailed_placement
 # CLOCK GATES CLEAR OF THE THRESHOLD FENCE
 # The ECO's flops load under an enable of their own and can only join ungated leaves, and the tree is
 # frozen by then. A gate near the fence would take pins of the ungated leaves there, so every gate that
-# stands within reach of the fence moves to the nearest free site beyond it. That is done on the legal
-# placement, because the legalizer kept moving gates back next to the fence, and it keeps legal cells
-# where they are in later stages.
+# stands within reach of the fence moves to the nearest free site beyond it, on the legal placement. Then
+# every gate is made FIRM, because later legalizations move legal cells towards their nets too and took
+# gates back within reach.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set fence [lindex [[$block findRegion threshold] getBoundaries] 0]
@@ -95,6 +95,9 @@ foreach inst [$block getInsts] {
     incr moved
 }
 puts "place: $moved clock gates moved beyond [format %.0f $::gate_keepout] um of the threshold fence"
+foreach inst [$block getInsts] {
+    if {[string match $::clock_gate_masters [[$inst getMaster] getName]]} { $inst setPlacementStatus FIRM }
+}
 detailed_placement
 check_placement
 global_connect
