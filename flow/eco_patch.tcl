@@ -308,17 +308,19 @@ foreach inst $new_flops {
             }
             dict set pools [list $pin $source] $pool
         }
-        # The clock tree is frozen, so a clock leaf must have room. A reset or scan enable net without
-        # room nearby takes the load anyway, and repair then buffers it.
+        # The clock tree is frozen, so a clock leaf must have room, and it is judged by its driver. A
+        # reset or scan enable net is judged by its nearest pin, since its buffers can stand far from
+        # their loads, and one without room nearby takes the load anyway, which repair then buffers.
         set best ""
         foreach room {1 0} {
             dict for {net_name net} [dict get $pools [list $pin $source]] {
                 if {$room && [load_count $net] >= $::eco_fanout_max} continue
-                set driver ""
+                set gap ""
                 foreach term [$net getITerms] {
-                    if {[$term isOutputSignal]} { set driver [$term getInst] }
+                    if {$pin eq "CLK" && ![$term isOutputSignal]} continue
+                    set pin_gap [distance [center [$term getInst]] $here]
+                    if {$gap eq "" || $pin_gap < $gap} { set gap $pin_gap }
                 }
-                set gap [distance [center $driver] $here]
                 if {$best eq "" || $gap < $best_gap} {
                     set best $net
                     set best_gap $gap
