@@ -325,11 +325,12 @@ so only ungated leaves can take them: a gate's leaf opens only with its own
 bank (DR-24). The report counts the ungated leaf nets whose driver stands
 within 60 um of the threshold fence and the pins that each could still take
 under the limit of 8. In r08, 15 such leaves have 33 free pins, and on the
-gated working build of r10, 21 leaves have 73, against the 12 that the ECO
+gated working build of r10, 20 leaves have 70, against the 12 that the ECO
 needs.
 
 Clock gates are kept out of that reach. After legal placement the flow moves
 any gate that stands within 60 um of the fence to the nearest free site
-beyond it (``flow/detail_place.tcl``). From the clock tree on, the floorplan
+beyond it and makes every gate FIRM, since later legalizations move legal
+cells towards their nets (``flow/detail_place.tcl``). From the clock tree on, the floorplan
 check fails on a gate within the reach and on fewer than 12 free pins on the
 ungated leaves there.

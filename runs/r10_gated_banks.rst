@@ -287,19 +287,19 @@ and counted those gated leaves as free.
      - r10 fast
    * - Mean insertion delay
      - 1.990
-     - 2.079
+     - 2.508
      - 0.955
-     - 1.032
+     - 1.181
    * - Skew over all registers
      - 0.101
-     - 0.097
+     - 0.136
      - 0.102
-     - 0.125
+     - 0.113
    * - Gates' clock pins, mean
      - 1.604 (141)
-     - 1.752 (821)
+     - 2.141 (821)
      - 0.782
-     - 0.886
+     - 1.023
 
 .. list-table:: clk, routed and extracted (ns)
    :header-rows: 1
@@ -311,20 +311,29 @@ and counted those gated leaves as free.
      - r10 fast
    * - Mean insertion delay
      - 1.991
-     - 2.026
+     - 2.485
      - 0.870
-     - 0.917
+     - 1.063
    * - Skew
      - 0.272
-     - 0.304
+     - 0.399
      - 0.170
-     - 0.122
+     - 0.219
 
-Free registers and gated registers arrive together: at the slow corner after
-routing the 3,425 free ones have a mean of 2.037 ns and the 8,101 gated ones
-2.022 ns. Between builds of this session the mean insertion delay on the
-placement estimates moved from 1.96 to 2.37 ns with small changes to the RTL,
-so the tree's depth is not stable to a tenth of a nanosecond.
+Free registers and gated registers arrive together on average: at the slow
+corner after routing the 3,425 free ones have a mean of 2.506 ns and the
+8,101 gated ones 2.476 ns. The tree is deeper than r09's by about 0.5 ns, and
+its routed skew grew from 0.272 to 0.399 ns at the slow corner. Between
+builds of this session the mean insertion delay on the placement estimates
+moved between 1.96 and 2.51 ns with small changes to the RTL and the flow,
+the last step being the FIRM gates, so the tree's depth is not stable to a
+tenth of a nanosecond and is left for the release run to judge.
+
+The routed layout of that build then failed the floorplan check with two
+gates within 60 um of the fence, although detailed placement had moved them
+out: the legalizations of the clock tree and global route stages move legal
+cells towards their nets. Every clock gate is now made FIRM after the move,
+and the final layout has none within reach.
 
 A trial build showed the ECO revision at -0.091 ns of setup. The path ran
 through a base net of the line bank's read multiplexer, an ``a22oi_1`` in
@@ -345,22 +354,22 @@ met setup with +0.207 ns.
      - 0.4986
    * - Global route overflow, then after repair
      - 25 on 20, 19 on 16
-     - 35 on 35, 38 on 38
+     - 18 on 18, 30 on 29
    * - Setup at slow, hold at fast, extracted (ns)
      - +0.149, +0.068
-     - +0.219, +0.081
+     - +0.150, +0.042
    * - Index slack (ns)
      - 3.133
-     - 3.281
+     - 3.275
    * - Routed cells
      - 80,647
-     - 71,287
+     - 72,149
    * - Gates moved out of the fence's reach
      - 
      - 2
    * - Free pins on ungated leaves near the fence
      - 33 on 15 leaves
-     - 73 on 21 leaves (4 gated leaves not counted)
+     - 70 on 20 leaves (4 gated leaves not counted)
 
 The overflow stays on the spine's east edge beside the wrappers' pin edges,
 as before, so ``global_route_overflow`` stays in ``signoff/pending`` with the
@@ -404,10 +413,13 @@ every gate: the tree holds 4,245 buffers and inverters against r09's 3,072.
 ECO revision
 ============
 
-The ECO script ran on the routed gated base with only its copy of the gate
-test removed, which the flow's common procedures now hold. The ``[frozen]``
-exceptions list exactly the 24 cells that it removes, with the ten offset
-flops.
+The ECO script ran on the routed gated base with two changes. Its copy of the
+gate test went, which the flow's common procedures now hold. And a new flop
+now joins the reset and scan enable net with the nearest pin, where it took
+the net with the nearest driver: with the gates FIRM the offset flops had
+joined a reset net whose driver stood 250 to 320 um away, and the ECO added
+249 cells against the limit of 250. The ``[frozen]`` exceptions list exactly
+the 24 cells that it removes, with the ten offset flops.
 
 .. list-table:: ECO revision on the working build
    :header-rows: 1
@@ -417,19 +429,18 @@ flops.
      - r10
    * - Cells added (sign-off's frozen check), limit 250
      - 146
-     - 205
+     - 220
    * - Cells removed, moved
      - 23, 0
      - 24, 0
    * - Setup, hold, index slack, flow (ns)
      - +0.160, +0.064, +0.358
-     - +0.207, +0.081, +0.751
+     - +0.154, +0.042, +0.834
 
-The ECO's equivalence proof and its own checks pass. Of the 205 cells added,
-124 are repair buffers. Some of the patch's cells find no free place beside
-the fence and go up to about 90 um away, so the count moved between 182 and
-235 over the builds of this session. It stays under 250, with less margin
-than in r09.
+Of the 220 cells added, 150 are repair buffers. Some of the patch's cells
+find no free place beside the fence and go up to about 90 um away, so the
+count moved between 182 and 249 over the builds of this session. It stays
+under 250, with less margin than in r09.
 
 Not run or not checked
 ======================

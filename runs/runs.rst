@@ -116,13 +116,13 @@ Runs
      - 1.368, 1.370
      - 80,647, 80,770
    * - r10 (release 1.1 trial, gated banks, working build)
-     - 904abc7
+     - 485170a
      - GDS and ECO revision, flow timing; sign-off power, slack, clocks and
        electrical on a first trial layout
-     - +0.219, +0.207 (flow)
+     - +0.150, +0.154 (flow)
      - 0
-     - +0.081 (flow)
-     - 35 tracks on 35 edges (global route)
+     - +0.042 (flow)
+     - 18 tracks on 18 edges (global route)
      - 0 router violations, DRC not run
-     - 1.302
-     - 71,287
+     - 1.305
+     - 72,149
