@@ -442,11 +442,60 @@ find no free place beside the fence and go up to about 90 um away, so the
 count moved between 182 and 249 over the builds of this session. It stays
 under 250, with less margin than in r09.
 
+Whole sign-off trial
+====================
+
+``make signoff`` ran from a clean checkout of 904abc7: the final RTL with the
+slew margin, before the gates were made FIRM and before the ECO's reset join.
+Its layouts are therefore superseded, and its record was not kept. The
+clean build repeated the working build's figures to the last digit, and both
+revisions reached SIGNOFF PASS, DRC with the extra rules included, in about
+2 h 27 min:
+
+::
+
+   SIGNOFF PASS mbrec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS mbrec_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   figures (base): power_mw=58.486 setup_slack_ns=0.23628 hold_slack_ns=0.08064
+   figures (ECO): power_mw=58.585 setup_slack_ns=0.21287 hold_slack_ns=0.08064 eco_cells=205
+
+The project's own checks of that run were stopped unfinished, since they had
+passed on the working build. The FIRM gates and the ECO's reset join came
+after it, so the release run must show them again.
+
+.. list-table:: Power at the workload's activity, whole sign-off trial (mW)
+   :header-rows: 1
+
+   * - Group
+     - r09 base
+     - r10 base
+     - r10 ECO revision
+   * - Clock tree
+     - 24.078
+     - 19.055
+     - 19.078
+   * - Flops
+     - 45.648
+     - 24.491
+     - 24.550
+   * - Other logic, with the hold multiplexers
+     - 5.950
+     - 4.960
+     - 4.977
+   * - Macros
+     - 9.981
+     - 9.980
+     - 9.980
+   * - Total
+     - 85.658
+     - 58.486
+     - 58.585
+
+The base draws 31.7% less than r09, against the target of 10%.
+
 Not run or not checked
 ======================
 
-* The whole sign-off of either revision, the release bars, DRC, LVS,
-  antennas and IR drop: the next run does them from a clean checkout.
-* The power figure is that of the first trial layout, not of the final RTL
-  and flow.
+* The whole sign-off of the final layouts and the release bars: the next run
+  does them from a clean checkout.
 * The layout picture and the hand-off packages are not renewed here.

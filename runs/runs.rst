@@ -126,3 +126,13 @@ Runs
      - 0 router violations, DRC not run
      - 1.305
      - 72,149
+   * - r10, whole sign-off trial (clean checkout, superseded layout)
+     - 904abc7
+     - GDS, whole sign-off of both revisions
+     - +0.236, +0.213 (sign-off)
+     - 0
+     - +0.081 (sign-off)
+     - 35 tracks on 35 edges (global route)
+     - 0 router violations, 0 DRC markers
+     - 1.302, 1.305
+     - 71,287 (base)

@@ -53,9 +53,11 @@ that 1.0.2 held through multiplexers, for power and area
 ([record r10](runs/r10_gated_banks.rst)). The function, ports and cycle counts
 are those of 1.0.2, and the locked testbench passes unchanged. On the working
 build of run r10 the synthesized design has 55,672 cells and 821 clock gates,
-and a first trial layout drew 57.3 mW at the workload's activity against r09's
-85.7 mW. This state is **not signed off**: the figures of the table above
-belong to release 1.0.2, and the whole sign-off of 1.1 is still to run.
+and a trial of the whole sign-off on a clean checkout of 904abc7 passed both
+revisions, the base at 58.5 mW at the workload's activity against r09's
+85.7 mW. Two flow changes followed that trial (FIRM clock gates and the ECO's
+reset join), so this state is **not signed off**: the figures of the table
+above belong to release 1.0.2, and the sign-off run of 1.1 is still to come.
 
 ## Release 1.0.2
 
