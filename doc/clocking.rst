@@ -174,14 +174,16 @@ Measured figures
 ``make clocks`` runs ``scripts/clock_report.tcl``. It takes the rising edge
 at every register clock pin, midway between early and late arrival, at each
 corner. Clock gates are branch points of the tree and stay out of the
-register figures, which are also split into free registers and those behind a
-gate, and the gates' own clock pins are reported apart. A macro's offset is its own arrival less the mean arrival of the
-registers of its wrapper, which drive its inputs and capture its output. The
-figures below are from the final routed database of run r08. Its parasitics are
-extracted with the kit's via resistances, and the capacitance is taken 12%
-up at the slow corner and 12% down at the fast one, as sign-off takes it.
+register figures, which are also split into free registers and those behind
+a gate, and the gates' own clock pins are reported apart. A macro's offset is
+its own arrival less the mean arrival of the registers of its wrapper, which
+drive its inputs and capture its output. The figures below are from the final
+routed database of run r11, the run of release 1.1, with those of run r09
+(release 1.0.2) beside them. The parasitics are extracted with the kit's via
+resistances, and the capacitance is taken 12% up at the slow corner and 12%
+down at the fast one, as sign-off takes it.
 
-.. list-table:: Insertion delay and skew (ns)
+.. list-table:: Insertion delay and skew, r11 (ns)
    :header-rows: 1
 
    * - Clock
@@ -191,82 +193,119 @@ up at the slow corner and 12% down at the fast one, as sign-off takes it.
      - Mean
      - Max
      - Skew
+     - Mean and skew in r09
    * - ``clk``
      - slow
      - 11,526
-     - 1.906
-     - 1.991
-     - 2.177
-     - 0.272
+     - 2.350
+     - 2.485
+     - 2.749
+     - 0.399
+     - 1.991, 0.272
    * - ``clk``
      - fast
      - 11,526
-     - 0.824
-     - 0.870
-     - 0.995
-     - 0.170
+     - 0.993
+     - 1.063
+     - 1.212
+     - 0.219
+     - 0.870, 0.170
    * - ``ring_clk``
      - slow
      - 125
-     - 0.565
-     - 0.569
-     - 0.573
-     - 0.007
-   * - ``ring_clk``
-     - fast
-     - 125
-     - 0.240
-     - 0.245
-     - 0.249
+     - 0.447
+     - 0.452
+     - 0.456
      - 0.009
+     - 0.569, 0.007
+   * - ``ring_clk``
+     - fast
+     - 125
+     - 0.195
+     - 0.198
+     - 0.201
+     - 0.005
+     - 0.245, 0.009
 
-.. list-table:: Macro clock against its wrapper's registers (ns)
+.. list-table:: Branches of ``clk``, r11 (ns)
+   :header-rows: 1
+
+   * - Branch
+     - Pins
+     - Mean, slow
+     - Skew, slow
+     - Mean, fast
+     - Skew, fast
+   * - free registers
+     - 3,425
+     - 2.506
+     - 0.329
+     - 1.080
+     - 0.170
+   * - registers behind a gate
+     - 8,101
+     - 2.476
+     - 0.391
+     - 1.056
+     - 0.219
+   * - clock pins of the 821 gates
+     - 821
+     - 2.106
+     - 0.617
+     - 0.907
+     - 0.319
+
+.. list-table:: Macro clock against its wrapper's registers, r11 (ns)
    :header-rows: 1
 
    * - Macro
      - Slow
      - Fast
    * - ``u_fetch.u_win0``
-     - -0.513
-     - -0.233
+     - -0.460
+     - -0.170
    * - ``u_fetch.u_win1``
-     - -0.386
-     - -0.126
+     - -0.427
+     - -0.139
    * - ``u_intra.u_above_y``
-     - -0.512
-     - -0.221
-   * - ``u_intra.u_above_c``
-     - -0.508
-     - -0.218
-   * - ``u_recon.u_work``
-     - -0.542
-     - -0.232
-   * - ``u_dbk.u_line_y0``
-     - -0.545
+     - -0.543
      - -0.234
+   * - ``u_intra.u_above_c``
+     - -0.481
+     - -0.179
+   * - ``u_recon.u_work``
+     - -0.657
+     - -0.276
+   * - ``u_dbk.u_line_y0``
+     - -0.622
+     - -0.301
    * - ``u_dbk.u_line_y1``
-     - -0.581
-     - -0.241
+     - -0.563
+     - -0.242
    * - ``u_dbk.u_line_y2``
-     - -0.577
-     - -0.240
+     - -0.561
+     - -0.242
    * - ``u_dbk.u_line_c0``
-     - -0.498
-     - -0.213
+     - -0.532
+     - -0.240
    * - ``u_dbk.u_line_c1``
-     - -0.496
-     - -0.216
+     - -0.529
+     - -0.240
 
 The offset is built at the slow corner and shrinks with the cell delays at the
-fast one. On the placement estimates the tree stage measures 0.101 ns of skew
-on ``clk`` at the slow corner and a mean insertion delay of 1.990 ns. The
-routed wires are less even than the estimate, so the skew grows to 0.272 ns.
-``u_fetch.u_win1`` keeps the smallest offset (-0.386 ns at slow), and its
-read paths still pass. Sign-off's clock checks pass on this layout, and setup
-at the slow corner meets with 0.156 ns to spare. The tree builder's own repair of a routed tree
-took the skew it counts (macros and clock gates included) from 0.73 to
-0.67 ns and gained 0.02 ns of setup for 0.01 ns of hold and 850 changed clock
-cells, so the flow does without it.
+fast one. The gated tree is about 0.5 ns deeper than release 1.0.2's at the
+slow corner, because most gates have a buffer under them and the builder
+balances the free registers to the gated ones. On the placement estimates
+the tree stage measures 0.136 ns of skew on ``clk`` at the slow corner and a
+mean insertion delay of 2.508 ns. The routed wires are less even than the
+estimate, so the skew grows to 0.399 ns (0.272 ns in r09), most of it among
+the gated registers. ``u_fetch.u_win1`` keeps the smallest offset
+(-0.427 ns at slow), and its read paths still pass. Sign-off's clock checks
+pass on this layout. The port budgets count from the mean arrival, so the
+deeper tree moves no port figure. The tree builder's own repair of a routed
+tree was tried on release 1.0.2 and took the skew it counts (macros and
+clock gates included) from 0.73 to 0.67 ns, gaining 0.02 ns of setup for
+0.01 ns of hold and 850 changed clock cells, so the flow does without it.
 
 Timing on the routes
 ====================
@@ -281,40 +320,45 @@ as its only load. Only the nets that change are routed again.
 The stages estimate wires from the placement or the global routes, with the
 platform's per-layer values, and read long wires as faster than the
 extraction does. In r03 the last stage therefore found 4 ends up to 0.10 ns
-late and closed them by resizing 3 cells. In r08 it found +0.100 ns at the
-slow corner, under the 0.15 ns margin that covers the difference to
-sign-off's figure, and took it to +0.149 ns. It also put a buffer in front of
-the loads of one input port. The slack into the threshold index registers
-(``index_alpha`` and ``index_beta``) is the one that the ECO needs, at least
-2.5 ns at the slow corner.
+late and closed them by resizing 3 cells. In r11 it found -0.036 ns at the
+slow corner on 11 ends and took it to +0.150 ns, the 0.15 ns margin that
+covers the difference to sign-off's figure. The slack into the threshold
+index registers (``index_alpha`` and ``index_beta``) is the one that the ECO
+needs, at least 2.5 ns at the slow corner.
 
-.. list-table:: Slow-corner setup, fast-corner hold and index slack by stage, run r08 (ns)
+.. list-table:: Slow-corner setup, fast-corner hold and index slack by stage (ns)
    :header-rows: 1
 
    * - Stage
-     - Setup
-     - Hold
-     - Index slack
+     - Setup, r11
+     - Hold, r11
+     - Index slack, r11
+     - Setup and hold, r09
    * - Detailed placement (ideal clock)
+     - 0.532
+     -
+     - 3.269
      - 0.253
-     -
-     - 3.098
    * - Clock tree
-     - 0.495
+     - 0.408
      - 0.100
-     - 3.081
+     - 3.077
+     - 0.495, 0.100
    * - Global route
-     - 0.554
-     - 0.096
-     - 3.079
+     - 0.474
+     - 0.100
+     - 3.178
+     - 0.554, 0.096
    * - Final, extracted
-     - 0.149
-     - 0.068
-     - 3.133
+     - 0.150
+     - 0.042
+     - 3.275
+     - 0.149, 0.068
    * - Sign-off
-     - 0.156
-     - 0.064
+     - 0.152
+     - 0.041
      -
+     - 0.156, 0.064
 
 ECO provisions
 ==============
@@ -324,9 +368,9 @@ They load under an enable of their own, and the frozen tree takes no new gate,
 so only ungated leaves can take them: a gate's leaf opens only with its own
 bank (DR-24). The report counts the ungated leaf nets whose driver stands
 within 60 um of the threshold fence and the pins that each could still take
-under the limit of 8. In r08, 15 such leaves have 33 free pins, and on the
-gated working build of r10, 20 leaves have 70, against the 12 that the ECO
-needs.
+under the limit of 8. In r08, 15 such leaves had 33 free pins. In r11,
+with the banks gated, 20 ungated leaves have 70 free pins and 4 gated leaves
+stand within that reach, against the 12 pins that the ECO needs.
 
 Clock gates are kept out of that reach. After legal placement the flow moves
 any gate that stands within 60 um of the fence to the nearest free site

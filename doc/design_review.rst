@@ -307,12 +307,13 @@ shown, neither of high severity.
        ``eco.clock_slots``); fails on a layout with gates beside the fence
        (run record r10); the ECO revision's bench and sign-off
 
-Coverage on release 1.0.2
-=========================
+Coverage on release 1.1
+=======================
 
 Each case is covered on the release commit by the test or run below. The
-results are those of run r09, the release run, in which ``make signoff`` and
-``make release`` ran both revisions from a clean checkout.
+results are those of run r11, the release run, in which ``make signoff`` and
+``make release`` ran both revisions from a clean checkout. The testbench is
+that of release 1.0.2, locked for this release.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +321,7 @@ results are those of run r09, the release run, in which ``make signoff`` and
 
    * - Id
      - Test or run
-     - Result in r09
+     - Result in r11
    * - DR-1
      - bench run ``deblock`` and the occupancy assertions of ``mbrec_dbk``,
        which every bench run carries
@@ -347,11 +348,11 @@ results are those of run r09, the release run, in which ``make signoff`` and
    * - DR-7
      - slack into ``index_alpha`` and ``index_beta``, reported by the last
        flow stage and by the ECO stage
-     - 3.133 ns in the base, 0.358 ns with the ECO's add and clip in place
+     - 3.275 ns in the base, 0.834 ns with the ECO's add and clip in place
    * - DR-8
      - the cell count of synthesis and of the routed layout, and the
        sign-off size check
-     - 66,820 and 80,647 cells; size check passed; the estimate stays an
+     - 55,672 and 72,149 cells; size check passed; the estimate stays an
        open item
    * - DR-9
      - the runs of DR-3 and DR-4, and the occupancy assertions of DR-1
@@ -365,7 +366,7 @@ results are those of run r09, the release run, in which ``make signoff`` and
    * - DR-12
      - the floorplan check (``make check-floorplan``), which requires six
        flops in each index register
-     - passed on the placed base layout
+     - passed on the placed and the routed base layout
    * - DR-13
      - the scan check of ``make tests`` and ``make eco-tests``, with a
        capture edge after zeros in every synchronizer
@@ -382,20 +383,31 @@ results are those of run r09, the release run, in which ``make signoff`` and
      - kept as moved; the integration notes list the moves
    * - DR-17
      - the ECO revision's sign-off (slack, frozen and goals checks)
-     - setup +0.160 ns, 146 cells added or moved, frozen check passed
+     - setup +0.156 ns, 220 cells added or moved, frozen check passed
    * - DR-18
      - none
      - open: density is not checked
    * - DR-19
      - run r07, inset trials
-     - 25 tracks on 20 edges at global route
+     - 25 tracks on 20 edges at global route in r07; 18 on 18 in r11
    * - DR-20
      - the floorplan note
      - corrected; no run
    * - DR-21
      - the GDS part of the outline check
-     - 0 of 63,601,400 GDS shapes outside the die in the base, 0 of
-       63,617,707 in the ECO revision
+     - 0 of 62,991,234 GDS shapes outside the die in the base, 0 of
+       63,014,306 in the ECO revision
    * - DR-22
      - the scan check of ``make eco-tests``
      - passed, chain 0 at 1,450 flops
+   * - DR-23
+     - the four-state reset check of ``make tests`` and ``make eco-tests``,
+       with a watcher in every clock gate
+     - 821 gates and 1,192,092 gate edges watched in the RTL and the
+       netlist of each revision, no unknown
+   * - DR-24
+     - the floorplan check on the routed base (``make check-final`` in
+       ``make tests``); the ECO revision's bench run ``offsets`` and its
+       sign-off
+     - no gate within 60 um of the fence, 70 free pins on 20 ungated leaves;
+       ``offsets`` passed and the ECO revision signed off

@@ -10,9 +10,12 @@ so its abstract can replace the base one without a change at the top. These
 notes list what the chip must provide and what it must know about the block.
 The ports and their behaviour are specified in *mbrec port interface*.
 
-Every figure below comes from run r09, the run of release 1.0.2, and holds for both
-revisions unless a revision is named. The base revision's layout and figures
-are those of r08 (release 1.0.1).
+Every figure below comes from run r11, the run of release 1.1, and holds for
+both revisions unless a revision is named. Release 1.1 gates the clocks of
+the register banks that release 1.0.2 held through multiplexers. Its ports,
+pins, outline, grid and cycle behaviour are those of release 1.0.2, so the
+new abstract replaces the old one without a change at the top, but the
+timing views, the clock figures and the power below are new.
 
 Package
 =======
@@ -82,13 +85,11 @@ Revisions
      - 1,441 flops (chain 4: 1,440), 125 flops
      - unchanged
    * - Cells
-     - 80,647
-     - 80,770 (146 added, 23 removed, none moved)
+     - 72,149
+     - 72,345 (220 added, 24 removed, none moved)
 
-In the ECO revision the ten offset flops stand in chain 0 between
-``hold24549``, a hold delay cell of the base, and ``u_threshold.thr_beta[4]``,
-so the chain runs from ``index_valid`` through the delay cell and the new
-flops. Every cell of either revision drives a load, and every driven net has
+In the ECO revision the ten offset flops follow ``u_threshold.index_valid``
+in chain 0, and the flop that followed it comes after them. Every cell of either revision drives a load, and every driven net has
 a wire and parasitics in the package's SPEF files.
 
 Physical
@@ -98,13 +99,14 @@ Physical
   pinned on Metal4 along the north edge and on Metal3 along the north part of
   the west edge. TopMetal2 is left to the chip.
 * VDD and VSS are pinned on the block's TopMetal1 stripes, which the chip
-  joins from TopMetal2. The static drop inside the block was 0.07% on VDD and
-  0.08% on VSS at the workload's power (85.7 mW, typical corner), with every
-  stripe fed along its whole length, so almost all of the 3% budget is left
-  to the chip's grid. The chip's own drop adds to these. If the chip
+  joins from TopMetal2. The static drop inside the block was 0.09% on VDD and
+  0.08% on VSS at the workload's power (59.098 mW, typical corner), with
+  every stripe fed along its whole length, so almost all of the 3% budget is
+  left to the chip's grid. The chip's own drop adds to these. If the chip
   strapped the stripes only at the block's north and south edges, the
-  busiest VDD stripe (3.95 mA) would add about 0.6% by hand estimate, and
-  straps every 200 um add under 0.01%.
+  busiest VDD stripe would add about 0.6% by a hand estimate made on
+  release 1.0.2 (3.95 mA at 85.7 mW), which is an upper bound now that the
+  block draws less. Straps every 200 um add under 0.01%.
 * Every shape of the block lies inside its outline, in the GDS, the DEF and
   the abstract (``make tests`` checks all three). Only the TopMetal1 supply
   stripes and the signal pins reach the edge. The core stands one row
@@ -133,13 +135,61 @@ Timing
   leaves out exceptions with ``-to``. The chip must keep its own bound on
   those two clocks.
 * Insertion delay of ``clk`` from the port to the register clock pins is
-  1.991 ns mean and 2.177 ns maximum at the slow corner, and 0.870 ns mean and
-  0.995 ns maximum at the fast one. The macros are clocked 0.39 to 0.58 ns
-  ahead of the registers at the slow corner. ``ring_clk`` has 0.569 ns at slow
-  and 0.245 ns at fast, with under 0.01 ns of skew. The port budgets count
-  from the mean arrival at the registers.
+  2.485 ns mean and 2.749 ns maximum at the slow corner, and 1.063 ns mean and
+  1.212 ns maximum at the fast one, with 0.399 and 0.219 ns of skew. That is
+  about 0.5 ns (slow) and 0.2 ns (fast) later than in release 1.0.2
+  (1.991 and 0.870 ns mean), because the clock gates add a level to the
+  tree. A chip that balances its own registers against the block's must
+  take the new figures. The macros are clocked 0.43 to 0.66 ns ahead of the
+  registers at the slow corner. ``ring_clk`` has 0.452 ns at slow and
+  0.198 ns at fast, with under 0.01 ns of skew. The port budgets count from
+  the mean arrival at the registers.
 * Every input was closed as driven by ``sg13g2_buf_4`` and every output
   loaded with 20 fF.
+
+Power and clock gating
+======================
+
+.. list-table:: Power at the workload's activity, typical corner (mW)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0.2 (r09)
+     - Release 1.1 (r11)
+   * - Clock tree with its gates
+     - 24.078
+     - 19.770
+   * - Flops
+     - 45.648
+     - 24.477
+   * - Other logic
+     - 5.950
+     - 4.872
+   * - Macros
+     - 9.981
+     - 9.979
+   * - Total, base revision
+     - 85.658
+     - 59.098
+   * - Total, ECO revision
+     - 85.741
+     - 59.200
+
+The activity comes from the testbench's sustained workload run without cell
+delays, so glitch power is left out. Leakage is under 0.02 mW at the typical
+corner.
+
+* 821 clock gates (``sg13g2_slgcp_1``) hold 8,101 of the 11,651 flops of
+  ``clk``. They are written in the RTL, one gate for at most 8 flops, and
+  the four-state reset check of run r11 found every gate's enable and test
+  enable known at each edge of ``clk`` after ``rst_n`` was released.
+* In shift ``scan_en`` opens every gate through its test enable, so every
+  chain shifts on each edge of ``clk`` as in release 1.0.2. The chains and
+  their lengths are unchanged.
+* In capture (``scan_en`` low) a gated flop loads only if its gate's enable
+  is high, as in functional operation. A test program that expects every
+  flop to capture must take the gate enables into account. The gates'
+  latches are not in a chain.
 
 Function
 ========

@@ -136,3 +136,13 @@ Runs
      - 0 router violations, 0 DRC markers
      - 1.302, 1.305
      - 71,287 (base)
+   * - r11 (release 1.1, both revisions)
+     - c708209
+     - GDS, whole sign-off and release bars
+     - +0.152, +0.156 (sign-off)
+     - 0
+     - +0.041 (sign-off)
+     - 18 tracks on 18 edges (global route)
+     - 0 router violations, 0 DRC markers
+     - 1.305, 1.307
+     - 72,149, 72,345
