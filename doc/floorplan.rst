@@ -14,13 +14,13 @@ every object by query and take no size typed in.
 
 .. figure:: images/mbrec_routed_large.png
 
-   The routed layout of run r08, drawn by ``make picture`` without wires and
-   supply grid. Macro rows R1 to R5 stand in the west and east columns, with
-   channel A above R3 and channel B above R5. Cells are coloured by unit.
-   Only flops, ties and clock gates keep their unit in their name, so every
-   other cell is drawn in the unit of the nearest named cell on its signal
-   nets, and the borders between units are approximate. Clock-tree buffers
-   are grey.
+   The routed layout of run r11 (release 1.1), drawn by ``make picture``
+   without wires and supply grid. Macro rows R1 to R5 stand in the west and
+   east columns, with channel A above R3 and channel B above R5. Cells are
+   coloured by unit. Only flops, ties and clock gates keep their unit in
+   their name, so every other cell is drawn in the unit of the nearest named
+   cell on its signal nets, and the borders between units are approximate.
+   Clock-tree buffers are grey.
 
 Outline
 =======
@@ -254,8 +254,9 @@ mouth, do they reach the full 15 Metal2 and 17 Metal3 tracks.
 The global router keeps a share of each layer's capacity back for detailed
 routing: 30% of Metal1 and 50% of Metal2, which carry the pin access, 15% of
 Metal4, and only 10% of Metal3 and 5% of Metal5, since the mouths need nearly
-all of their tracks. In r08 it still ends 25 tracks over that adjusted
-capacity on 20 gcell edges, along the spine's east edge beside the pin edges
+all of their tracks. In r08 it still ended 25 tracks over that adjusted
+capacity on 20 gcell edges, and in r11, with the banks gated, 18 tracks on 18
+edges, along the spine's east edge beside the pin edges
 of ``u_line_y1``, ``u_line_y0``, ``u_work`` and ``u_win1``, none over the
 physical tracks, and detailed routing finishes there without violations. We measured
 the alternatives on the same RTL:

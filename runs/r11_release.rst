@@ -239,6 +239,38 @@ them.
    SIGNOFF PASS mbrec_eco: 31 passed; not applicable: rebuilt, levels, faults
    release: every run passed (signoff-run eco-signoff-run)
 
+Packages
+========
+
+The hand-off packages of both revisions were written from r11's databases at
+commit abbfde1 on the same checkout (``make views RUN=r11`` and
+``make eco-views RUN=r11``). Only the sign-off record and the documents had
+changed since c708209, and the checksums of every database, netlist, DEF and
+GDS were still those taken after the build. Each package holds 20 files and
+its manifest (about 705 MB). The base package was written a second time,
+because the layout picture was drawn into the same checkout while the first
+one ran, and its manifest had recorded the working tree as changed.
+
+.. code-block:: text
+
+   # mbrec hand-off views, base revision
+   # run r11
+   # commit abbfde1a422351cf6ce57fb379de5b1ae35e6182
+   FIGURE view_layout_unloaded_nets 0
+   FIGURE view_spef_slow_unannotated_drivers 0
+   FIGURE view_clk_latency_slow_ns 2.485
+   FIGURE view_clk_skew_slow_ns 0.399
+   view check: every part passed
+
+   # mbrec hand-off views, eco revision
+   view check: every part passed
+   eco-views exit 0
+
+The packages' timing reports, on the flow's extraction, give setup
++0.150 ns and hold +0.042 ns in functional mode for the base and +0.154 and
++0.042 ns for the ECO revision, and +6.846 and +0.082 ns in scan mode for the
+base.
+
 Not checked
 ===========
 
@@ -248,7 +280,8 @@ Not checked
 * The sign-off RTL comparison is not a full proof in either revision. In the
   base, 377 of its 38,003 compare points (385 of 38,033 in the ECO revision)
   rest on 20,000 random cycles, the first of them
-  ``u_dbk.g_lane[0].u_filter.edge_step_q``. The check passes with this note.
+  ``u_dbk.g_lane[0].u_filter.edge_step_q``, against 61 of 38,003 in r09.
+  The check passes with this note.
 * Equivalence and the RTL comparison hold ``scan_en`` at 0.
 * Six mutants survive in both revisions (numbers 104 and 19 of the base's
   draw are 105 and 20 in the ECO revision's): the four of r06 and the two
