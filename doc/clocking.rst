@@ -136,9 +136,9 @@ spends skew on timing.
 
 The clock gates are sinks of the tree like registers, and the builder
 balances the branches behind them against the free registers. It puts a
-buffer or inverter under nearly every gate (808 of 821 in run r10), because
-``sg13g2_slgcp_1``, the kit's only gate cell, cannot drive eight flops within
-the clock slew aim. A gate is therefore a branch point one level above its
+buffer or inverter under nearly every gate (808 of 821 in runs r10 and
+r11), because ``sg13g2_slgcp_1``, the kit's only gate cell, cannot drive
+eight flops within the clock slew aim. A gate is therefore a branch point one level above its
 bank's leaf, and its clock pin arrives about 0.3 ns before its registers.
 
 The macros' clock pins sit on an earlier branch of ``clk``. Before the tree is

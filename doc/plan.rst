@@ -96,14 +96,20 @@ The first estimate was about 31,000 cells. The first synthesis (run r01) gave
      - r04, r06, r08, r09
    * - Synthesized, release 1.1 with gated register banks
      - 55,672 (11,651 flops, 821 clock gates, 1.000 mm2)
-     - r10
+     - r10, r11
    * - Placed and routed, with scan, clock tree, repair and antenna cells
      - 80,647 (1.368 mm2); 81,092 (1.375 mm2) before the core inset
      - r08, r09; r04, r06
+   * - Placed and routed, release 1.1
+     - 72,149 (1.305 mm2)
+     - r11
    * - Routed ECO revision
      - 80,770; 80,767 before the ECO script's scan and repair change; 81,211
        before the core inset
      - r09; r08; r05, r06
+   * - Routed ECO revision, release 1.1
+     - 72,345 (1.307 mm2)
+     - r11
 
 Unit syntheses of r01 put the inverse transform at about 13,000 cells (2,400
 flops), interpolation at 13,000, deblocking at 15,600, intra prediction at
@@ -447,10 +453,12 @@ of the 11,651 flops saw every ``clk`` edge and held their value through a
 multiplexer. The held flops drew about 5 uW each and the gated ones about
 0.5 uW. The hold multiplexers themselves drew 0.4 mW. Function, ports, cycle
 counts, macros, pins, outline, power grid and ECO provisions are those of
-release 1.0.2. The reset
-synchronizers are bypassed by the static ``scan_mode``, which the tester holds
-high through shift and capture, so flop resets come straight from the ports
-for the whole test. A bypass on ``scan_en`` would switch at the capture edge
+release 1.0.2. Run r11 signed off release 1.1 at 59.098 mW, 31% under
+release 1.0.2.
+
+The reset synchronizers are bypassed by the static ``scan_mode``, which the
+tester holds high through shift and capture, so flop resets come straight
+from the ports for the whole test. A bypass on ``scan_en`` would switch at the capture edge
 to a synchronizer stage that the pattern loaded with 0, and clear the pattern
 before it is captured.
 
