@@ -30,6 +30,7 @@ comma := ,
 
 # Layout hooks: the steps whose options are laypnr's own, sourced by the stages in flow/.
 export CLOCK_TREE_HOOK := tools/hooks/clock_tree.tcl
+export OPTIMIZATION_HOOK := tools/hooks/optimization.tcl
 
 # View checks: OpenROAD reads the package's abstract, Liberty, netlists, SDC, DEF and SPEF back, as the
 # chip's flow will.
