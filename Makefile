@@ -39,7 +39,7 @@ export REPORT_DIR := $(BUILD)/reports
 
 SUMS := $(BUILD)/sums
 LOGS := $(BUILD)/logs
-FLOW_COMMON := flow/load.tcl flow/settings.tcl $(SDC)
+FLOW_COMMON := flow/load.tcl flow/settings.tcl $(SDC) $(OPTIMIZATION_HOOK)
 
 .DELETE_ON_ERROR:
 .PHONY: all ci ci-function ci-flow ci-equiv ci-early synth floorplan place cts global-route route final clocks congestion \

@@ -341,8 +341,15 @@ foreach inst $new_flops {
 # SCAN CHAIN
 # The new flops follow the chosen register in its chain, in order of place. They start from the net that
 # fed its successor, so a hold delay cell of the base on that link stays in the chain and keeps a load.
-set after [$block findInst [layout_name $::eco_chain_after]]
-if {$after eq "NULL"} { error "eco: $::eco_chain_after is not in the layout" }
+set after ""
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {$name eq $::eco_chain_after || [string first "$::eco_chain_after\$" $name] == 0} {
+        lappend after $inst
+    }
+}
+if {[llength $after] != 1} { error "eco: [llength $after] registers named $::eco_chain_after in the layout" }
+set after [lindex $after 0]
 set successor ""
 foreach inst [$block getInsts] {
     set term [$inst findITerm SCD]

@@ -7,8 +7,9 @@ set ::eco_changed_registers {u_threshold.index_alpha* u_threshold.index_beta* u_
 set ::eco_cell_groups {u_threshold.* threshold}
 
 # New flops take the scan chain after this register, and clock, reset and scan enable from nets that
-# already feed the same pins nearby.
-set ::eco_chain_after {u_threshold.index_valid$_DFF_PN0_}
+# already feed the same pins nearby. The register goes by its RTL name, to which synthesis adds the
+# flop's kind.
+set ::eco_chain_after u_threshold.index_valid
 set ::eco_fanout_max 8                 ;# the kit's Liberty limit
 set ::eco_search_radius 80.0           ;# for the clock leaves, resets and scan enables of new flops
 set ::eco_estimate_allowance 1.0       ;# placement estimate over extraction on the index paths

@@ -31,6 +31,7 @@ if {$stage_in eq ""} {
     read_verilog $::env(NETLIST)
     link_design $::env(TOP)
 }
+source $::env(OPTIMIZATION_HOOK)
 
 # Macros sit inside the units, so each is found by its master and by one part of its hierarchical name.
 proc find_macro {block name} {

@@ -21,8 +21,8 @@ layers = ["TopMetal1", "TopVia1"]
 except = [
     "u_threshold.offset_alpha*",
     "u_threshold.offset_beta*",
-    "rebuffer17476",
-    "rebuffer4757",
+    "rebuffer4828",
+    "rebuffer5557",
     "u_threshold._309_",
     "u_threshold._310_",
     "u_threshold._397_",
