@@ -307,6 +307,81 @@ shown, neither of high severity.
        ``eco.clock_slots``); fails on a layout with gates beside the fence
        (run record r10); the ECO revision's bench and sign-off
 
+Review of release 1.1.1
+=======================
+
+Release 1.1.1 changes no function, port or cycle count. It closes what can be
+closed of the sign-off RTL comparison's random points and of the mutants that
+survived release 1.1 (specification, section Release 1.1.1). The plan for it
+was reviewed the same way, and five faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-25
+     - A new bench run breaks the ECO revision. The sign-off bench takes at
+       most twelve runs, the base has 11 and the ECO's bench patch adds
+       ``offsets`` as the twelfth. One more base run gives the ECO revision
+       13, and its design check fails. A run added after the last one also
+       breaks the patch's context.
+     - high
+     - No run is added. New checks and stimulus join existing runs.
+     - the ECO revision's bench on its patched sources (``make ci`` and the
+       ECO's sign-off bench)
+   * - DR-26
+     - Most survivor tests cannot fail in the sign-off bench. It may not
+       reach inside ``dut``, assertions in the RTL are left out of mutant
+       runs, and the netlists are flat. Five of the six survivors change
+       nothing at the ports, and some candidate rules (the deblocking width,
+       line words written once for the line-write mutant) hold with the
+       mutant in place.
+     - high
+     - A port rule for the queue room survivor (``param_ready`` acceptance)
+       is checked by the bench in every run. An own check under tests/
+       watches line words and the ring reset release inside the design, in
+       the RTL and the netlist. The other three survivors stay listed with
+       their trace.
+     - the mutant check of both revisions; ``make internal-rules`` and
+       ``make eco-internal-rules``, seen failing on both mutants
+   * - DR-27
+     - A synthesis setting that changes flop names renames
+       ``u_threshold.index_valid``, the ECO's scan anchor, and the 24 base
+       cells that the ECO's frozen exceptions name. The ECO stage then stops
+       or its frozen check fails, about 2.5 hours into ``make signoff``.
+     - medium
+     - The ECO finds its anchor by register name, and the exceptions are
+       renewed from the ECO stage's own list whenever the layout changes.
+       ``make eco`` and the ECO's frozen check run before the whole sign-off.
+     - ``make eco`` and the frozen check of the ECO configuration on the
+       rebuilt base
+   * - DR-28
+     - Keeping the filter's boundary proves nothing more and costs timing.
+       The comparison goes register to register, and ``u_filter`` takes a
+       constant enable, so a kept boundary leaves about 340 idle
+       multiplexers in the filter's paths.
+     - medium
+     - Not done. Each attempt is judged at synthesis by compare points on
+       random runs, cells and setup.
+     - the attempts table of the release 1.1.1 run record; the rtl and
+       timing checks of both revisions
+   * - DR-29
+     - ``make gate-duty`` cannot hold gating coverage. It runs only the
+       workload on the base RTL, passes a gate whose enable never falls,
+       reads a bank loaded only in other runs as never opened, and is in
+       neither CI nor ``make tests``.
+     - medium
+     - It runs every bench run of each revision, fails on a gate whose
+       enable was not seen at both 1 and 0 after reset, and is part of
+       ``make tests`` and ``make eco-tests``.
+     - ``make gate-duty`` and ``make eco-gate-duty``, seen failing on an
+       enable tied to 1
+
 Coverage on release 1.1
 =======================
 

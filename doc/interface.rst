@@ -207,6 +207,28 @@ MV words.
 Edge segments on the picture's left column and top row are not filtered,
 whatever their ``bs``.
 
+Acceptance
+----------
+
+The port holds one word, so ``param_ready`` is low in the cycle after each
+accepted word. The sequencer takes the held word in that cycle unless the word
+has to wait, and ``param_ready`` is high again from the next cycle on. Only
+these words wait:
+
+* The word that completes a macroblock (its ``EDGE`` word if it has no ``MV``
+  words, else its last ``MV`` word) waits while the command queue is full. The
+  queue holds the commands of four macroblocks, and a command leaves it once
+  reconstruction, intra prediction and deblocking have all taken it.
+* An ``MV`` word waits while the fetch command of the previous inter
+  macroblock has not been taken by the reference fetch.
+* After the word that completes a picture's last macroblock, ``param_ready``
+  stays low until the picture hold below lets the next ``PIC`` word in.
+
+A ``PIC`` word, an ``MB`` word and an ``EDGE`` word that is followed by ``MV``
+words never wait. ``param_ready`` is therefore high in the second cycle after
+such a word is accepted, unless ``rst_n`` falls in between. A word's kind is
+given by its position in the stream, also where its type field is wrong.
+
 Picture hold
 ------------
 
@@ -486,6 +508,11 @@ Ring reset alone (``ring_rst_n`` low, core running):
   written since the reset reaches the core with its reset value. A core reset
   after the ring reset also fetches them.
 * The core sends its status again after the reset if it differs from 0.
+* The core half of both handshakes leaves reset at the second rising edge of
+  ``clk`` after ``ring_rst_n`` rises, through its synchronizer. At the first
+  edge it is still held, so its toggles keep their reset value of 0 through
+  two ``clk`` edges. This holds when ``ring_rst_n`` rises at least a setup
+  time before an edge.
 * The node takes words again from the third rising edge of ``ring_clk`` after
   ``ring_rst_n`` rises. Words sampled at the first two edges are dropped, and a
   word at the third is handled normally, reads and writes included. This

@@ -179,6 +179,15 @@ in the upper half of a window macro, reached through the row-5 port of
      - chroma 5, Cb and Cr
      - 128 + x
 
+Every macroblock writes each of its line words exactly once, the last
+macroblock row included (its words are written by the flush and read back by
+the release). The one exception is the row-5 word of a picture's last
+macroblock, which the flush does not write, because no macroblock below reads
+it. In a picture of W by H macroblocks, each word of the table for a column x
+below W is therefore written exactly H times, but word 128 + W - 1 of the
+window macros H - 1 times, and no other word of the line macros or of words
+128 to 247 of the window macros is written.
+
 The words of n are written in the reconstruction phase of n+1, when the left
 edge has made them final, and read by the top edge of the macroblock below in
 its own phase, which always comes later. The row-5 write of n goes out on the
