@@ -1,8 +1,8 @@
 diff --git a/design.json b/design.json
-index de243e6..b247024 100644
+index 6dc4a40..d921ac6 100644
 --- a/design.json
 +++ b/design.json
-@@ -75,7 +75,8 @@
+@@ -76,7 +76,8 @@
        "+test=shared_store",
        "+test=ring",
        "+test=edges",
@@ -13,7 +13,7 @@ index de243e6..b247024 100644
    },
    "spec": "doc/plan.rst",
 diff --git a/tb/README.rst b/tb/README.rst
-index 2a54e42..5802e04 100644
+index de56ff2..b6e6051 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -20,12 +20,30 @@ design once, as ``dut``, with default parameters.
@@ -53,7 +53,7 @@ index 2a54e42..5802e04 100644
  
  What every run checks
  =====================
-@@ -156,10 +174,20 @@ must fail. It is not in the sign-off list.
+@@ -167,8 +185,18 @@ must fail. It is not in the sign-off list.
       - 120x2 workload picture
       - the full above-row and line-buffer width
       - 71,800
@@ -71,15 +71,12 @@ index 2a54e42..5802e04 100644
 -All eleven runs take about 5 seconds in Verilator on the RTL.
 +All twelve runs take about 5 seconds in Verilator on the RTL.
  
--Two of the checks were run once against a fault to show that they fail:
-+Some of the checks were run once against a fault to show that they fail:
+ Some of the checks were run once against a fault to show that they fail:
  
- .. list-table::
-    :header-rows: 1
-@@ -176,6 +204,22 @@ Two of the checks were run once against a fault to show that they fail:
-        macroblock's requests before the windows are free
-      - ``BENCH FAIL`` by the watchdog, no transfer for 5000 cycles with three
-        pictures due
+@@ -211,6 +239,22 @@ Some of the checks were run once against a fault to show that they fail:
+        word that completes its macroblock was taken``, where the word waited
+        on a full command queue (``workload``) or on the picture hold.
+        ``bipred8`` has no such word, and the two in ``shared_store`` passed
 +   * - ``offsets``
 +     - RTL of the base revision, which ignores the offsets
 +     - ``BENCH FAIL`` in the second picture (QP around 58, offsets 15 and
@@ -99,7 +96,7 @@ index 2a54e42..5802e04 100644
  
  Running the bench alone
  =======================
-@@ -202,7 +246,8 @@ Surviving mutants
+@@ -237,7 +281,8 @@ Surviving mutants
  =================
  
  The mutant check passes (28 of 30 caught overall, 18 of 20 in control
@@ -297,10 +294,10 @@ index eb08fce..dbde004 100644
        rec_y = new[256 * mb_count];
        rec_cb = new[64 * mb_count];
 diff --git a/tb/mbrec_tb.sv b/tb/mbrec_tb.sv
-index 282c678..dcb15f7 100644
+index 52d0333..e8fc77b 100644
 --- a/tb/mbrec_tb.sv
 +++ b/tb/mbrec_tb.sv
-@@ -1026,6 +1026,55 @@ module mbrec_tb;
+@@ -1131,6 +1131,55 @@ module mbrec_tb;
      wait_idle();
    endtask
  
@@ -356,7 +353,7 @@ index 282c678..dcb15f7 100644
    // REPORTS
    task automatic require_count(count_t which, string what);
      if (model.event_count[which] == 0)
-@@ -1055,6 +1104,16 @@ module mbrec_tb;
+@@ -1160,6 +1209,16 @@ module mbrec_tb;
               model.event_count[COUNT_LINE_SKIPPED]);
    endtask
  
@@ -373,7 +370,7 @@ index 282c678..dcb15f7 100644
    // MAIN
    initial begin
      $timeformat(-9, 1, " ns", 12);
-@@ -1166,6 +1225,7 @@ module mbrec_tb;
+@@ -1275,6 +1334,7 @@ module mbrec_tb;
        "ring":         run_ring();
        "edges":        run_edges();
        "wide":         run_wide();

@@ -15,6 +15,20 @@ module mbrec_tb;
   localparam logic [7:0] REG_STATUS   = 8'h03;
   localparam logic [7:0] REG_SCRATCH  = 8'h04;
 
+  // Kind of a parameter word, by its position in the stream
+  typedef enum {
+    KIND_PIC,
+    KIND_MB,
+    KIND_EDGE,                           // followed by MV words
+    KIND_LAST_EDGE,                      // completes a macroblock without MV words
+    KIND_MV
+  } word_kind_t;
+
+  typedef struct {
+    bit         valid;
+    word_kind_t kind;
+  } taken_word_t;
+
   // EXPECTED PICTURE
   class picture_record;
     int           index;
@@ -125,6 +139,9 @@ module mbrec_tb;
 
   int unsigned    param_words [$];
   int             param_tags [$];        // picture index on a PIC word, else -1
+  word_kind_t     param_kinds [$];
+  taken_word_t    param_taken [2];       // words taken one and two edges ago
+  int             param_words_judged;
   logic [63:0]    coef_beats [$];
   picture_record  pending [$];           // sent and not yet fully out, in order
   picture_record  input_picture;         // the picture whose PIC word was taken last
@@ -181,6 +198,9 @@ module mbrec_tb;
 
   // PARAMETER DRIVER
   always @(posedge clk) begin
+    judge_param_acceptance();
+    param_taken[1] = param_taken[0];
+    param_taken[0].valid = 1'b0;
     if (param_valid && param_ready) begin
       last_progress = cycle;
       if (param_tags.size() == 0)
@@ -188,8 +208,11 @@ module mbrec_tb;
       else begin
         if (param_tags[0] >= 0)
           picture_started(param_tags[0]);
+        param_taken[0].valid = 1'b1;
+        param_taken[0].kind = param_kinds[0];
         void'(param_words.pop_front());
         void'(param_tags.pop_front());
+        void'(param_kinds.pop_front());
       end
     end
     if (!rst_n) begin
@@ -204,6 +227,39 @@ module mbrec_tb;
       end
     end
   end
+
+  // Acceptance rule
+  // Only words that never wait must see param_ready rise again. A core reset
+  // abandons the words taken before it, so they are forgotten as rst_n falls,
+  // even between two clock edges.
+  always @(negedge rst_n) begin
+    param_taken[0].valid = 1'b0;
+    param_taken[1].valid = 1'b0;
+  end
+
+  task automatic judge_param_acceptance();
+    if (!checking)
+      return;
+    if (param_taken[0].valid && param_ready !== 1'b0)
+      fail($sformatf("param_ready is %b in the cycle after %s was taken", param_ready,
+                     kind_name(param_taken[0].kind)));
+    if (param_taken[1].valid && param_taken[1].kind inside {KIND_PIC, KIND_MB, KIND_EDGE}) begin
+      param_words_judged++;
+      if (param_ready !== 1'b1)
+        fail($sformatf("param_ready is %b in the second cycle after %s was taken, which never waits",
+                       param_ready, kind_name(param_taken[1].kind)));
+    end
+  endtask
+
+  function automatic string kind_name(word_kind_t kind);
+    case (kind)
+      KIND_PIC:       return "a PIC word";
+      KIND_MB:        return "an MB word";
+      KIND_EDGE:      return "an EDGE word followed by MV words";
+      KIND_LAST_EDGE: return "an EDGE word that completes its macroblock";
+      default:        return "an MV word";
+    endcase
+  endfunction
 
   // Picture hold, and the enable bit of the core's copy
   task automatic picture_started(int index);
@@ -607,9 +663,44 @@ module mbrec_tb;
       param_words.push_back(words[i]);
       param_tags.push_back(i == 0 ? record.index : -1);
     end
+    push_word_kinds(words, width * height);
     foreach (coefs[i])
       coef_beats.push_back(coefs[i]);
   endtask
+
+  // The type fields are not read, because some runs set them wrong on purpose.
+  task automatic push_word_kinds(int unsigned words [$], int macroblocks);
+    int position;
+    int vectors;
+
+    param_kinds.push_back(KIND_PIC);
+    position = 1;
+    for (int mb = 0; mb < macroblocks && position < words.size(); mb++) begin
+      vectors = mv_word_count(words[position]);
+      param_kinds.push_back(KIND_MB);
+      param_kinds.push_back(vectors > 0 ? KIND_EDGE : KIND_LAST_EDGE);
+      repeat (vectors)
+        param_kinds.push_back(KIND_MV);
+      position += 2 + vectors;
+    end
+    if (position != words.size())
+      fail($sformatf("picture of %0d words has %0d words by its MB words", words.size(), position));
+  endtask
+
+  function automatic int mv_word_count(logic [31:0] mb_word);
+    int partitions;
+    int count;
+
+    case (mb_word[27:26])
+      2'd1:    partitions = 1;
+      2'd2:    partitions = 4;
+      default: partitions = 0;
+    endcase
+    count = 0;
+    for (int k = 0; k < partitions; k++)
+      count += mb_word[6 + 2 * k +: 2] == 2'd3 ? 2 : 1;
+    return count;
+  endfunction
 
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
@@ -630,6 +721,7 @@ module mbrec_tb;
   task automatic abandon_core_traffic();
     param_words = {};
     param_tags = {};
+    param_kinds = {};
     coef_beats = {};
     requests_open = 0;
     pending = {};
@@ -756,8 +848,12 @@ module mbrec_tb;
     latency_max = 40;
 
     // Reset in the middle of a picture, ring writes during it
+    // The reset falls in the second cycle after an MB word is taken, while
+    // param_ready is high and before the edge at which the acceptance rule
+    // would judge it.
     send_picture(6, 3, MIX_WORKLOAD);
     wait_beats(150);
+    wait_word_taken(KIND_MB, 2000);
     core_reset(60);
     ring_write(REG_PIX_BASE, 16'h00c3);
     ring_write(REG_CTRL, 16'h0003);
@@ -792,6 +888,15 @@ module mbrec_tb;
              full_resets, core_resets);
     if (full_resets == 0)
       fail("no core reset fell while the arbiter held eight requests with beats undelivered");
+  endtask
+
+  task automatic wait_word_taken(word_kind_t kind, int limit);
+    repeat (limit) begin
+      if (param_taken[0].valid && param_taken[0].kind == kind)
+        return;
+      @(negedge clk);
+    end
+    fail($sformatf("%0d cycles passed without %s taken", limit, kind_name(kind)));
   endtask
 
   task automatic wait_full_arbiter(int limit);
@@ -1083,6 +1188,10 @@ module mbrec_tb;
     ring_edges_since_release = 0;
     param_words = {};
     param_tags = {};
+    param_kinds = {};
+    param_taken[0].valid = 1'b0;
+    param_taken[1].valid = 1'b0;
+    param_words_judged = 0;
     coef_beats = {};
     pending = {};
     finished = {};
@@ -1175,9 +1284,11 @@ module mbrec_tb;
       fail($sformatf("%0d reference beats never taken", answer_beats.size()));
     if (ring_words.size() > 0)
       fail("ring words never sent");
+    if (param_words_judged == 0)
+      fail("no parameter word was judged by the acceptance rule");
 
-    $display("test %s: %0d pictures, %0d reference requests, %0d ring words checked, %0d cycles, %0d errors",
-             test_name, pictures_done, requests_taken, ring_words_checked, cycle, errors);
+    $display("test %s: %0d pictures, %0d reference requests, %0d ring words checked, %0d parameter words judged, %0d cycles, %0d errors",
+             test_name, pictures_done, requests_taken, ring_words_checked, param_words_judged, cycle, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
