@@ -151,7 +151,36 @@ eco-outline-shapes: $(ECO_DEF) $(ECO_GDS) eco-abstract
 eco-layout-nets: $(ECO_SUMS)/15_patch.out
 	$(call run_check,nets of the ECO layout,$(call LAYOUT_NETS,$(ECO_FINAL),$(ECO_TESTS)),$(ECO_TESTS)/layout_nets.log,layout_nets)
 
-eco-tests: eco-scan-shift eco-xcheck eco-outline-shapes eco-layout-nets
+# Clock gate coverage over every run of the ECO's design file, on the changed RTL and bench, against the
+# gate count of the changed RTL. The bench sources are written by the rule of the design file without being
+# its targets, so the design file stands for them.
+.PHONY: eco-gate-duty eco-internal-rules eco-internal-rules-rtl eco-internal-rules-netlist
+ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+
+$(ECO_TESTS)/duty/sim: $(ECO_SRC)/design.json $(ECO_RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) tests/gate_duty.sv
+	$(call duty_build,$(@D),$(ECO_RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) $(ECO_BENCH_FILES) tests/gate_duty.sv)
+
+ECO_DUTY_CHECK = $(call duty_check,$(ECO_TESTS)/duty,$(ECO_SRC)/design.json,$(ECO_TESTS)/xcheck_rtl_gates)
+
+eco-gate-duty: $(ECO_TESTS)/duty/sim $(ECO_TESTS)/xcheck_rtl_gates
+	$(call run_check,clock gate coverage over every run of the ECO revision,$(ECO_DUTY_CHECK),$(ECO_TESTS)/gate_duty.log,gate_duty)
+
+# Internal rules on the changed RTL and its netlist, over every run of the ECO's design file with its
+# bench. The offsets run adds a ring reset in the middle of a picture.
+ECO_RULES_RTL = $(call internal_rules,four_state_run,rtl,$(ECO_TESTS)/rules_rtl,$(ECO_RTL_FILES),$(ECO_BENCH_FILES),\
+	$(call design_tests,$(ECO_SRC)/design.json))
+ECO_RULES_NETLIST = $(call internal_rules,four_state_gates,netlist,$(ECO_TESTS)/rules_netlist,$(ECO_NETLIST),\
+	$(ECO_BENCH_FILES),$(call design_tests,$(ECO_SRC)/design.json))
+
+eco-internal-rules: eco-internal-rules-rtl eco-internal-rules-netlist
+
+eco-internal-rules-rtl: $(ECO_SRC)/design.json
+	$(call run_check,internal rules on the changed RTL,$(ECO_RULES_RTL),$(ECO_TESTS)/internal_rules_rtl.log,internal_rules)
+
+eco-internal-rules-netlist: $(ECO_SRC)/design.json $(ECO_NETLIST)
+	$(call run_check,internal rules on the changed netlist,$(ECO_RULES_NETLIST),$(ECO_TESTS)/internal_rules_netlist.log,internal_rules)
+
+eco-tests: eco-scan-shift eco-xcheck eco-outline-shapes eco-layout-nets eco-gate-duty eco-internal-rules
 
 # HAND-OFF VIEWS OF THE ECO REVISION
 # The base revision's view rules and check, on the patched database and in a folder of its own.

@@ -1,23 +1,24 @@
-// Enable duty of each clock gate, bound into every gate of the design.
+// Enable of each clock gate at every clk edge out of core reset, bound into every gate of the design.
 module mbrec_gate_duty (
   input logic clk,
   input logic enable,
   input logic rst_n
 );
 
-  longint unsigned edges = 0;
   longint unsigned open_edges = 0;
+  longint unsigned closed_edges = 0;
 
   always @(posedge clk) begin
-    if (rst_n) begin
-      edges <= edges + 1;
-      if (enable)
-        open_edges <= open_edges + 1;
+    if ($sampled(rst_n) === 1'b1) begin
+      if ($sampled(enable) === 1'b1)
+        open_edges++;
+      else if ($sampled(enable) === 1'b0)
+        closed_edges++;
     end
   end
 
   final
-    $display("DUTY %m %0d %0d %0.4f", edges, open_edges, edges == 0 ? 0.0 : real'(open_edges) / real'(edges));
+    $display("GATE %m %0d %0d", open_edges, closed_edges);
 
 endmodule
 

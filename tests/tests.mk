@@ -1,7 +1,8 @@
 # OWN CHECKS
 # Each prints FIGURE and CHECK lines and fails unless its log holds a PASS line from a clean exit.
-.PHONY: tests turnaround xcheck xcheck-rtl xcheck-netlist scan-shift outline-shapes layout-nets gate-duty
-tests: turnaround xcheck scan-shift outline-shapes layout-nets check-final
+.PHONY: tests turnaround xcheck xcheck-rtl xcheck-netlist scan-shift outline-shapes layout-nets gate-duty \
+	internal-rules internal-rules-rtl internal-rules-netlist
+tests: turnaround xcheck scan-shift outline-shapes layout-nets gate-duty internal-rules check-final
 
 TESTS := $(BUILD)/tests
 TEST_SECONDS := 300
@@ -101,7 +102,7 @@ SCAN_NETLIST := $(TESTS)/$(TOP)_scan.v
 SCAN_CHAINS := 9
 SCAN_CELLS := sg13g2_sdf
 
-$(SCAN_NETLIST): $(SUMS)/8_detail_place.out scripts/write_netlist.tcl
+$(SCAN_NETLIST): $(SUMS)/14_eco.out scripts/write_netlist.tcl
 	@mkdir -p $(@D) $(LOGS)
 	@STAGE_IN=$(SCAN_DB) NETLIST_OUT=$@ $(PNR_RUN) scripts/write_netlist.tcl > $(LOGS)/write_netlist.log 2>&1 \
 		|| { tail -20 $(LOGS)/write_netlist.log; echo "CHECK scan_shift FAIL (no netlist)"; exit 1; }
@@ -149,20 +150,70 @@ LAYOUT_NETS = STAGE_IN=$(1) CHECK_DIR=$(2) $(PNR_RUN) scripts/check_layout_nets.
 layout-nets: $(SUMS)/14_eco.out
 	$(call run_check,nets of the final layout,$(call LAYOUT_NETS,$(BUILD)/14_eco.odb,$(TESTS)),$(TESTS)/layout_nets.log,layout_nets)
 
-# CLOCK GATE DUTY
-# The workload run with a counter bound into every clock gate. Not a check: it fails only when the bench
-# does or when no gate reports.
+# RUNS OF A DESIGN FILE
+# Its plusargs entries, and the test that each one names. Both read the file when a recipe is expanded, so
+# the ECO revision's file is written first. An entry other than +test=NAME leaves the test list empty, and
+# a check given no run fails.
+design_plusargs = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1))
+design_tests = $(shell python3 -c 'import json, re, sys; \
+	print(" ".join(re.fullmatch(r"\+test=(\w+)", entry)[1] for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1))
+
+# CLOCK GATE COVERAGE
+# Every run of the design file with a counter bound into every clock gate. Each gate's enable must be seen
+# at 1 and at 0 at a clk edge out of core reset over all runs together, every run must pass, and each must
+# report as many gates as the reset check counts in the RTL. The ECO revision has its own rules with
+# these calls.
 DUTY_SOURCES := $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) $(BENCH_FILES) tests/gate_duty.sv
-DUTY_LOG := $(TESTS)/gate_duty.log
+
+# Arguments: folder, sources.
+define duty_build
+	@mkdir -p $(1)
+	@timeout $(TEST_SECONDS) $(call two_state_build,$(1),mbrec_tb,$(2),$(MODEL_DEFINES)) \
+		> $(1)_build.log 2>&1 || { tail -20 $(1)_build.log; echo "CHECK gate_duty FAIL (build)"; exit 1; }
+endef
+
+# Runs are numbered in the order of the design file, and each log ends with the run's exit status.
+# Arguments: folder, design file, gate count file.
+duty_check = rm -f $(1)/run_*.log; run=0; \
+	for arguments in $(call design_plusargs,$(2)); do \
+		run=$$((run + 1)); \
+		$(call two_state_run,$(1),,,,$$arguments +period_ns=$(CORE_PERIOD_NS)) > $(1)/run_$$run.log 2>&1; \
+		echo "exit $$?" >> $(1)/run_$$run.log; \
+	done; \
+	tclsh tests/gate_duty.tcl $(2) $(3) $(1)/run_*.log
 
 $(TESTS)/duty/sim: $(DUTY_SOURCES)
-	@mkdir -p $(@D)
-	@$(call two_state_build,$(@D),mbrec_tb,$(DUTY_SOURCES),$(MODEL_DEFINES)) > $(TESTS)/duty_build.log 2>&1 \
-		|| { tail -20 $(TESTS)/duty_build.log; exit 1; }
+	$(call duty_build,$(@D),$(DUTY_SOURCES))
 
-gate-duty: $(TESTS)/duty/sim
-	@timeout $(TEST_SECONDS) $(call two_state_run,$(TESTS)/duty,,,,+test=workload +period_ns=$(CORE_PERIOD_NS)) > $(DUTY_LOG) 2>&1
-	@grep -q '^BENCH PASS' $(DUTY_LOG) && grep -q '^DUTY ' $(DUTY_LOG) || { echo "gate duty: no clean workload run, see $(DUTY_LOG)"; exit 1; }
-	@grep '^DUTY ' $(DUTY_LOG)
-	@awk '/^DUTY / { split($$2, path, "."); gates[path[3]]++; duty[path[3]] += $$5 } \
-		END { for (unit in gates) printf "UNIT %s %d gates, mean duty %.4f\n", unit, gates[unit], duty[unit] / gates[unit] }' $(DUTY_LOG)
+DUTY_CHECK = $(call duty_check,$(TESTS)/duty,design.json,$(TESTS)/xcheck_rtl_gates)
+
+gate-duty: $(TESTS)/duty/sim $(TESTS)/xcheck_rtl_gates
+	$(call run_check,clock gate coverage over every run,$(DUTY_CHECK),$(TESTS)/gate_duty.log,gate_duty)
+
+# INTERNAL RULES
+# Line words and the ring reset release, watched inside the design on the kit's SRAM model and mux cell,
+# so the RTL and the flat netlist are judged alike. Every run of the design file runs in both views, each
+# with a log of its own that ends with its exit status, and the merge wants every run passed.
+
+# Arguments: simulator call (four_state_run or four_state_gates), view, folder, design sources, bench
+# sources, runs. The subshell keeps each run's change of folder to itself.
+internal_rules = rm -f $(3)/*.log; mkdir -p $(3); \
+	for run in $(6); do \
+		( $(call $(1),$(3)/$$run,internal_rules_tb,$(4) $(SRAM_MODELS) $(CELL_MODELS) $(5) tests/internal_rules_tb.sv,\
+			$(MODEL_DEFINES),+test=$$run +period_ns=$(CORE_PERIOD_NS)) ) > $(3)/$$run.log 2>&1; \
+		echo "exit $$?" >> $(3)/$$run.log; \
+	done; \
+	tclsh tests/internal_rules.tcl $(2) $(3) $(6)
+
+RULES_RTL = $(call internal_rules,four_state_run,rtl,$(TESTS)/rules_rtl,$(RTL_FILES),$(BENCH_FILES),\
+	$(call design_tests,design.json))
+RULES_NETLIST = $(call internal_rules,four_state_gates,netlist,$(TESTS)/rules_netlist,$(NETLIST),$(BENCH_FILES),\
+	$(call design_tests,design.json))
+
+internal-rules: internal-rules-rtl internal-rules-netlist
+
+internal-rules-rtl:
+	$(call run_check,internal rules on the RTL,$(RULES_RTL),$(TESTS)/internal_rules_rtl.log,internal_rules)
+
+internal-rules-netlist: $(SUMS)/synth.out
+	$(call run_check,internal rules on the synthesized netlist,$(RULES_NETLIST),$(TESTS)/internal_rules_netlist.log,internal_rules)

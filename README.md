@@ -162,9 +162,10 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow up to that stage; each stage keeps its database in `build/mbrec` |
-| `make tests` | own checks: intra turnaround, four-state reset with every clock gate watched, scan shift through every chain and one capture, every shape inside the outline, every driven net loaded, routed and annotated, the floorplan check on the routed layout |
+| `make tests` | own checks: intra turnaround, four-state reset with every clock gate watched, scan shift through every chain and one capture, every shape inside the outline, every driven net loaded, routed and annotated, clock gate coverage, internal rules, the floorplan check on the routed layout |
 | `make check-floorplan`, `check-tree`, `check-final` | the floorplan and scan check on the placed layout, after the clock tree and on the routed layout |
-| `make gate-duty` | the share of cycles in which each clock gate's enable is high in the workload run |
+| `make gate-duty` | clock gate coverage: every bench run, each gate's enable seen at 1 and at 0 after reset, and each gate's share of open cycles |
+| `make internal-rules` | line words written as often as the schedule states, and the ring reset's release on `clk`, watched inside the RTL and the synthesized netlist in every bench run |
 | `make views` | the base revision's hand-off package in `build/mbrec/views`, read back file by file (`RUN=` names the run in its manifest) |
 | `make check-views` | the read-back alone, on a package as it stands |
 | `make eco`, `eco-equiv`, `eco-tests`, `eco-views` | the ECO revision: patch of the routed base database to GDS, its equivalence proof against the changed RTL, own checks, hand-off package (all in `build/mbrec/eco`) |
@@ -211,7 +212,7 @@ Needed on the machine:
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | own checks: the testbenches of the intra turnaround, four-state reset and scan shift, and their notes (the outline and net checks are scripts in `scripts/`) |
+| `tests/` | own checks: the testbenches of the intra turnaround, four-state reset, scan shift, clock gate coverage and internal rules, and their notes (the outline and net checks are scripts in `scripts/`) |
 | `constraints/` | SDC for modes `func` and `scan` |
 | `flow/` | layout stages and settings, the frozen outline, the ECO stage, hand-off views |
 | `eco/` | the ECO revision's RTL and bench patches and its make rules |
