@@ -10,12 +10,15 @@ so its abstract can replace the base one without a change at the top. These
 notes list what the chip must provide and what it must know about the block.
 The ports and their behaviour are specified in *mbrec port interface*.
 
-Every figure below comes from run r11, the run of release 1.1, and holds for
-both revisions unless a revision is named. Release 1.1 gates the clocks of
-the register banks that release 1.0.2 held through multiplexers. Its ports,
-pins, outline, grid and cycle behaviour are those of release 1.0.2, so the
-new abstract replaces the old one without a change at the top, but the
-timing views, the clock figures and the power below are new.
+Every figure below comes from run r12, the run of release 1.1.1, and holds
+for both revisions unless a revision or another run is named. Release 1.1
+gated the clocks of the register banks that release 1.0.2 held through
+multiplexers. In the layout, release 1.1.1 changes only the router's timing
+repair, which now keeps the synthesized logic and only sizes and buffers
+cells. Its ports, pins, outline, grid and cycle behaviour are those of
+release 1.1, so the new abstract replaces the old one without a change at
+the top, but the timing views, the clock figures and the power below are
+new.
 
 Package
 =======
@@ -85,8 +88,8 @@ Revisions
      - 1,441 flops (chain 4: 1,440), 125 flops
      - unchanged
    * - Cells
-     - 72,149
-     - 72,345 (220 added, 24 removed, none moved)
+     - 72,255
+     - 72,430 (199 added, 24 removed, none moved)
 
 In the ECO revision the ten offset flops follow ``u_threshold.index_valid``
 in chain 0, and the flop that followed it comes after them. Every cell of either revision drives a load, and every driven net has
@@ -99,14 +102,14 @@ Physical
   pinned on Metal4 along the north edge and on Metal3 along the north part of
   the west edge. TopMetal2 is left to the chip.
 * VDD and VSS are pinned on the block's TopMetal1 stripes, which the chip
-  joins from TopMetal2. The static drop inside the block was 0.09% on VDD and
-  0.08% on VSS at the workload's power (59.098 mW, typical corner), with
-  every stripe fed along its whole length, so almost all of the 3% budget is
-  left to the chip's grid. The chip's own drop adds to these. If the chip
-  strapped the stripes only at the block's north and south edges, the
-  busiest VDD stripe would add about 0.6% by a hand estimate made on
-  release 1.0.2 (3.95 mA at 85.7 mW), which is an upper bound now that the
-  block draws less. Straps every 200 um add under 0.01%.
+  joins from TopMetal2. In run r11 the static drop inside the block was
+  0.09% on VDD and 0.08% on VSS at the workload's power (59.098 mW, typical
+  corner), with every stripe fed along its whole length, so almost all of
+  the 3% budget is left to the chip's grid. The chip's own drop adds to
+  these. If the chip strapped the stripes only at the block's north and
+  south edges, the busiest VDD stripe would add about 0.6% by a hand
+  estimate made on release 1.0.2 (3.95 mA at 85.7 mW), which is an upper
+  bound now that the block draws less. Straps every 200 um add under 0.01%.
 * Every shape of the block lies inside its outline, in the GDS, the DEF and
   the abstract (``make tests`` checks all three). Only the TopMetal1 supply
   stripes and the signal pins reach the edge. The core stands one row
@@ -114,11 +117,12 @@ Physical
   west and east edges, so the nearest grid shapes, the TopMetal1 pads of the
   edge rows' via stacks, keep 3.15 um from the north and south edges, and the
   rails and macros 7.2 um from the west and east edges. Signal wires keep
-  4.9 um from the south edge and 8.6 um from the east edge. They come up to
-  0.4 um of the north edge and of the west edge beside the north band, where
-  the pins are, and keep off the west edge beside the macros. The abstract blocks the whole outline on Metal1 to Metal5,
-  so the chip may route and fill up to the outline on those layers, and on
-  TopMetal1 and TopMetal2 up to its own spacing from the stripes.
+  5.3 um from the south edge and 7.5 um from the east edge. They come up to
+  0.3 um of the north edge and of the west edge beside the north band, where
+  the pins are, and keep 9.0 um off the west edge beside the macros. The
+  abstract blocks the whole outline on Metal1 to Metal5, so the chip may
+  route and fill up to the outline on those layers, and on TopMetal1 and
+  TopMetal2 up to its own spacing from the stripes.
 * Against release 1.0, the outline and the north pins are unchanged. The 90
   west pins moved north by 0.42 to 3.36 um, and the TopMetal1 stripes moved
   7.2 um east, because both are placed from the core and the macros, which
@@ -135,15 +139,17 @@ Timing
   leaves out exceptions with ``-to``. The chip must keep its own bound on
   those two clocks.
 * Insertion delay of ``clk`` from the port to the register clock pins is
-  2.485 ns mean and 2.749 ns maximum at the slow corner, and 1.063 ns mean and
-  1.212 ns maximum at the fast one, with 0.399 and 0.219 ns of skew. That is
-  about 0.5 ns (slow) and 0.2 ns (fast) later than in release 1.0.2
+  2.489 ns mean and 2.692 ns maximum at the slow corner, and 1.028 ns mean and
+  1.081 ns maximum at the fast one, with 0.315 and 0.101 ns of skew. That is
+  about 0.5 ns (slow) and 0.16 ns (fast) later than in release 1.0.2
   (1.991 and 0.870 ns mean), because the clock gates add a level to the
-  tree. A chip that balances its own registers against the block's must
-  take the new figures. The macros are clocked 0.43 to 0.66 ns ahead of the
-  registers at the slow corner. ``ring_clk`` has 0.452 ns at slow and
-  0.198 ns at fast, with under 0.01 ns of skew. The port budgets count from
-  the mean arrival at the registers.
+  tree. Release 1.1 had 2.485 and 1.063 ns mean with 0.399 and 0.219 ns of
+  skew. The tree was built again on the new placement, so a chip that
+  balances its own registers against the block's must take the new figures.
+  The macros are clocked 0.41 to 0.59 ns ahead of the registers at the slow
+  corner. ``ring_clk`` has 0.478 ns at slow and 0.203 ns at fast, with under
+  0.01 ns of skew. The port budgets count from the mean arrival at the
+  registers.
 * Every input was closed as driven by ``sg13g2_buf_4`` and every output
   loaded with 20 fF.
 
@@ -156,28 +162,37 @@ Power and clock gating
    * - Group
      - Release 1.0.2 (r09)
      - Release 1.1 (r11)
+     - Release 1.1.1 (r12)
    * - Clock tree with its gates
      - 24.078
      - 19.770
+     - 20.637
    * - Flops
      - 45.648
      - 24.477
+     - 24.499
    * - Other logic
      - 5.950
      - 4.872
+     - 5.004
    * - Macros
      - 9.981
      - 9.979
+     - 9.982
    * - Total, base revision
      - 85.658
      - 59.098
+     - 60.121
    * - Total, ECO revision
      - 85.741
      - 59.200
+     - 60.228
 
 The activity comes from the testbench's sustained workload run without cell
 delays, so glitch power is left out. Leakage is under 0.02 mW at the typical
-corner.
+corner. Release 1.1.1 draws 1.0 mW more than release 1.1, most of it in the
+clock tree, which the tree builder made again on the new placement with
+4,978 buffers and inverters against 4,805.
 
 * 821 clock gates (``sg13g2_slgcp_1``) hold 8,101 of the 11,651 flops of
   ``clk``. They are written in the RTL, one gate for at most 8 flops, and

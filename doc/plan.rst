@@ -456,6 +456,15 @@ counts, macros, pins, outline, power grid and ECO provisions are those of
 release 1.0.2. Run r11 signed off release 1.1 at 59.098 mW, 31% under
 release 1.0.2.
 
+Release 1.1.1 changes no function, port, cycle count, RTL, outline, grid or
+ECO provision. The layout's timing repair keeps the synthesized logic and
+only sizes and buffers, because the cones that it rebuilt were what left
+most compare points of the sign-off RTL comparison to random runs. The
+interface now states when ``param_ready`` rises, the schedule how often each
+line word is written, and the reset notes when the core half of the ring
+handshakes leaves reset. The testbench checks the first in every run, and an
+own check watches the other two inside the design (run r12).
+
 The reset synchronizers are bypassed by the static ``scan_mode``, which the
 tester holds high through shift and capture, so flop resets come straight
 from the ports for the whole test. A bypass on ``scan_en`` would switch at the capture edge
