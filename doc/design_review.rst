@@ -486,3 +486,47 @@ that of release 1.0.2, locked for this release.
        sign-off
      - no gate within 60 um of the fence, 70 free pins on 20 ungated leaves;
        ``offsets`` passed and the ECO revision signed off
+
+Coverage on release 1.1.1
+=========================
+
+Run r12, the release run of 1.1.1, ran again every test and check that the
+table above names for DR-1 to DR-24, all but the trials of r07, and each
+passed. DR-18 stays open. Two figures changed: the overflow of DR-19 is now
+55 tracks on 52 edges at global route, and DR-24's free pins near the fence
+are 35 on 16 ungated leaves, against the 12 that the ECO needs. The five
+new cases are covered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Id
+     - Test or run
+     - Result in r12
+   * - DR-25
+     - the ECO revision's bench on its patched sources, in ``make ci`` and in
+       the ECO's sign-off
+     - 12 runs, bench passed in both; the base keeps 11 runs
+   * - DR-26
+     - the mutant check of both revisions with the ``param_ready``
+       acceptance check in every run; ``make internal-rules`` and
+       ``make eco-internal-rules``
+     - the queue room mutant caught in both draws; the row-5 send and link
+       reset synchronizer mutants failed the own check in the RTL and the
+       netlist of a scratch copy and stay listed as sign-off survivors
+   * - DR-27
+     - ``make eco`` and the frozen check of the ECO configuration on the
+       rebuilt base, before and in the whole sign-off
+     - anchor found by register name; frozen check passed with 199 cells
+       added, none moved, and the renewed exceptions
+   * - DR-28
+     - the attempts table of the r12 run record; the rtl and slack checks
+       of both revisions
+     - no synthesis setting was better on points, cells and setup together;
+       111 and 112 points remain, listed in ``signoff/pending``
+   * - DR-29
+     - ``make gate-duty`` and ``make eco-gate-duty``, in ``make tests`` and
+       ``make eco-tests``
+     - failed once on an enable tied to 1 (804 of 821); 821 of 821 gates
+       seen at both values in both revisions in ``make signoff``

@@ -101,7 +101,7 @@ index de56ff2..b6e6051 100644
  
  The mutant check passes (28 of 30 caught overall, 18 of 20 in control
 -logic). Each survivor of the first two draws was traced at the ports, and
-+logic). The ECO revision's draw of r12 catches 27 of 30 and 18 of 20, keeps the line write mutant below as a survivor,
++logic). The ECO revision's draw of r12 catches 27 of 30 and 18 of 20, with the same survivors as the base,
 +and caught both mutants in the offset registers of ``mbrec_dbk_threshold``. Each survivor of the first two draws was traced at the ports, and
  none changes a port transfer under stimulus that the interface allows:
  

@@ -146,3 +146,13 @@ Runs
      - 0 router violations, 0 DRC markers
      - 1.305, 1.307
      - 72,149, 72,345
+   * - r12 (release 1.1.1, both revisions)
+     - 21ebcf7
+     - GDS, whole sign-off and release bars
+     - +0.220, +0.185 (sign-off)
+     - 0
+     - +0.040, +0.040 (sign-off)
+     - 55 tracks on 52 edges (global route)
+     - 0 router violations, 0 DRC markers
+     - 1.312, 1.315
+     - 72,255, 72,430
