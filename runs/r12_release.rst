@@ -374,6 +374,28 @@ unchanged before and after them.
    SIGNOFF PASS mbrec_eco: 31 passed; not applicable: rebuilt, levels, faults
    release: every run passed (signoff-run eco-signoff-run)
 
+Packages
+========
+
+The hand-off packages of both revisions were written from r12's databases at
+commit bda19b3 on the same checkout (``make views RUN=r12`` and ``make
+eco-views RUN=r12``), about 2 minutes each with their read-back. Only the
+record, the documents, the open items and the testbench notes had changed
+since 21ebcf7, no stage was run again, and the checksums of every database,
+netlist, DEF and GDS were still those taken after the build. Each package
+holds 20 files and its manifest (about 705 MB).
+
+.. code-block:: text
+
+   # mbrec hand-off views, base revision
+   # run r12
+   # commit bda19b38d9d308b60693de2eccd1b78a3422bc88
+   FIGURE view_clk_latency_slow_ns 2.489
+   FIGURE view_clk_skew_slow_ns 0.315
+   FIGURE view_layout_unloaded_nets 0
+   FIGURE view_spef_slow_unannotated_drivers 0
+   CHECK view_package PASS
+
 Not run or not checked
 ======================
 
