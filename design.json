@@ -4,6 +4,7 @@
     "rtl/mbrec_pkg.sv",
     "rtl/mbrec.sv",
     "rtl/mbrec_clock_gate.sv",
+    "rtl/mbrec_clocked_reset_sync.sv",
     "rtl/mbrec_dbk.sv",
     "rtl/mbrec_dbk_filter.sv",
     "rtl/mbrec_dbk_job.sv",

@@ -1,8 +1,6 @@
-diff --git a/rtl/mbrec.sv b/rtl/mbrec.sv
-index 641e14d..9107282 100644
 --- a/rtl/mbrec.sv
 +++ b/rtl/mbrec.sv
-@@ -111,6 +111,9 @@ module mbrec #(
+@@ -111,6 +111,9 @@
    logic       pic_start;
    logic [17:0] pic_beats;
    logic       pic_done;
@@ -12,7 +10,7 @@ index 641e14d..9107282 100644
  
    mbrec_seq u_seq (
      .clk              (clk),
-@@ -133,6 +136,9 @@ module mbrec #(
+@@ -134,6 +137,9 @@
      .pic_start        (pic_start),
      .pic_beats        (pic_beats),
      .pic_done         (pic_done),
@@ -22,7 +20,7 @@ index 641e14d..9107282 100644
      .cfg_valid        (cfg_valid),
      .cfg_enable       (cfg_enable),
      .cfg_deblock_off  (cfg_deblock_off),
-@@ -381,6 +387,9 @@ module mbrec #(
+@@ -383,6 +389,9 @@
    mbrec_dbk_threshold u_threshold (
      .clk           (clk),
      .rst_n         (core_rst_n),
@@ -32,8 +30,6 @@ index 641e14d..9107282 100644
      .thr_valid     (thr_valid),
      .thr_qp_p      (thr_qp_p),
      .thr_qp_q      (thr_qp_q),
-diff --git a/rtl/mbrec_dbk_threshold.sv b/rtl/mbrec_dbk_threshold.sv
-index fb6ae98..ac71846 100644
 --- a/rtl/mbrec_dbk_threshold.sv
 +++ b/rtl/mbrec_dbk_threshold.sv
 @@ -2,6 +2,9 @@
@@ -46,8 +42,8 @@ index fb6ae98..ac71846 100644
    input  logic       thr_valid,
    input  logic [5:0] thr_qp_p,
    input  logic [5:0] thr_qp_q,
-@@ -33,22 +36,57 @@ module mbrec_dbk_threshold (
-      4,  4,  4,  5,  5,  5,  6,  6,  6,  7,  7,  7,  8,  8,  9,  9
+@@ -33,22 +36,57 @@
+      5,  5,  5,  6,  6,  6,  7,  7,  7,  7,  8,  8,  8,  9,  9,  9
    };
  
 +  // PICTURE OFFSETS
@@ -114,11 +110,9 @@ index fb6ae98..ac71846 100644
      end
    end
  
-diff --git a/rtl/mbrec_seq.sv b/rtl/mbrec_seq.sv
-index 961ad5f..12b1f68 100644
 --- a/rtl/mbrec_seq.sv
 +++ b/rtl/mbrec_seq.sv
-@@ -28,6 +28,9 @@ module mbrec_seq
+@@ -29,6 +29,9 @@
    output logic        pic_start,
    output logic [17:0] pic_beats,
    input  logic        pic_done,
@@ -128,7 +122,7 @@ index 961ad5f..12b1f68 100644
  
    // CONFIGURATION AND STATUS
    input  logic        cfg_valid,
-@@ -304,6 +307,14 @@ module mbrec_seq
+@@ -427,6 +430,14 @@
  
    assign stat_busy = pic_open;
  

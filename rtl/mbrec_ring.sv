@@ -33,9 +33,10 @@ module mbrec_ring #(
   localparam logic [15:0] NODE_ID = 16'h4D52;
 
   // RESETS
-  // Both halves of each handshake sit on the ring reset, the core half
-  // released on clk. A core reset then never leaves the two toggles out of
-  // step, and it only clears the core's copy and asks for a fresh one.
+  // Both halves of each handshake sit on the ring reset, so a core reset never
+  // leaves the two toggles out of step. The core half enters and leaves that
+  // reset at clk edges. Its two toggles then clear together, and the core's
+  // copy registers see cfg_arrive as an ordinary timed path.
   logic node_rst_n;
   logic link_rst_n;
 
@@ -46,7 +47,7 @@ module mbrec_ring #(
     .rst_n_out (node_rst_n)
   );
 
-  mbrec_reset_sync u_link_reset_sync (
+  mbrec_clocked_reset_sync u_link_reset_sync (
     .clk       (clk),
     .rst_n     (ring_rst_n),
     .scan_mode (scan_mode),
@@ -299,9 +300,18 @@ module mbrec_ring #(
   end
 
   // STATUS SEND, CORE SIDE
+  // A core reset clears the status registers asynchronously, so a copy taken
+  // at the edge where it asserts can mix old and cleared bits. A copy taken
+  // at edge n is therefore sent at edge n+3, and only if core_running was the
+  // same at edges n-1 and n+1. Otherwise it is taken again. running_delay[0]
+  // can go metastable at that edge and feeds only running_delay[1].
   logic [9:0] stat_now;
   logic       stat_ack_synced;
-  logic       stat_send;
+  logic       stat_take;
+  logic [2:0] stat_taken;      // a copy taken one to three edges back
+  logic       stat_unsent;
+  logic       stat_settled;
+  logic [3:0] running_delay;   // core_running one to four edges back
 
   mbrec_sync #(.WIDTH(1)) u_stat_ack_sync (
     .clk   (clk),
@@ -310,15 +320,32 @@ module mbrec_ring #(
     .q     (stat_ack_synced)
   );
 
-  assign stat_now  = {stat_pic_count, stat_param_error, stat_busy};
-  assign stat_send = (stat_req == stat_ack_synced) && (stat_now != stat_copy);
+  assign stat_now     = {stat_pic_count, stat_param_error, stat_busy};
+  assign stat_take    = (stat_req == stat_ack_synced) && (stat_taken == 3'b000) && (stat_unsent || (stat_now != stat_copy));
+  assign stat_settled = running_delay[3] == running_delay[1];
 
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
-      stat_req  <= 1'b0;
+      running_delay <= 4'b0000;
+      stat_taken    <= 3'b000;
+      stat_unsent   <= 1'b0;
+      stat_req      <= 1'b0;
+    end else begin
+      running_delay <= {running_delay[2:0], core_running};
+      stat_taken    <= {stat_taken[1:0], stat_take};
+      if (stat_taken[2]) begin
+        stat_unsent <= !stat_settled;
+      end
+      if (stat_taken[2] && stat_settled) begin
+        stat_req <= ~stat_req;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       stat_copy <= 10'd0;
-    end else if (stat_send) begin
-      stat_req  <= ~stat_req;
+    end else if (stat_take) begin
       stat_copy <= stat_now;
     end
   end

@@ -171,9 +171,11 @@ module mbrec_seq
   // PORT
   // A PIC word is let in only once the previous picture has left the pixel
   // port and the configuration copy enables a new one.
-  logic full_next;
-  logic pic_ok_next;
-  logic pic_take;
+  logic       full_next;
+  logic       pic_ok_next;
+  logic       pic_take;
+  logic       offer_deblock_off;
+  logic [7:0] offer_pix_base;
 
   assign full_next   = (param_full && !consume) || port_take;
   assign pic_ok_next = !(pic_open && !pic_done) && cfg_valid && cfg_enable;
@@ -187,6 +189,13 @@ module mbrec_seq
       param_ready_q <= !full_next && (expect_next != EXPECT_PIC || pic_ok_next);
       param_full    <= full_next;
     end
+  end
+
+  // The copy can change at the edge between the ready decision and the
+  // transfer, so a picture takes the fields registered with that decision.
+  always_ff @(posedge clk) begin
+    offer_deblock_off <= cfg_deblock_off;
+    offer_pix_base    <= cfg_pix_base;
   end
 
   // Captured straight from the port, so its clock stays ungated.
@@ -222,7 +231,7 @@ module mbrec_seq
 
       if (pic_take) begin
         pic_open        <= 1'b1;
-        pic_deblock_off <= cfg_deblock_off;
+        pic_deblock_off <= offer_deblock_off;
       end else if (pic_done) begin
         pic_open <= 1'b0;
       end
@@ -256,7 +265,7 @@ module mbrec_seq
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .load    (pic_take),
-    .d       (cfg_pix_base),
+    .d       (offer_pix_base),
     .q       (pic_pix_base)
   );
 
