@@ -1,8 +1,8 @@
 diff --git a/design.json b/design.json
-index 6dc4a40..d921ac6 100644
+index ff95676..dd2cbc1 100644
 --- a/design.json
 +++ b/design.json
-@@ -76,7 +76,8 @@
+@@ -77,7 +77,8 @@
        "+test=shared_store",
        "+test=ring",
        "+test=edges",
@@ -13,10 +13,10 @@ index 6dc4a40..d921ac6 100644
    },
    "spec": "doc/plan.rst",
 diff --git a/tb/README.rst b/tb/README.rst
-index de56ff2..b6e6051 100644
+index af30157..058e401 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -20,12 +20,30 @@ design once, as ``dut``, with default parameters.
+@@ -20,12 +20,31 @@ design once, as ``dut``, with default parameters.
    the runs.
  
  Stimulus comes from a small xorshift generator seeded per run, not from
@@ -41,9 +41,10 @@ index de56ff2..b6e6051 100644
 +* index_a = clip3(0, 63, QP + alpha_offset), which selects alpha and C
 +* index_b = clip3(0, 63, QP + beta_offset), which selects beta
 +
-+Every run draws both offsets at random for each picture, so every run depends
-+on them. The reset value of 0 never reaches a pixel, because every picture
-+starts with its own ``PIC`` word, so no run can check it.
++Every run draws both offsets at random for each picture but the still
++pictures, whose offsets are 0, so every run depends on them. The reset value
++of 0 never reaches a pixel, because every picture starts with its own ``PIC``
++word, so no run can check it.
 +
 +For each filtered line the model also works out what four faulty rules would
 +give: no offsets, the two offsets exchanged, C taken from index_b, and indexes
@@ -53,7 +54,7 @@ index de56ff2..b6e6051 100644
  
  What every run checks
  =====================
-@@ -167,8 +185,18 @@ must fail. It is not in the sign-off list.
+@@ -182,8 +201,18 @@ must fail. It is not in the sign-off list.
       - 120x2 workload picture
       - the full above-row and line-buffer width
       - 71,800
@@ -68,15 +69,15 @@ index de56ff2..b6e6051 100644
 +       clips and the lines that each faulty rule would change
 +     - 19,800
  
--All eleven runs take about 5 seconds in Verilator on the RTL.
-+All twelve runs take about 5 seconds in Verilator on the RTL.
+-All eleven runs take about 7 seconds in Verilator on the RTL.
++All twelve runs take about 8 seconds in Verilator on the RTL.
  
- Some of the checks were run once against a fault to show that they fail:
- 
-@@ -211,6 +239,22 @@ Some of the checks were run once against a fault to show that they fail:
-        word that completes its macroblock was taken``, where the word waited
-        on a full command queue (``workload``) or on the picture hold.
-        ``bipred8`` has no such word, and the two in ``shared_store`` passed
+ The last part of ``ring`` offers a ``PIC`` word as a configuration copy
+ arrives in the core. Each pass starts with ``CTRL`` = 1, base A in the core
+@@ -254,6 +283,22 @@ Some of the checks were run once against a fault to show that they fail:
+        as it stands at the edge that takes the ``PIC`` word
+      - ``BENCH FAIL``, one error, the pass with n = 12: ``came out
+        undeblocked at base 6c``, where base 6c and deblocking are due
 +   * - ``offsets``
 +     - RTL of the base revision, which ignores the offsets
 +     - ``BENCH FAIL`` in the second picture (QP around 58, offsets 15 and
@@ -96,7 +97,7 @@ index de56ff2..b6e6051 100644
  
  Running the bench alone
  =======================
-@@ -237,7 +281,8 @@ Surviving mutants
+@@ -280,7 +325,8 @@ Surviving mutants
  =================
  
  The mutant check passes (28 of 30 caught overall, 18 of 20 in control
@@ -107,7 +108,7 @@ index de56ff2..b6e6051 100644
  
  .. list-table::
 diff --git a/tb/mbrec_model_pkg.sv b/tb/mbrec_model_pkg.sv
-index eb08fce..dbde004 100644
+index 56a4053..3ecb7fc 100644
 --- a/tb/mbrec_model_pkg.sv
 +++ b/tb/mbrec_model_pkg.sv
 @@ -62,9 +62,37 @@ package mbrec_model_pkg;
@@ -145,10 +146,10 @@ index eb08fce..dbde004 100644
 +    int clip;
 +  } threshold_t;
 +
-   // ARITHMETIC AND ADDRESSES
-   function automatic int clip3(int low, int high, int value);
-     if (value < low) return low;
-@@ -146,6 +174,8 @@ package mbrec_model_pkg;
+   // REFERENCE PICTURES
+   // Each picture names the pattern that the arbiter answers its requests from.
+   typedef enum int {
+@@ -154,6 +182,8 @@ package mbrec_model_pkg;
      // CURRENT PICTURE
      int pic_w;                                  // in macroblocks
      int pic_h;
@@ -157,7 +158,7 @@ index eb08fce..dbde004 100644
      byte unsigned rec_y [];
      byte unsigned rec_cb [];
      byte unsigned rec_cr [];
-@@ -453,12 +483,53 @@ package mbrec_model_pkg;
+@@ -472,12 +502,53 @@ package mbrec_model_pkg;
          event_count[COUNT_CHROMA_TOP_AP_FALSE]++;
      endfunction
  
@@ -213,7 +214,7 @@ index eb08fce..dbde004 100644
        int alpha;
        int beta;
        int clip;
-@@ -473,10 +544,9 @@ package mbrec_model_pkg;
+@@ -492,10 +563,9 @@ package mbrec_model_pkg;
        int strong_value;
        int weak_value;
  
@@ -227,7 +228,7 @@ index eb08fce..dbde004 100644
  
        if (!(abs_int(p0 - q0) < alpha && abs_int(p1 - p0) < beta && abs_int(q1 - q0) < beta)) begin
          event_count[COUNT_LINE_SKIPPED]++;
-@@ -551,26 +621,39 @@ package mbrec_model_pkg;
+@@ -570,26 +640,39 @@ package mbrec_model_pkg;
      // Filters the line whose q0 is at (x, y); step_x, step_y point from p to q.
      function void deblock_line(int plane, int x, int y, int step_x, int step_y,
                                 int bs, int qp_edge, bit top_edge);
@@ -284,7 +285,7 @@ index eb08fce..dbde004 100644
      endfunction
  
      function int segment_bs(int mb, int offset);
-@@ -668,6 +751,8 @@ package mbrec_model_pkg;
+@@ -687,6 +770,8 @@ package mbrec_model_pkg;
        requests = {};
        pic_w = int'(words[0][27:21]);
        pic_h = int'(words[0][20:14]);
@@ -294,10 +295,10 @@ index eb08fce..dbde004 100644
        rec_y = new[256 * mb_count];
        rec_cb = new[64 * mb_count];
 diff --git a/tb/mbrec_tb.sv b/tb/mbrec_tb.sv
-index 52d0333..e8fc77b 100644
+index a931c7e..19c0b2d 100644
 --- a/tb/mbrec_tb.sv
 +++ b/tb/mbrec_tb.sv
-@@ -1131,6 +1131,55 @@ module mbrec_tb;
+@@ -1290,6 +1290,55 @@ module mbrec_tb;
      wait_idle();
    endtask
  
@@ -353,7 +354,7 @@ index 52d0333..e8fc77b 100644
    // REPORTS
    task automatic require_count(count_t which, string what);
      if (model.event_count[which] == 0)
-@@ -1160,6 +1209,16 @@ module mbrec_tb;
+@@ -1319,6 +1368,16 @@ module mbrec_tb;
               model.event_count[COUNT_LINE_SKIPPED]);
    endtask
  
@@ -370,7 +371,7 @@ index 52d0333..e8fc77b 100644
    // MAIN
    initial begin
      $timeformat(-9, 1, " ns", 12);
-@@ -1275,6 +1334,7 @@ module mbrec_tb;
+@@ -1435,6 +1494,7 @@ module mbrec_tb;
        "ring":         run_ring();
        "edges":        run_edges();
        "wide":         run_wide();
@@ -379,7 +380,7 @@ index 52d0333..e8fc77b 100644
      endcase
  
 diff --git a/tb/mbrec_tb_stimulus_pkg.sv b/tb/mbrec_tb_stimulus_pkg.sv
-index 0596db0..34ad29c 100644
+index 1963a5b..d970beb 100644
 --- a/tb/mbrec_tb_stimulus_pkg.sv
 +++ b/tb/mbrec_tb_stimulus_pkg.sv
 @@ -9,7 +9,8 @@ package mbrec_tb_stimulus_pkg;

@@ -36,9 +36,9 @@ package mbrec_model_pkg;
 
   localparam int CLIP_TABLE [64] = '{
      0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,
-     0,  0,  0,  0,  0,  0,  1,  1,  1,  1,  1,  1,  1,  1,  1,  1,
-     1,  2,  2,  2,  2,  2,  2,  2,  2,  3,  3,  3,  3,  3,  3,  3,
-     4,  4,  4,  5,  5,  5,  6,  6,  6,  7,  7,  7,  8,  8,  9,  9
+     1,  1,  1,  1,  1,  1,  1,  1,  1,  1,  1,  1,  1,  1,  2,  2,
+     2,  2,  2,  2,  2,  2,  3,  3,  3,  3,  3,  3,  3,  4,  4,  4,
+     5,  5,  5,  6,  6,  6,  7,  7,  7,  7,  8,  8,  8,  9,  9,  9
   };
 
   // EVENT COUNTERS
@@ -64,6 +64,13 @@ package mbrec_model_pkg;
     COUNT_BIPRED,
     COUNT_TOTAL
   } count_t;
+
+  // REFERENCE PICTURES
+  // Each picture names the pattern that the arbiter answers its requests from.
+  typedef enum int {
+    REFERENCE_WAVE,      // a triangle wave along x and y, with noise
+    REFERENCE_TILES      // flat 8x8 luma and 4x4 chroma tiles
+  } reference_t;
 
   // ARITHMETIC AND ADDRESSES
   function automatic int clip3(int low, int high, int value);
@@ -142,6 +149,7 @@ package mbrec_model_pkg;
 
     // REFERENCE PICTURES
     int reference_noise;                        // noise amplitude of the synthetic references
+    reference_t reference_pattern;              // of the pictures modelled next
 
     // CURRENT PICTURE
     int pic_w;                                  // in macroblocks
@@ -156,6 +164,7 @@ package mbrec_model_pkg;
 
     function new();
       reference_noise = 2;
+      reference_pattern = REFERENCE_WAVE;
       clear_counts();
     endfunction
 
@@ -169,9 +178,11 @@ package mbrec_model_pkg;
 
     // Sample of a reference picture of width by height macroblocks, with
     // coordinates outside the picture clamped to its edge.
-    function int reference_sample(int list, int plane, int x, int y, int width, int height);
+    function int reference_sample(int list, int plane, int x, int y, int width, int height,
+                                  reference_t pattern);
       int plane_w;
       int plane_h;
+      int tile;
       int phase;
       int wave;
       int noise;
@@ -181,6 +192,14 @@ package mbrec_model_pkg;
       plane_h = plane == 0 ? 16 * height : 8 * height;
       x = clip3(0, plane_w - 1, x);
       y = clip3(0, plane_h - 1, y);
+
+      // Tiles
+      // Neighbours differ by 2 across x and 3 across y, less than alpha from
+      // QP 17 up, so the bS 1 lines of a still picture are filtered.
+      if (pattern == REFERENCE_TILES) begin
+        tile = plane == 0 ? 8 : 4;
+        return 175 - 2 * ((x / tile) % 16) + 3 * ((y / tile) % 2) - 40 * plane;
+      end
 
       phase = x * (1 + list) + y * (2 - plane % 2) + 53 * plane + 97 * list;
       phase = phase % 440;
@@ -288,7 +307,7 @@ package mbrec_model_pkg;
         event_count[COUNT_WINDOW_OUTSIDE]++;
       for (int j = 0; j < size + 3; j++)
         for (int i = 0; i < size + 3; i++)
-          window[j][i] = reference_sample(list, 0, x0 + i, y0 + j, pic_w, pic_h);
+          window[j][i] = reference_sample(list, 0, x0 + i, y0 + j, pic_w, pic_h, reference_pattern);
       interpolate_luma(window, size, mvx & 3, mvy & 3, pred);
     endfunction
 
@@ -305,7 +324,7 @@ package mbrec_model_pkg;
         chroma_phase_count[mvy & 7][mvx & 7]++;
       for (int j = 0; j < size / 2 + 1; j++)
         for (int i = 0; i < size / 2 + 1; i++)
-          window[j][i] = reference_sample(list, plane, x0 + i, y0 + j, pic_w, pic_h);
+          window[j][i] = reference_sample(list, plane, x0 + i, y0 + j, pic_w, pic_h, reference_pattern);
       interpolate_chroma(window, size / 2, mvx & 7, mvy & 7, pred);
     endfunction
 

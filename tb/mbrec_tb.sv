@@ -15,6 +15,8 @@ module mbrec_tb;
   localparam logic [7:0] REG_STATUS   = 8'h03;
   localparam logic [7:0] REG_SCRATCH  = 8'h04;
 
+  localparam int         RACE_OFFSETS = 30;      // passes of the copy race, one core cycle apart
+
   // Kind of a parameter word, by its position in the stream
   typedef enum {
     KIND_PIC,
@@ -42,6 +44,10 @@ module mbrec_tb;
     bit           seen [];
     int           received;
     logic [31:0]  requests [$];
+    reference_t   reference_pattern;
+    logic [31:0]  output_addr [];        // as taken at the port, by beat index
+    logic [127:0] output_data [];
+    bit           judged_by_run;         // address and data judged by the run once the picture is out
     longint       first_word_cycle;
     longint       done_cycle;
   endclass
@@ -368,6 +374,7 @@ module mbrec_tb;
     int found;
     int width;
     int height;
+    reference_t pattern;
     longint start;
     logic [127:0] beat;
 
@@ -387,12 +394,14 @@ module mbrec_tb;
 
     width = 1;
     height = 1;
+    pattern = REFERENCE_WAVE;
     found = -1;
     if (input_picture == null)
       fail($sformatf("request %h before any picture started", request));
     else begin
       width = input_picture.width;
       height = input_picture.height;
+      pattern = input_picture.reference_pattern;
       foreach (input_picture.requests[i])
         if (found < 0 && input_picture.requests[i] == request)
           found = i;
@@ -414,7 +423,8 @@ module mbrec_tb;
       for (int part = 0; part < (size == 19 ? 2 : 1); part++) begin
         for (int i = 0; i < 16; i++) begin
           if (16 * part + i < size)
-            beat[8 * i +: 8] = 8'(model.reference_sample(list, plane, x + 16 * part + i, y + row, width, height));
+            beat[8 * i +: 8] = 8'(model.reference_sample(list, plane, x + 16 * part + i, y + row, width, height,
+                                                              pattern));
           else
             beat[8 * i +: 8] = step_random(refreq_state) & 8'hff;
         end
@@ -454,12 +464,14 @@ module mbrec_tb;
                      record.width, record.height));
       return;
     end
-    if (address !== record.addr[index])
+    if (address !== record.addr[index] && !record.judged_by_run)
       fail($sformatf("pixel address %h, expected base %h", address, record.base));
     if (record.seen[index])
       fail($sformatf("pixel address %h sent twice in picture %0d", address, record.index));
-    if (data !== record.data[index])
+    if (data !== record.data[index] && !record.judged_by_run)
       fail($sformatf("pixel beat at %h is %h, model %h", address, data, record.data[index]));
+    record.output_addr[index] = address;
+    record.output_data[index] = data;
     record.seen[index] = 1'b1;
     record.received++;
     if (record.received == record.addr.size()) begin
@@ -478,6 +490,10 @@ module mbrec_tb;
   // a rising edge.
   always @(negedge clk)
     cycle = cycle + 1;
+
+  realtime clk_rise_time;
+  always @(posedge clk)
+    clk_rise_time = $realtime;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -524,6 +540,7 @@ module mbrec_tb;
   bit          ring_expect_status [$];
   logic [15:0] status_seen [$];
   int          ring_words_checked;
+  realtime     ring_phase;               // of a ring_clk fall after a clk rise, for wait_ring_phase
 
   function automatic logic [15:0] ring_register(logic [7:0] register);
     case (register)
@@ -618,6 +635,24 @@ module mbrec_tb;
     repeat (count) @(negedge ring_clk);
   endtask
 
+  // Waits for a ring_clk fall within a sixteenth of the clk period of the
+  // phase that the first call met, so that a ring word and a count of clk
+  // cycles from it keep their phase from call to call.
+  task automatic wait_ring_phase();
+    realtime distance;
+    for (int tries = 0; tries < 100; tries++) begin
+      @(negedge ring_clk);
+      if (ring_phase < 0.0)
+        ring_phase = $realtime - clk_rise_time;
+      distance = $realtime - clk_rise_time - ring_phase;
+      if (distance < 0.0)
+        distance = -distance;
+      if (distance < period_ns / 32.0 || period_ns - distance < period_ns / 32.0)
+        return;
+    end
+    fail("no ring_clk fall in 100 cycles at the phase of the first");
+  endtask
+
   // Waits until every queued ring word has left and its answer returned,
   // then long enough for a configuration copy to reach the core.
   task automatic ring_settle();
@@ -636,20 +671,31 @@ module mbrec_tb;
 
   // STIMULUS
   task automatic send_picture(int width, int height, mix_t mix, int unsigned wrong_types = 0);
-    picture_record record;
-    int unsigned   words [$];
-    logic [63:0]   coefs [$];
+    int unsigned words [$];
+    logic [63:0] coefs [$];
 
     source.make_picture(width, height, mix, words, coefs);
     foreach (words[i])
       if (i < 32 && wrong_types[i])
         words[i][31:28] = 4'h7;
+    send_words(width, height, words, coefs);
+  endtask
+
+  // Models a picture with the core's configuration as the bench knows it and
+  // queues its words and beats
+  task automatic send_words(int width, int height, int unsigned words [$], logic [63:0] coefs [$]);
+    picture_record record;
+
     record = new();
     record.index = pictures_sent;
     record.width = width;
     record.height = height;
     record.base = config_base;
+    record.reference_pattern = model.reference_pattern;
     model.model_picture(words, coefs, config_deblock_off, config_base, record.addr, record.data, record.requests);
+    record.output_addr = new[record.addr.size()];
+    record.output_data = new[record.addr.size()];
+    record.judged_by_run = 1'b0;
     record.seen = new[record.addr.size()];
     foreach (record.seen[i])
       record.seen[i] = 1'b0;
@@ -808,6 +854,11 @@ module mbrec_tb;
   endtask
 
   task automatic run_deblock();
+    int unsigned   words [$];
+    logic [63:0]   coefs [$];
+    picture_record still;
+    logic [127:0]  beat;
+
     send_picture(4, 3, MIX_DEBLOCK_INTRA);
     send_picture(4, 3, MIX_DEBLOCK_INTER);
     send_picture(3, 3, MIX_DEBLOCK_INTRA);
@@ -822,7 +873,20 @@ module mbrec_tb;
     require_count(COUNT_CHROMA_TOP_AP_TRUE, "top chroma lines where abs(p2 - p0) < beta picks the strong filter");
     require_count(COUNT_CHROMA_TOP_AP_FALSE, "top chroma lines where abs(p2 - p0) >= beta picks the weak filter");
     require_count(COUNT_LINE_SKIPPED, "lines left by the alpha and beta tests");
+
+    // Clip table at QP 17
+    // Over flat tiles at bS 1, C = 1 lowers p1 of the edges at x = 24 and
+    // x = 32 in luma row 0 by one, and C = 0 would leave them.
+    model.reference_pattern = REFERENCE_TILES;
+    source.make_still_picture(3, 2, 17, 16'h5555, words, coefs);
+    send_words(3, 2, words, coefs);
+    still = pending[pending.size() - 1];
+    model.reference_pattern = REFERENCE_WAVE;
     wait_idle();
+    beat = still.output_data[beat_index(pixel_address(0, still.base, 0, 16), 3, 2)];
+    if (beat[8 * 6 +: 8] !== 8'd170 || beat[8 * 14 +: 8] !== 8'd168)
+      fail($sformatf("clip table: QP 17, bS 1, luma row 0 of macroblock (1,0) has p1 %0d at x = 22 and %0d at x = 30, expected 170 and 168 from C = CLIP[17] = 1",
+                     beat[8 * 6 +: 8], beat[8 * 14 +: 8]));
   endtask
 
   task automatic run_backpressure();
@@ -1112,6 +1176,101 @@ module mbrec_tb;
     if (status !== {8'd4, 6'd0, 1'b1, 1'b0})
       fail($sformatf("STATUS %h after four pictures and a word of the wrong type, expected %h", status,
                      {8'd4, 6'd0, 1'b1, 1'b0}));
+
+    ring_copy_race();
+  endtask
+
+  // PIC word against an arriving copy
+  // CTRL = 2 and PIX_BASE = B are written while the PIC word of a still 1x1
+  // picture is held back, and the word is offered one more cycle later on
+  // each pass, so that on some pass it meets the copy of either write as it
+  // arrives in the core. Base A and deblocking are due if the word is taken
+  // before the bench sets enable again, base C after.
+  task automatic ring_copy_race();
+    int unsigned   words [$];
+    logic [63:0]   coefs [$];
+    logic [31:0]   addresses [];
+    logic [127:0]  undeblocked [];
+    logic [31:0]   requests [$];
+    picture_record record;
+    logic [7:0]    base_enabled;
+    logic [7:0]    base_next;
+    longint        enable_cycle;
+    int            early;
+    int            late;
+
+    source.make_still_picture(1, 1, 32, 16'h5555, words, coefs);
+    model.reference_pattern = REFERENCE_TILES;
+    model.model_picture(words, coefs, 1'b1, 8'h00, addresses, undeblocked, requests);
+    config_deblock_off = 1'b0;
+    base_enabled = 8'h60;
+    ring_write(REG_PIX_BASE, {8'h00, base_enabled});
+    ring_settle();
+    early = 0;
+    late = 0;
+
+    for (int offset = 0; offset < RACE_OFFSETS; offset++) begin
+      base_next = base_enabled + 8'd1;
+      wait_ring_phase();
+      ring_write(REG_CTRL, 16'h0002);
+      ring_write(REG_PIX_BASE, 16'h00b0);
+      wait_cycles(offset);
+      config_base = base_enabled;
+      send_words(1, 1, words, coefs);
+      record = pending[pending.size() - 1];
+      record.other_base = base_next;
+      record.other_base_allowed = 1'b1;
+      record.judged_by_run = 1'b1;
+      if (offset == 0 && record.data == undeblocked)
+        fail("the race picture is the same with and without deblocking");
+
+      // Enable 0 from the crossing bound until the write that sets it again
+      while (ring_words.size() > 0)
+        @(negedge ring_clk);
+      wait_ring(9);
+      pic_accept_forbidden = 1'b1;
+      ring_write(REG_PIX_BASE, {8'h00, base_next});
+      ring_write(REG_CTRL, 16'h0001);
+      while (ring_words.size() > 0)
+        @(negedge ring_clk);
+      pic_accept_forbidden = 1'b0;
+      enable_cycle = cycle;
+      wait_idle();
+      wait_ring(9);
+
+      if (record.first_word_cycle < enable_cycle)
+        early++;
+      else
+        late++;
+      judge_race(record, offset, record.first_word_cycle < enable_cycle ? base_enabled : base_next, undeblocked);
+      base_enabled = base_next;
+    end
+    model.reference_pattern = REFERENCE_WAVE;
+
+    $display("ring: %0d of %0d race pictures taken before enable fell, %0d after it was set again", early,
+             RACE_OFFSETS, late);
+    if (early == 0 || late == 0)
+      fail("the race did not span the arrival of the copy with enable 0");
+  endtask
+
+  task automatic judge_race(picture_record record, int offset, logic [7:0] base, logic [127:0] undeblocked []);
+    logic [31:0] address;
+    int          wrong;
+    string       pixels;
+
+    wrong = 0;
+    pixels = "undeblocked";
+    foreach (record.addr[i]) begin
+      address = record.addr[i];
+      address[29:22] = base;
+      if (record.output_addr[i] !== address || record.output_data[i] !== record.data[i])
+        wrong++;
+      if (record.output_data[i] !== undeblocked[i])
+        pixels = "with other pixels";
+    end
+    if (wrong > 0)
+      fail($sformatf("picture %0d, PIC word offered %0d cycles after the CTRL = 2 write, came out %s at base %h with %0d of %0d beats wrong; the copy whose enable let the word in gives base %h, deblocked",
+                     record.index, offset, pixels, record.output_addr[0][29:22], wrong, record.addr.size(), base));
   endtask
 
   task automatic run_edges();
@@ -1218,6 +1377,7 @@ module mbrec_tb;
     ring_expect_status = {};
     status_seen = {};
     ring_words_checked = 0;
+    ring_phase = -1.0;
     ring_gap = 0;
     ring_ctrl = 16'h0001;
     ring_pix_base = 16'h0000;

@@ -296,6 +296,42 @@ package mbrec_tb_stimulus_pkg;
         end
     endfunction
 
+    // Inter 16x16 macroblocks, list 0 at vector (0,0), no residual, one QP
+    // and one set of edge strengths everywhere. Offsets are 0, and nothing is
+    // drawn from the generator.
+    function void make_still_picture(input int width, input int height, input int qp, input int strengths,
+                                     output int unsigned words [$], output logic [63:0] coefs [$]);
+      int unsigned word;
+
+      words = {};
+      coefs = {};
+      word = 0;
+      word[31:28] = WORD_PIC_TYPE;
+      word[27:21] = width[6:0];
+      word[20:14] = height[6:0];
+      words.push_back(word);
+
+      for (int mb = 0; mb < width * height; mb++) begin
+        word = 0;
+        word[31:28] = WORD_MB_TYPE;
+        word[27:26] = 2'd1;
+        word[25:20] = qp[5:0];
+        word[7:6] = 2'd1;
+        words.push_back(word);
+
+        word = 0;
+        word[31:28] = WORD_EDGE_TYPE;
+        word[27:12] = strengths[15:0];
+        word[11:6] = qp[5:0];
+        word[5:0] = qp[5:0];
+        words.push_back(word);
+        words.push_back(mv_word(0, 0));
+
+        repeat (96)
+          coefs.push_back(64'h0);
+      end
+    endfunction
+
   endclass
 
 endpackage
