@@ -180,7 +180,12 @@ eco-internal-rules-rtl: $(ECO_SRC)/design.json
 eco-internal-rules-netlist: $(ECO_SRC)/design.json $(ECO_NETLIST)
 	$(call run_check,internal rules on the changed netlist,$(ECO_RULES_NETLIST),$(ECO_TESTS)/internal_rules_netlist.log,internal_rules)
 
-eco-tests: eco-scan-shift eco-xcheck eco-outline-shapes eco-layout-nets eco-gate-duty eco-internal-rules
+# Ring resets at the handshakes, on the changed RTL's ring node
+.PHONY: eco-ring-reset
+eco-ring-reset: $(ECO_SRC)/design.json
+	$(call run_check,ring resets at the handshakes of the ECO revision,$(call ring_reset,$(ECO_RTL_FILES),$(ECO_TESTS)/ring_reset),$(ECO_TESTS)/ring_reset.log,ring_reset)
+
+eco-tests: eco-scan-shift eco-xcheck eco-outline-shapes eco-layout-nets eco-gate-duty eco-internal-rules eco-ring-reset
 
 # HAND-OFF VIEWS OF THE ECO REVISION
 # The base revision's view rules and check, on the patched database and in a folder of its own.

@@ -4,7 +4,7 @@ set folder [lindex $argv 1]
 set runs [lrange $argv 2 end]
 set report_limit 10
 set faults {}
-set names {pictures words writes releases}
+set names {pictures words writes entries releases}
 
 proc fault {message} {
     global faults report_limit
@@ -87,8 +87,8 @@ foreach name $names {
     }
 }
 if {[llength $faults] == 0} {
-    puts "CHECK internal_rules PASS ($view, [llength $runs] runs, $total(pictures) pictures and\
-        $total(releases) ring reset releases judged)"
+    puts "CHECK internal_rules PASS ($view, [llength $runs] runs, $total(pictures) pictures,\
+        $total(entries) ring reset entries and $total(releases) releases judged)"
 } else {
     set count [llength $faults]
     puts "CHECK internal_rules FAIL ($view, $count fault[expr {$count == 1 ? {} : {s}}], the first:\

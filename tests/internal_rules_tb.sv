@@ -186,75 +186,82 @@ module internal_rules_tb;
     end
   end
 
-  // RING RESET RELEASE
-  // The core half of the handshakes must stay in reset while ring_rst_n is low and through the first
-  // rising edge of clk after it rises, and leave it at the second. Its reset is the output of the bypass
-  // mux of u_ring.u_link_reset_sync, sampled at every falling edge of clk.
+  // RING RESET ENTRY AND RELEASE
+  // The core half of the handshakes follows ring_rst_n two rising edges of clk late. After a fall it must
+  // still be out of reset at the first edge and in reset from the second, and after a rise still in reset
+  // at the first edge and out of it from the second. Its reset is the output of the bypass mux of
+  // u_ring.u_link_reset_sync, sampled at every falling edge of clk.
   int      link_watchers;
   realtime ring_change;
   realtime clk_edge;
-  int      edges_since_rise;
-  bit      release_open;                  // a release is being judged
-  bit      release_clear;                 // no clk edge came within the margin after the rise
-  bit      release_held;                  // still in reset after the first edge
+  int      edges_since_change;
+  bit      change_open;                   // an entry or a release is being judged
+  bit      change_clear;                  // no clk edge came within the margin after the change
+  bit      change_held;                   // the old state still held after the first edge
   int      ring_resets;
+  int      entries_judged;
   int      releases_judged;
-  int      releases_skipped;
+  int      changes_skipped;
   longint  link_samples;
 
+  // The first ring reset of a run opens nothing, because the synchronizer's flops have no reset and
+  // start unknown.
   always @(ring_rst_n) begin
+    if (change_open)
+      fault("ring_rst_n changed again before its last change was judged");
     ring_change = $realtime;
-    edges_since_rise = 0;
-    if (ring_rst_n === 1'b1 && ring_resets > 0) begin
-      release_open = 1;
-      release_clear = clk_edge != $realtime;
-      release_held = 0;
-    end else if (ring_rst_n === 1'b0) begin
-      if (release_open)
-        fault("ring reset fell again before its release was judged");
-      release_open = 0;
+    edges_since_change = 0;
+    change_open = ring_resets > 0 && !$isunknown(ring_rst_n);
+    change_clear = clk_edge != $realtime;
+    change_held = 0;
+    if (ring_rst_n === 1'b0)
       ring_resets++;
-    end
   end
 
   always @(posedge clk) begin
     clk_edge = $realtime;
-    if (release_open && $realtime - ring_change < MARGIN_NS)
-      release_clear = 0;
-    if (ring_rst_n === 1'b1 && edges_since_rise < 1000)
-      edges_since_rise++;
+    if (change_open && $realtime - ring_change < MARGIN_NS)
+      change_clear = 0;
+    if (edges_since_change < 1000)
+      edges_since_change++;
   end
 
-  // A release with an edge inside the margin may take one edge more, so it is left alone until it is
+  // A change with an edge inside the margin may take one edge more, so it is left alone until it is
   // over.
   function automatic void link_sample(logic link_rst_n);
-    logic expected;
+    logic  expected;
+    string change;
     if (ring_resets == 0 || $realtime - ring_change < MARGIN_NS)
       return;
-    if (release_open && !release_clear) begin
-      if (edges_since_rise >= 3) begin
-        release_open = 0;
-        releases_skipped++;
-        $display("rules: ring reset %0d released with a clk edge within %0.1f ns, not judged", ring_resets,
+    if (ring_resets == 1 && ring_rst_n === 1'b0 && edges_since_change < 2)
+      return;
+    change = ring_rst_n === 1'b1 ? "release" : "entry";
+    if (change_open && !change_clear) begin
+      if (edges_since_change >= 3) begin
+        change_open = 0;
+        changes_skipped++;
+        $display("rules: ring reset %0d %s with a clk edge within %0.1f ns, not judged", ring_resets, change,
                  MARGIN_NS);
       end
       return;
     end
 
     link_samples++;
-    expected = ring_rst_n === 1'b1 && edges_since_rise >= 2;
+    expected = edges_since_change >= 2 ? ring_rst_n : !ring_rst_n;
     if (link_rst_n !== expected)
-      fault($sformatf("core half of the handshakes %s with ring_rst_n %b, %0d clk edges after its rise",
+      fault($sformatf("core half of the handshakes %s with ring_rst_n %b, %0d clk edges after its %s",
                       link_rst_n === 1'b1 ? "out of reset" : link_rst_n === 1'b0 ? "in reset" : "unknown",
-                      ring_rst_n, edges_since_rise));
-    if (release_open && edges_since_rise == 1 && link_rst_n === 1'b0)
-      release_held = 1;
-    if (release_open && edges_since_rise >= 2) begin
-      release_open = 0;
-      if (release_held && link_rst_n === 1'b1) begin
-        releases_judged++;
-        $display("rules: ring reset %0d held at the first clk edge after its release, out at the second",
-                 ring_resets);
+                      ring_rst_n, edges_since_change, ring_rst_n === 1'b1 ? "rise" : "fall"));
+    if (change_open && edges_since_change == 1 && link_rst_n === !ring_rst_n)
+      change_held = 1;
+    if (change_open && edges_since_change >= 2) begin
+      change_open = 0;
+      if (change_held && link_rst_n === ring_rst_n) begin
+        if (ring_rst_n === 1'b1)
+          releases_judged++;
+        else
+          entries_judged++;
+        $display("rules: ring reset %0d %s followed at the second clk edge, not the first", ring_resets, change);
       end
     end
   endfunction
@@ -264,16 +271,18 @@ module internal_rules_tb;
     string problems;
     if (picture_open && rst_n === 1'b1)
       judge_picture();
-    if (release_open)
-      fault($sformatf("ring reset %0d never released as specified", ring_resets));
+    if (change_open)
+      fault($sformatf("ring reset %0d %s never followed as specified", ring_resets,
+                      ring_rst_n === 1'b1 ? "release" : "entry"));
 
     $display("rules: %0d macro watchers of %0d, %0d reset synchronizer watchers", macros_watched, MACROS,
              link_watchers);
-    $display("rules: %0d pictures, %0d cut by a core reset, %0d ring resets, %0d releases not judged", pictures,
-             pictures_cut, ring_resets, releases_skipped);
+    $display("rules: %0d pictures, %0d cut by a core reset, %0d ring resets, %0d entries and releases not judged",
+             pictures, pictures_cut, ring_resets, changes_skipped);
     $display("FIGURE internal_rules_pictures %0d", pictures_judged);
     $display("FIGURE internal_rules_words %0d", words_judged);
     $display("FIGURE internal_rules_writes %0d", writes_judged);
+    $display("FIGURE internal_rules_entries %0d", entries_judged);
     $display("FIGURE internal_rules_releases %0d", releases_judged);
 
     problems = "";
@@ -291,8 +300,9 @@ module internal_rules_tb;
     if (releases_judged == 0)
       problems = {problems, ", no ring reset release judged"};
     if (problems == "")
-      $display("CHECK internal_rules_run PASS (%s: %0d pictures, %0d cut, %0d ring resets, %0d releases judged)",
-               test_name, pictures_judged, pictures_cut, ring_resets, releases_judged);
+      $display("CHECK internal_rules_run PASS (%s: %0d pictures, %0d cut, %0d ring resets, %0d entries and %0d %s",
+               test_name, pictures_judged, pictures_cut, ring_resets, entries_judged, releases_judged,
+               "releases judged)");
     else
       $display("CHECK internal_rules_run FAIL (%s%s)", test_name, problems);
   end

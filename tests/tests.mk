@@ -1,8 +1,8 @@
 # OWN CHECKS
 # Each prints FIGURE and CHECK lines and fails unless its log holds a PASS line from a clean exit.
 .PHONY: tests turnaround xcheck xcheck-rtl xcheck-netlist scan-shift outline-shapes layout-nets gate-duty \
-	internal-rules internal-rules-rtl internal-rules-netlist
-tests: turnaround xcheck scan-shift outline-shapes layout-nets gate-duty internal-rules check-final
+	internal-rules internal-rules-rtl internal-rules-netlist ring-reset
+tests: turnaround xcheck scan-shift outline-shapes layout-nets gate-duty internal-rules ring-reset check-final
 
 TESTS := $(BUILD)/tests
 TEST_SECONDS := 300
@@ -217,3 +217,13 @@ internal-rules-rtl:
 
 internal-rules-netlist: $(SUMS)/synth.out
 	$(call run_check,internal rules on the synthesized netlist,$(RULES_NETLIST),$(TESTS)/internal_rules_netlist.log,internal_rules)
+
+# RING RESETS
+# The ring node alone, picked from a list of RTL files, with each reset reaching one flop or bit group of
+# a handshake some hundred picoseconds late at a clk edge. Arguments: RTL files, folder.
+ring_unit = $(filter %/mbrec_sync.sv %/mbrec_reset_sync.sv %/mbrec_clocked_reset_sync.sv %/mbrec_ring.sv,$(1))
+ring_reset = $(call four_state_run,$(2),ring_reset_tb,$(call ring_unit,$(1)) $(CELL_MODELS) tests/ring_reset_tb.sv,\
+	$(MODEL_DEFINES),+period_ns=$(CORE_PERIOD_NS))
+
+ring-reset:
+	$(call run_check,ring resets at the handshakes,$(call ring_reset,$(RTL_FILES),$(TESTS)/ring_reset),$(TESTS)/ring_reset.log,ring_reset)
