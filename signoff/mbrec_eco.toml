@@ -21,13 +21,21 @@ layers = ["TopMetal1", "TopVia1"]
 except = [
     "u_threshold.offset_alpha*",
     "u_threshold.offset_beta*",
-    "rebuffer4828",
-    "rebuffer5557",
-    "u_threshold._309_",
-    "u_threshold._310_",
+    "rebuffer4642",
+    "rebuffer5328",
+    "u_threshold._282_",
+    "u_threshold._290_",
+    "u_threshold._291_",
+    "u_threshold._329_",
+    "u_threshold._330_",
+    "u_threshold._331_",
+    "u_threshold._384_",
+    "u_threshold._385_",
+    "u_threshold._386_",
+    "u_threshold._395_",
+    "u_threshold._396_",
     "u_threshold._397_",
     "u_threshold._398_",
-    "u_threshold._399_",
     "u_threshold._400_",
     "u_threshold._401_",
     "u_threshold._402_",
@@ -39,12 +47,6 @@ except = [
     "u_threshold._408_",
     "u_threshold._409_",
     "u_threshold._410_",
-    "u_threshold._411_",
-    "u_threshold._412_",
-    "u_threshold._413_",
-    "u_threshold._414_",
-    "u_threshold._415_",
-    "u_threshold._416_",
 ]
 reason = "functional ECO on the routed base revision: the offset flops are new clock sinks, and the cells removed are the threshold index logic that the offsets replace"
 
@@ -81,14 +83,21 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
 modes = ["func"]
-reason = "core reset port, asserted asynchronously and released through the two-stage reset synchronizer on clk"
+reason = "core reset port, asserted asynchronously and released through the two-stage reset synchronizer on clk. Its assertion also reaches the ring core half, which is on the ring reset. The status word can change under a status copy, so a copy goes out three edges after its take, and only if core_running, read through a two-flop synchronizer, was the same at the edges before and after the take. The fresh-copy request toggle can resolve either way, and both are valid requests. The crossing search does not follow reset domains, and an own check simulates these"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring.u_link_reset_sync.stage1", "u_ring.u_link_reset_sync.stage2", "u_ring.u_node_reset_sync.stage1", "u_ring.u_node_reset_sync.stage2"]
+to = ["u_ring.u_node_reset_sync.stage1", "u_ring.u_node_reset_sync.stage2"]
 modes = ["func"]
-reason = "ring reset port, released through its own synchronizer on ring_clk for the node and on clk for the core half of the handshakes"
+reason = "ring reset port, asserted asynchronously in the ring node and released through its synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_rst_n"]
+to = ["u_ring.u_link_reset_sync.stage1"]
+modes = ["func"]
+reason = "ring reset port into the core half of the handshakes, through a two-flop synchronizer on clk without a clear. The core half enters and leaves reset at clk edges, so its two toggles clear at one edge and the copy registers on the core reset see their arrival as an ordinary path, timed with recovery and removal on clk"
 
 [[crossing]]
 scheme = "synchroniser"
