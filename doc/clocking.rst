@@ -109,7 +109,8 @@ more gates on 5,269 flops.
    * - address, data and capture registers of every SRAM wrapper
      - 
      - clocked against the macros' early clock
-   * - ``mbrec_sync``, ``mbrec_reset_sync`` and the ring node's crossings
+   * - ``mbrec_sync``, ``mbrec_reset_sync``, ``mbrec_clocked_reset_sync``
+       and the ring node's crossings
      - 
      - synchronizers and crossing registers
    * - every register of ``mbrec_dbk_threshold``
@@ -167,6 +168,14 @@ would otherwise be held to one core period by the crossing bound, so the flow
 drops their setup check. Sign-off holds ``scan_en`` constant in both modes.
 ``scan_mode`` stays under case analysis in the flow as well, low in ``func``
 and high in ``scan``, because it only selects the reset sources.
+
+The ring reset reaches the core half of the configuration and status
+handshakes through ``u_ring.u_link_reset_sync`` (``mbrec_clocked_reset_sync``),
+two flops on ``clk`` without a clear. Only its first stage samples
+``ring_rst_n`` asynchronously. Its output asserts and releases at ``clk``
+edges, so in ``func`` the reset net of the core half is timed on ``clk`` like
+any register output, with recovery and removal at the registers that it
+clears.
 
 Measured figures
 ================

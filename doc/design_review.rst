@@ -172,12 +172,15 @@ Each was worked on the design as it stood, with the test or run named below.
        would see a change and copy the ring's reset values, against the rule
        that a ring reset leaves the core's copy in place.
      - high
-     - Already handled: both halves of each handshake sit on the ring reset,
-       the core half through its own synchronizer on ``clk``, so the toggles
-       always return to 0 together. No RTL change.
+     - Both halves of each handshake sit on the ring reset. The core half
+       enters and leaves it at ``clk`` edges through its own synchronizer
+       (``mbrec_clocked_reset_sync``), so the two toggles clear at one edge.
      - bench run ``test=ring_reset``: ring resets after an odd and an even
        number of copies and during a copy, each checked at the ports of the
-       next pictures
+       next pictures; the own check ``make ring-reset``, which simulates the
+       ring unit with the ring reset reaching the two halves of a toggle
+       pair a few hundred picoseconds apart, and a core reset clearing the
+       status bits with a skew
 
 Review of the outline inset
 ===========================
@@ -382,6 +385,82 @@ was reviewed the same way, and five faults were shown.
      - ``make gate-duty`` and ``make eco-gate-duty``, seen failing on an
        enable tied to 1
 
+Review of release 1.1.2
+=======================
+
+Release 1.1.2 takes the deblocking clip table from the standard, samples a
+picture's configuration from the copy that let its ``PIC`` word in, and puts
+the core half of the ring handshakes into reset at ``clk`` edges, with a
+status copy that is sent only when taken away from a core reset's assertion
+(*mbrec port interface*, sections Picture hold, Configuration and status
+crossing and Resets). The changed plan and interface were reviewed the same
+way, and five faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-30
+     - The core half's synchronizer has no clear, so it needs two ``clk``
+       edges while ``ring_rst_n`` is low. At power-up with ``clk`` stopped
+       and ``ring_clk`` running, the core half keeps its power-up state, the
+       node captures a random status word, and the core later takes a copy
+       that was never sent. A ring reset shorter than two ``clk`` periods
+       (40 ns at 50 MHz) leaves the toggles out of step the same way.
+     - high
+     - The interface and the integration notes require ``clk`` to run while
+       ``ring_rst_n`` is low, at power-up too, and ``ring_rst_n`` to stay
+       low across at least two rising edges of ``clk``.
+     - the bench, whose resets all keep ``clk`` running; ``make ring-reset``
+       and ``make internal-rules``, which judge the entry at the second edge.
+       A stopped ``clk`` is outside the stated conditions and is not run.
+   * - DR-31
+     - A copy sent just before a ring reset reaches the core after the node
+       is reset. If the node's held copy returned to the reset values, the
+       core would take them, or a mix of them and the copy.
+     - medium
+     - The node's held copy has no reset, which the interface states, so
+       a copy in flight stays whole.
+     - ``make ring-reset``: every in-flight copy taken whole or abandoned
+   * - DR-32
+     - "The reset state at the edge after the take" could be read as the
+       synchronizer's output, which lags one edge. A mixed status copy taken
+       as the core reset asserts is then sent, if ``core_running`` clears
+       just after that edge.
+     - low
+     - The rule names the first stage's samples at the edges before and
+       after the take, and relies on the core reset tree reaching every
+       register within one ``clk`` period, which its recovery checks bound.
+     - ``make ring-reset``, status trials with the count's bits clearing
+       0.3 ns apart; the slack check of sign-off
+   * - DR-33
+     - At a 50 MHz ``clk`` the crossing bounds grow to 10, 15 and 15
+       ``ring_clk`` cycles, over the stated 8, 14 and 10.
+     - low
+     - None. The plan states that the bounds hold at 137 MHz.
+     - none
+   * - DR-34
+     - The standard's clip table changes base pixels at 27 of the 64
+       indexes, so the signed-off layouts of release 1.1.1 no longer meet
+       the plan, and the ECO's frozen references change with the rebuilt
+       base.
+     - low
+     - Both revisions are rebuilt and signed off again, the ECO's
+       exceptions renewed from the ECO stage's own list.
+     - the release run of 1.1.2
+
+Numbers recomputed by the reviewer and found to close: the ``STATUS`` bound
+at 137 MHz, 9 ``clk`` and 6 ``ring_clk`` periods, 9.28 cycles against 10;
+the configuration bound, 6.19 against 8; the copy after a core reset, 9.28
+against 14; the ``refrd_ready`` low run of 3 cycles; the ring delay of
+exactly two cycles; the picture hold with ``enable`` falling between the
+decision and the transfer; the table widths (ALPHA 7 bits, BETA 5, C 4).
+
 Coverage on release 1.1
 =======================
 
@@ -447,8 +526,9 @@ that of release 1.0.2, locked for this release.
        capture edge after zeros in every synchronizer
      - passed on both routed layouts
    * - DR-14
-     - bench run ``ring_reset``
-     - passed in both revisions
+     - bench run ``ring_reset``; the own check ``make ring-reset``
+     - ``ring_reset`` passed in both revisions; ``make ring-reset`` not run
+       in r11
    * - DR-15
      - the outline check of ``make tests`` and ``make eco-tests``
      - passed: no shape of the DEF, the abstract or the GDS outside the die
@@ -491,11 +571,11 @@ Coverage on release 1.1.1
 =========================
 
 Run r12, the release run of 1.1.1, ran again every test and check that the
-table above names for DR-1 to DR-24, all but the trials of r07, and each
-passed. DR-18 stays open. Two figures changed: the overflow of DR-19 is now
-55 tracks on 52 edges at global route, and DR-24's free pins near the fence
-are 35 on 16 ungated leaves, against the 12 that the ECO needs. The five
-new cases are covered as follows.
+table above names for DR-1 to DR-24, all but the trials of r07 and
+``make ring-reset``, and each passed. DR-18 stays open. Two figures changed:
+the overflow of DR-19 is now 55 tracks on 52 edges at global route, and
+DR-24's free pins near the fence are 35 on 16 ungated leaves, against the 12
+that the ECO needs. The five new cases are covered as follows.
 
 .. list-table::
    :header-rows: 1

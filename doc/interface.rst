@@ -17,6 +17,9 @@ at any time and must hold valid and data until the transfer. Ready outputs of
 buffer, so ``mbrec`` takes no decision in the cycle on a neighbour's ready.
 
 The ring ports are on ``ring_clk`` and have no ready (see `Register ring`_).
+``ring_clk`` may stop while ``rst_n`` is high, and pictures then run on the
+core's held configuration copy. After a core reset the next ``PIC`` word waits
+until ``ring_clk`` runs and a fresh copy has arrived.
 
 .. list-table:: Ports
    :header-rows: 1
@@ -94,7 +97,8 @@ A picture is one ``PIC`` word followed by its macroblocks in raster order. A
 macroblock is one ``MB`` word, one ``EDGE`` word and then its ``MV`` words.
 Bits [31:28] give the word type. Fields are taken by position in that order.
 A word whose type field differs from the expected one is taken as the
-expected type and sets the sticky ``param_error`` status bit.
+expected type and sets the sticky ``param_error`` status bit when the
+sequencer takes it.
 
 .. list-table:: PIC word (type 4'h1)
    :header-rows: 1
@@ -141,7 +145,8 @@ expected type and sets the sticky ``param_error`` status bit.
      - intra: luma mode of 8x8 block k in bits [8+3k:6+3k] (0 vertical,
        1 horizontal, 2 DC, 3 down-left, 4 down-right; 5 to 7 are taken as 2).
        Inter: direction of partition k in bits [7+2k:6+2k] (1 list 0, 2 list 1,
-       3 both; 0 is taken as 1); a 16x16 macroblock uses partition 0 only
+       3 both; 0 is taken as 1); a 16x16 macroblock uses partition 0 only;
+       bits [17:14] are ignored
    * - [5:0]
      - reserved
      - 0
@@ -234,9 +239,15 @@ Picture hold
 
 A ``PIC`` word is accepted only after the last pixel beat of the previous
 picture has been transferred, and only while ``CTRL.enable`` is 1 in the core's
-configuration copy. Words of the previous picture are never held by this rule.
-The configuration copy is sampled when the ``PIC`` word is accepted and holds
-for the whole picture.
+configuration copy. Once both conditions hold, ``param_ready`` is high from the
+second cycle on. Words of the previous picture are never held by this rule.
+
+A picture takes the configuration copy that the core held in the cycle in
+which ``param_ready`` was decided for its ``PIC`` word, the cycle before the
+transfer. That is the copy whose ``enable`` let the word in. Its
+``deblock_off`` and ``PIX_BASE`` hold for the whole picture. A copy that
+arrives at the edge between that decision and the transfer applies from the
+next ``PIC`` word.
 
 Coefficients
 ============
@@ -307,15 +318,21 @@ Answers come in request order. The arbiter may take any number of requests
 before answering; ``mbrec`` keeps at most eight outstanding. A request is
 offered only when the windows have room for all of its beats, so ``mbrec``
 takes the answers without waiting for any transfer on another port.
-``refrd_ready`` can fall for a few cycles while the window fill catches up,
-but never waits on ``pix_ready``, ``coef_valid`` or ``param_valid``. A frame
-store may therefore serve reference answers and pixel writes one transfer at
-a time. For a partition at
-luma position (px, py) of size S with vector (mvx, mvy), ``mbrec`` requests the
-luma window at x = px + (mvx >> 2) - 1, y = py + (mvy >> 2) - 1, and the chroma
-windows at x = px / 2 + (mvx >> 3), y = py / 2 + (mvy >> 3) (arithmetic
-shifts). The order of the requests within a macroblock is given by the
-specification's schedule; the arbiter needs only the request order.
+``refrd_ready`` can fall while the window fill catches up, for at most 3
+cycles in a row while a beat is offered, and never waits on ``pix_ready``,
+``coef_valid`` or ``param_valid``. The bound holds because a beat takes at
+most two cycles of its window macro (a 16-sample beat, or an 11- or 9-sample
+beat that first writes a tail out of its full queue), and chroma row 5 takes
+the macros in at most every second cycle (*mbrec reference windows*, sections
+*Fill* and *Access priority*). A frame store may therefore serve reference
+answers and pixel writes one transfer at a time.
+
+For a partition at luma position (px, py) of size S with vector (mvx, mvy),
+``mbrec`` requests the luma window at x = px + (mvx >> 2) - 1,
+y = py + (mvy >> 2) - 1, and the chroma windows at x = px / 2 + (mvx >> 3),
+y = py / 2 + (mvy >> 3) (arithmetic shifts). The order of the requests within
+a macroblock is given by the specification's schedule; the arbiter needs only
+the request order.
 
 Pixel output
 ============
@@ -373,8 +390,8 @@ Ring words pass from node to node with no flow control. A word is valid in a
      - write data or read result
 
 A word sampled on ``ring_in`` at a rising edge of ``ring_clk`` is on
-``ring_out``, with ``ring_out_valid`` high, in the cycle after the second rising
-edge that follows. Every word is delayed by exactly two cycles, words may
+``ring_out``, with ``ring_out_valid`` high, in the cycle after the next rising
+edge. Every word is delayed by exactly two cycles, words may
 arrive in every cycle, and the node never holds one back. ``ring_out_data``
 has no meaning while ``ring_out_valid`` is low.
 
@@ -417,7 +434,9 @@ A word is addressed to this node when its ``node`` field equals ``RING_NODE``.
      - ``STATUS``
      - RO
      - 16'h0000
-     - [0] ``busy`` (a picture is in progress), [1] ``param_error`` (sticky),
+     - [0] ``busy``, from the acceptance of a ``PIC`` word until the
+       picture's last pixel beat has been transferred, when the count of
+       pictures completed increments; [1] ``param_error`` (sticky);
        [15:8] pictures completed, modulo 256
    * - 8'h04
      - ``SCRATCH``
@@ -441,16 +460,30 @@ After a core reset the core marks its copy invalid and asks the node for a
 fresh one. The copy becomes valid with the first one that the node sends after
 it has seen the request, and ``param_ready`` stays low until then.
 
-``STATUS`` travels the other way. The core sends ``busy``, ``param_error`` and
-the picture count whenever one of them differs from the last copy sent and no
-status copy is in flight, so a change made during a transfer follows in the
-next one. A read of ``STATUS`` returns the last copy that arrived. Both
-handshakes keep running through a core reset, so ``STATUS`` then follows the
-status that the core shows while it is reset.
+``STATUS`` travels the other way. Whenever ``busy``, ``param_error`` or the
+picture count differs from the last copy sent and no status copy is in flight,
+the core takes a copy of them and sends it three ``clk`` edges later. A core
+reset clears the status registers asynchronously, so a copy taken as it
+asserts could mix old and cleared bits. The copy is therefore sent only if the
+core's reset state, sampled by the first stage of a synchronizer at the edge
+before the take and at the edge after it, was the same both times, and
+otherwise it is taken again. This relies on the core reset tree reaching
+every register within one ``clk`` period, which its recovery checks on
+``clk`` bound. A change made during a transfer
+follows in the next one. A read of ``STATUS`` returns the last copy that
+arrived, so it only shows words that the core held. Both handshakes keep
+running through a core reset, and ``STATUS`` then follows the cleared status
+after a few cycles.
 
-Both halves of each handshake are reset by the ring reset alone, the core half
-through its own synchronizer on ``clk``. A core reset therefore never leaves
-the two toggles out of step.
+Both halves of each handshake are reset by the ring reset alone, so a core
+reset never leaves the two toggles out of step. The node's half enters reset
+at once. The core's half (the toggles' registers on ``clk``, their
+synchronizers and the status copy) enters and leaves reset at ``clk`` edges,
+through a synchronizer of its own, with the timing given under `Resets`_. Its
+two toggles therefore clear at one edge, and the signal that tells the core's
+copy registers to load is an ordinary timed path on ``clk``. The node's held
+copy itself has no reset, so a copy in flight stays whole through a ring
+reset.
 
 With ``ring_clk`` at 50 MHz and ``clk`` at 137 MHz the crossings keep these
 bounds, which the testbench may check:
@@ -461,9 +494,10 @@ bounds, which the testbench may check:
    * - Event
      - Bound in ``ring_clk`` cycles
      - From
-   * - the core holds the last written ``CTRL`` and ``PIX_BASE``
+   * - the core holds the value of a write to ``CTRL`` or ``PIX_BASE``, or a
+       later one
      - 8
-     - the edge that takes the last write
+     - the edge that takes the write
    * - the core's copy is valid again after a core reset
      - 14
      - the later rise of ``rst_n`` and ``ring_rst_n``
@@ -471,12 +505,17 @@ bounds, which the testbench may check:
      - 10
      - the change, or the rise of ``ring_rst_n``
 
+The ``STATUS`` bound covers a change just after a copy was taken. That copy
+needs 3 ``clk`` edges from its take to its toggle, 3 ``ring_clk`` edges to be
+captured and 2 ``clk`` edges for the acknowledge, and the change then goes the
+same way, about 9.3 ``ring_clk`` cycles in all.
+
 Resets
 ======
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer of its own clock. No port accepts a transfer while its logic is in
-reset.
+Each reset is asserted asynchronously in its own domain and released through
+a two-stage synchronizer of that domain's clock. No port accepts a transfer
+while its logic is in reset.
 
 Core reset alone (``rst_n`` low, ring running):
 
@@ -489,9 +528,13 @@ Core reset alone (``rst_n`` low, ring running):
   this port that it has taken and every beat of them not yet transferred. The
   port carries no tag and ``mbrec`` forgets its requests in the reset, so an
   old beat offered afterwards would be taken as data of a new window.
+* The core's ``busy``, ``param_error`` and picture count are cleared.
 * The ring node keeps forwarding words and taking register writes. After the
   reset the core asks for a fresh configuration copy, and ``param_ready`` stays
   low until that copy has arrived.
+* The core leaves reset at the second rising edge of ``clk`` after ``rst_n``
+  rises, through its synchronizer, so no port transfers at the first three
+  edges. This holds when ``rst_n`` rises at least a setup time before an edge.
 * A transfer offered in the first cycle after ``rst_n`` rises waits until the
   port's ready rises; it is not lost.
 
@@ -500,19 +543,27 @@ Ring reset alone (``ring_rst_n`` low, core running):
 * ``ring_out_valid`` falls as the reset is asserted. Words arriving on
   ``ring_in`` during the reset are dropped, and the words inside the node at
   that moment (at most two) are lost.
-* Ring registers return to their reset values and ``STATUS`` to 0. A copy in
-  flight in either direction is abandoned. The core keeps the configuration
-  copy that it holds, and pictures continue.
+* Ring registers return to their reset values and ``STATUS`` to 0. A
+  configuration copy that reaches the core before its half of the handshakes
+  enters reset is taken whole. Every other copy in flight, in either
+  direction, is abandoned. The core keeps the configuration copy that it
+  holds, or the one taken whole, and pictures continue. The reset never
+  leaves the core holding a mix of two copies or the node's reset values.
 * The node does not send its reset values by itself. The next write to
   ``CTRL`` or ``PIX_BASE`` sends both registers, so one that has not been
   written since the reset reaches the core with its reset value. A core reset
   after the ring reset also fetches them.
 * The core sends its status again after the reset if it differs from 0.
-* The core half of both handshakes leaves reset at the second rising edge of
-  ``clk`` after ``ring_rst_n`` rises, through its synchronizer. At the first
-  edge it is still held, so its toggles keep their reset value of 0 through
-  two ``clk`` edges. This holds when ``ring_rst_n`` rises at least a setup
-  time before an edge.
+* The core half of both handshakes enters reset at the second rising edge of
+  ``clk`` after ``ring_rst_n`` falls, and leaves it at the second rising edge
+  of ``clk`` after ``ring_rst_n`` rises, through its synchronizer. At the
+  first edge after the rise it is still held, so its toggles keep their reset
+  value of 0 through two ``clk`` edges. Each holds when ``ring_rst_n`` changes
+  at least a setup time before an edge.
+* ``clk`` must therefore run while ``ring_rst_n`` is low, at power-up too, and
+  ``ring_rst_n`` must stay low across at least two rising edges of ``clk``. A
+  shorter ring reset, or one with ``clk`` stopped, leaves the core half
+  unreset, and its toggles can then be out of step with the node's.
 * The node takes words again from the third rising edge of ``ring_clk`` after
   ``ring_rst_n`` rises. Words sampled at the first two edges are dropped, and a
   word at the third is handled normally, reads and writes included. This

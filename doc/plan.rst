@@ -70,9 +70,10 @@ Units
      -
 
 Only the wrappers ``mbrec_sram_256x64``, ``mbrec_sram_64x64``,
-``mbrec_clock_gate``, ``mbrec_sync`` and ``mbrec_reset_sync`` name kit cells
-or macros. The streams between units are listed in *mbrec unit ports*, and
-the macroblock schedule in *mbrec macroblock schedule*.
+``mbrec_clock_gate``, ``mbrec_sync``, ``mbrec_reset_sync`` and
+``mbrec_clocked_reset_sync`` name kit cells or macros. The streams between
+units are listed in *mbrec unit ports*, and the macroblock schedule in
+*mbrec macroblock schedule*.
 
 ``PIXELS_PER_CYCLE`` (8 or 4) sets the width of the interpolation, intra,
 reconstruction and deblocking datapaths. It is set once, after the first
@@ -330,9 +331,9 @@ standard's loop-filter tables:
           6  7  7  7  8  8  8  9  9 10 10 11 11 12 13 14
          15 16 17 18 19 20 21 22 23 23 24 24 25 25 26 27
    CLIP   0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
-          0  0  0  0  0  0  1  1  1  1  1  1  1  1  1  1
-          1  2  2  2  2  2  2  2  2  3  3  3  3  3  3  3
-          4  4  4  5  5  5  6  6  6  7  7  7  8  8  9  9
+          1  1  1  1  1  1  1  1  1  1  1  1  1  1  2  2
+          2  2  2  2  2  2  3  3  3  3  3  3  3  4  4  4
+          5  5  5  6  6  6  7  7  7  7  8  8  8  9  9  9
 
 The ECO revision uses the picture's offsets from its ``PIC`` word, signed
 5-bit values from -16 to 15. It forms two indexes,
@@ -432,11 +433,18 @@ Clocks, resets and modes
      - 20 ns
      - ring node
 
+``clk`` may run slower, down to the frequency of ``ring_clk``, with the same
+function, because the toggle handshakes do not depend on the clock ratio. The
+crossing bounds of the interface note are given for 137 MHz.
+
 Each domain has its own reset (``rst_n``, ``ring_rst_n``), asserted
 asynchronously and released through a two-stage synchronizer. What a reset of
 either domain alone does is stated in the interface note. The configuration
 registers live in the ring domain, and the core keeps a held copy taken
-through a toggle handshake. Status returns the same way.
+through a toggle handshake. Status returns the same way. Both halves of each
+handshake sit on the ring reset. The core half takes it through
+``mbrec_clocked_reset_sync`` on ``clk``, which asserts and releases at ``clk``
+edges, so its two toggles clear at one edge.
 
 Mode ``func`` has ``scan_mode`` and ``scan_en`` low. Mode ``scan`` has both
 high and both clocks at 50 MHz. Clock gates are ``sg13g2_slgcp_1`` behind

@@ -194,7 +194,10 @@ take it as the parameter ``PIXELS_PER_CYCLE``.
        of each picture down from ``pic_beats``
    * - ``mbrec_ring``
      - ``ring_clk``, ``ring_rst_n`` (raw port), ``ring_in_*``,
-       ``ring_out_*``; configuration and status; parameter ``RING_NODE``
+       ``ring_out_*``; configuration and status; parameter ``RING_NODE``;
+       instances ``u_node_reset_sync`` (``mbrec_reset_sync`` on ``ring_clk``,
+       for the node) and ``u_link_reset_sync`` (``mbrec_clocked_reset_sync``
+       on ``clk``, for the core half of both handshakes)
    * - ``mbrec_sram_256x64``, ``mbrec_sram_64x64``
      - ``req``, ``we``, ``addr``, ``wdata``, ``rdata``
    * - ``mbrec_clock_gate``
@@ -205,6 +208,10 @@ take it as the parameter ``PIXELS_PER_CYCLE``.
      - ``clk``, ``rst_n`` (raw port), ``scan_mode``, ``rst_n_out``: asserts
        at once, releases after two edges, and passes the raw port through
        while ``scan_mode`` is high
+   * - ``mbrec_clocked_reset_sync``
+     - ``clk``, ``rst_n`` (raw port), ``scan_mode``, ``rst_n_out``: asserts
+       and releases after two edges, and passes the raw port through while
+       ``scan_mode`` is high
 
 The units contain the parts below, which are not used on their own.
 
