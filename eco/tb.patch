@@ -13,7 +13,7 @@ index ff95676..dd2cbc1 100644
    },
    "spec": "doc/plan.rst",
 diff --git a/tb/README.rst b/tb/README.rst
-index af30157..058e401 100644
+index 498668a..fcfdd11 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -20,12 +20,31 @@ design once, as ``dut``, with default parameters.
@@ -54,10 +54,12 @@ index af30157..058e401 100644
  
  What every run checks
  =====================
-@@ -182,8 +201,18 @@ must fail. It is not in the sign-off list.
+@@ -187,8 +206,18 @@ must fail. It is not in the sign-off list.
       - 120x2 workload picture
       - the full above-row and line-buffer width
       - 71,800
+-
+-All eleven runs take about 7 seconds in Verilator on the RTL.
 +   * - ``offsets``
 +     - eight 4x2 and 3x2 pictures queued back to back, each segment at bS 1 or
 +       2, QP around 4, 6, 58 and 60 with offsets of -16 and 15 and around 24
@@ -68,16 +70,15 @@ index af30157..058e401 100644
 +       taken from the next ``PIC`` word while it waits. Prints the index
 +       clips and the lines that each faulty rule would change
 +     - 19,800
- 
--All eleven runs take about 7 seconds in Verilator on the RTL.
++
 +All twelve runs take about 8 seconds in Verilator on the RTL.
  
  The last part of ``ring`` offers a ``PIC`` word as a configuration copy
  arrives in the core. Each pass starts with ``CTRL`` = 1, base A in the core
-@@ -254,6 +283,22 @@ Some of the checks were run once against a fault to show that they fail:
-        as it stands at the edge that takes the ``PIC`` word
-      - ``BENCH FAIL``, one error, the pass with n = 12: ``came out
-        undeblocked at base 6c``, where base 6c and deblocking are due
+@@ -268,6 +297,22 @@ Some of the checks were run once against a fault to show that they fail:
+        ``pixel address 00000000, expected base 5e``. From zero start values
+        it fails at the first ring reset, ``pixel address 00000000, expected
+        base a1``
 +   * - ``offsets``
 +     - RTL of the base revision, which ignores the offsets
 +     - ``BENCH FAIL`` in the second picture (QP around 58, offsets 15 and
@@ -97,7 +98,7 @@ index af30157..058e401 100644
  
  Running the bench alone
  =======================
-@@ -280,7 +325,8 @@ Surviving mutants
+@@ -294,7 +339,8 @@ Surviving mutants
  =================
  
  The mutant check passes (28 of 30 caught overall, 18 of 20 in control
@@ -295,10 +296,10 @@ index 56a4053..3ecb7fc 100644
        rec_y = new[256 * mb_count];
        rec_cb = new[64 * mb_count];
 diff --git a/tb/mbrec_tb.sv b/tb/mbrec_tb.sv
-index a931c7e..19c0b2d 100644
+index bec13dd..80ffca2 100644
 --- a/tb/mbrec_tb.sv
 +++ b/tb/mbrec_tb.sv
-@@ -1290,6 +1290,55 @@ module mbrec_tb;
+@@ -1345,6 +1345,55 @@ module mbrec_tb;
      wait_idle();
    endtask
  
@@ -354,7 +355,7 @@ index a931c7e..19c0b2d 100644
    // REPORTS
    task automatic require_count(count_t which, string what);
      if (model.event_count[which] == 0)
-@@ -1319,6 +1368,16 @@ module mbrec_tb;
+@@ -1374,6 +1423,16 @@ module mbrec_tb;
               model.event_count[COUNT_LINE_SKIPPED]);
    endtask
  
@@ -371,7 +372,7 @@ index a931c7e..19c0b2d 100644
    // MAIN
    initial begin
      $timeformat(-9, 1, " ns", 12);
-@@ -1435,6 +1494,7 @@ module mbrec_tb;
+@@ -1490,6 +1549,7 @@ module mbrec_tb;
        "ring":         run_ring();
        "edges":        run_edges();
        "wide":         run_wide();

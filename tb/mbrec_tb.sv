@@ -16,6 +16,7 @@ module mbrec_tb;
   localparam logic [7:0] REG_SCRATCH  = 8'h04;
 
   localparam int         RACE_OFFSETS = 30;      // passes of the copy race, one core cycle apart
+  localparam int         STATUS_BOUND = 10;      // ring cycles for STATUS to show a change of the core's status
 
   // Kind of a parameter word, by its position in the stream
   typedef enum {
@@ -988,6 +989,7 @@ module mbrec_tb;
 
   task automatic run_ring_reset();
     picture_record record;
+    int            done_at_core_reset;
 
     // Odd count of copies, reset in the middle of a picture
     config_write(REG_CTRL, 16'h0003);
@@ -1074,6 +1076,59 @@ module mbrec_tb;
     config_deblock_off = 1'b0;
     send_picture(2, 2, MIX_WORKLOAD);
     wait_idle();
+
+    // Status sent again after a ring reset
+    // A core half of the handshakes that missed the ring reset keeps its
+    // toggles, and the node then reloads the held status copy only if the
+    // status toggle is 1. One reset therefore falls in a picture and one
+    // after it, with only the picture's end between them. The core reset
+    // before them changes the fresh-copy toggle from its value at the resets
+    // above, and a core half that kept that toggle would draw the node's reset
+    // values into the core.
+    config_write(REG_CTRL, 16'h0003);
+    config_write(REG_PIX_BASE, 16'h005e);
+    core_reset(20);
+    @(negedge clk);
+    rst_n = 1'b1;
+    done_at_core_reset = pictures_done;
+    config_base = 8'h5e;
+    config_deblock_off = 1'b1;
+    send_picture(4, 2, MIX_WORKLOAD);
+    wait_picture_start(pictures_sent - 1);
+    wait_ring(STATUS_BOUND);
+    @(negedge ring_clk);
+    ring_reset_in_picture(4);
+    status_after_ring_reset({8'(pictures_done - done_at_core_reset), 6'd0, 1'b0, 1'b1});
+
+    wait_idle();
+    wait_ring(STATUS_BOUND);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    status_after_ring_reset({8'(pictures_done - done_at_core_reset), 6'd0, 1'b0, 1'b0});
+    send_picture(2, 2, MIX_WORKLOAD);
+    wait_idle();
+  endtask
+
+  // Releases the ring reset, waits the crossing bound of STATUS and reads it
+  task automatic status_after_ring_reset(logic [15:0] expected);
+    int reads;
+    int done;
+
+    wait_ring(4);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    done = pictures_done;
+    wait_ring(STATUS_BOUND);
+    reads = status_seen.size();
+    ring_read(REG_STATUS);
+    ring_settle();
+    if (pictures_done != done)
+      fail("a picture ended around the STATUS read after a ring reset, the run meant none");
+    else if (status_seen.size() != reads + 1)
+      fail("the STATUS read after a ring reset returned nothing");
+    else if (status_seen[reads] !== expected)
+      fail($sformatf("STATUS %h %0d ring cycles after a ring reset, expected the core's status %h",
+                     status_seen[reads], STATUS_BOUND, expected));
   endtask
 
   // One write to CTRL or PIX_BASE, given time to make exactly one copy
