@@ -2,7 +2,7 @@
 mbrec clocking
 ================
 
-``mbrec`` has two clock trees. ``clk`` clocks 11,526 registers and the ten
+``mbrec`` has two clock trees. ``clk`` clocks 11,543 registers and the ten
 SRAM macros, 8,101 of the registers through 821 clock gates. ``ring_clk``
 clocks the 125 registers of the ring node. Both come in on the west edge. The
 trees are built in the clock tree stage (``flow/cts.tcl``) from the detailed
@@ -137,8 +137,8 @@ spends skew on timing.
 
 The clock gates are sinks of the tree like registers, and the builder balances
 the branches behind them against the free registers. It puts a buffer or
-inverter under nearly every gate (808 of 821 in runs r10 and r11, 809 in r12),
-because ``sg13g2_slgcp_1``, the kit's only gate cell, cannot drive eight flops
+inverter under nearly every gate (808 of 821 in run r13), because
+``sg13g2_slgcp_1``, the kit's only gate cell, cannot drive eight flops
 within the clock slew aim. A gate is therefore a branch point one level above
 its bank's leaf, and its clock pin arrives about 0.3 ns before its registers.
 
@@ -187,14 +187,12 @@ figures, which are also split into free registers and those behind a gate, and
 the gates' own clock pins are reported apart. A macro's offset is its own
 arrival less the mean arrival of the registers of its wrapper, which drive its
 inputs and capture its output. The figures below are from the final routed
-database of run r12, the run of release 1.1.1, with those of runs r11
-(release 1.1) and r09 (release 1.0.2) beside them. Release 1.1.1 changed
-only the router's timing repair, which now keeps the synthesized logic, so the
-tree was built again on a new placement. The parasitics are extracted with the
+database of run r13, the run of release 1.1.2, with those of run r12
+(release 1.1.1) beside them. The parasitics are extracted with the
 kit's via resistances, and the capacitance is taken 12% up at the slow corner
 and 12% down at the fast one, as sign-off takes it.
 
-.. list-table:: Insertion delay and skew, r12 (ns)
+.. list-table:: Insertion delay and skew, r13 (ns)
    :header-rows: 1
 
    * - Clock
@@ -204,46 +202,41 @@ and 12% down at the fast one, as sign-off takes it.
      - Mean
      - Max
      - Skew
-     - Mean and skew in r11
-     - Mean and skew in r09
+     - Mean and skew in r12
    * - ``clk``
      - slow
-     - 11,526
-     - 2.377
-     - 2.489
-     - 2.692
-     - 0.315
-     - 2.485, 0.399
-     - 1.991, 0.272
+     - 11,543
+     - 2.171
+     - 2.296
+     - 2.456
+     - 0.285
+     - 2.489, 0.315
    * - ``clk``
      - fast
-     - 11,526
-     - 0.980
-     - 1.028
-     - 1.081
-     - 0.101
-     - 1.063, 0.219
-     - 0.870, 0.170
+     - 11,543
+     - 0.928
+     - 0.990
+     - 1.049
+     - 0.121
+     - 1.028, 0.101
    * - ``ring_clk``
      - slow
      - 125
-     - 0.475
-     - 0.478
-     - 0.480
-     - 0.005
-     - 0.452, 0.009
-     - 0.569, 0.007
+     - 0.414
+     - 0.418
+     - 0.423
+     - 0.009
+     - 0.478, 0.005
    * - ``ring_clk``
      - fast
      - 125
-     - 0.201
-     - 0.203
-     - 0.206
-     - 0.006
-     - 0.198, 0.005
-     - 0.245, 0.009
+     - 0.176
+     - 0.182
+     - 0.187
+     - 0.011
+     - 0.203, 0.006
 
-.. list-table:: Branches of ``clk``, r12 (ns)
+.. list-table:: Branches of ``clk``, r13 (ns)
    :header-rows: 1
 
    * - Branch
@@ -253,73 +246,74 @@ and 12% down at the fast one, as sign-off takes it.
      - Mean, fast
      - Skew, fast
    * - free registers
-     - 3,425
-     - 2.499
-     - 0.240
-     - 1.034
-     - 0.082
+     - 3,442
+     - 2.303
+     - 0.165
+     - 0.985
+     - 0.078
    * - registers behind a gate
      - 8,101
-     - 2.484
-     - 0.315
-     - 1.025
-     - 0.101
+     - 2.293
+     - 0.285
+     - 0.991
+     - 0.121
    * - clock pins of the 821 gates
      - 821
-     - 2.115
-     - 0.542
-     - 0.876
-     - 0.251
+     - 1.923
+     - 0.538
+     - 0.840
+     - 0.239
 
-.. list-table:: Macro clock against its wrapper's registers, r12 (ns)
+.. list-table:: Macro clock against its wrapper's registers, r13 (ns)
    :header-rows: 1
 
    * - Macro
      - Slow
      - Fast
    * - ``u_fetch.u_win0``
-     - -0.517
-     - -0.221
-   * - ``u_fetch.u_win1``
-     - -0.531
-     - -0.233
-   * - ``u_intra.u_above_y``
-     - -0.554
-     - -0.251
-   * - ``u_intra.u_above_c``
-     - -0.562
-     - -0.250
-   * - ``u_recon.u_work``
-     - -0.591
-     - -0.249
-   * - ``u_dbk.u_line_y0``
-     - -0.589
-     - -0.253
-   * - ``u_dbk.u_line_y1``
-     - -0.410
-     - -0.154
-   * - ``u_dbk.u_line_y2``
-     - -0.531
-     - -0.227
-   * - ``u_dbk.u_line_c0``
      - -0.570
-     - -0.246
+     - -0.220
+   * - ``u_fetch.u_win1``
+     - -0.501
+     - -0.222
+   * - ``u_intra.u_above_y``
+     - -0.543
+     - -0.227
+   * - ``u_intra.u_above_c``
+     - -0.542
+     - -0.227
+   * - ``u_recon.u_work``
+     - -0.408
+     - -0.114
+   * - ``u_dbk.u_line_y0``
+     - -0.487
+     - -0.216
+   * - ``u_dbk.u_line_y1``
+     - -0.474
+     - -0.202
+   * - ``u_dbk.u_line_y2``
+     - -0.468
+     - -0.201
+   * - ``u_dbk.u_line_c0``
+     - -0.518
+     - -0.249
    * - ``u_dbk.u_line_c1``
-     - -0.554
-     - -0.243
+     - -0.515
+     - -0.249
 
 The offset is built at the slow corner and shrinks with the cell delays at the
-fast one. The gated tree is about 0.5 ns deeper than release 1.0.2's at the
-slow corner, because most gates have a buffer under them and the builder
-balances the free registers to the gated ones. On the placement estimates
-the tree stage measures 0.113 ns of skew on ``clk`` at the slow corner and a
-mean insertion delay of 2.585 ns (0.136 and 2.508 ns in r11). The routed wires
-are less even than the estimate, so the skew grows to 0.315 ns (0.399 ns in
-r11, 0.272 ns in r09), most of it among the gated registers. ``u_dbk.u_line_y1``
-has the smallest offset (-0.410 ns at slow, where ``u_fetch.u_win1`` had
--0.427 ns in r11), and its read paths keep 1.181 ns of setup slack in
-sign-off's slack check. The port budgets count from the mean arrival, so the
-deeper tree moves no port figure. The tree builder's own repair of a routed
+fast one. The gated tree is deeper than an ungated one, because most gates
+have a buffer under them and the builder balances the free registers to the
+gated ones. On the placement estimates the tree stage measures 0.142 ns of
+skew on ``clk`` at the slow corner and a mean insertion delay of 2.382 ns
+(0.113 and 2.585 ns in r12). The routed wires are less even than the
+estimate, so the skew grows to 0.285 ns (0.315 ns in r12), most of it among
+the gated registers. ``u_recon.u_work`` has the smallest offset (-0.408 ns at
+slow, where ``u_dbk.u_line_y1`` had -0.410 ns in r12), and its read paths keep
+0.879 ns of setup slack in sign-off's slack check. The tightest read paths
+start at ``u_dbk.u_line_y1``, with 0.367 ns. The port budgets count from the
+mean arrival, so the deeper tree moves no port figure. The tree builder's own
+repair of a routed
 tree was tried on release 1.0.2 and took the skew it counts (macros and
 clock gates included) from 0.73 to 0.67 ns, gaining 0.02 ns of setup for
 0.01 ns of hold and 850 changed clock cells, so the flow does without it.
@@ -336,56 +330,46 @@ as its only load. Only the nets that change are routed again.
 
 The stages estimate wires from the placement or the global routes, with the
 platform's per-layer values, and read long wires as faster than the extraction
-does. In r03 the last stage therefore found 4 ends up to 0.10 ns late and
-closed them by resizing 3 cells. In r12 it found -0.146 ns at the slow corner
-on 13 ends and took it to +0.244 ns by resizing 5 cells, above the 0.15 ns
-margin that covers the difference to sign-off's figure (r11 found -0.036 ns on
-11 ends and stopped at +0.150 ns). The slack into the threshold index
-registers (``index_alpha`` and ``index_beta``) is the one that the ECO needs,
-at least 2.5 ns at the slow corner.
+does. In r13 the last stage therefore found -0.053 ns at the slow corner on 5
+ends and took it to +0.162 ns by resizing 1 cell, above the 0.15 ns margin
+that covers the difference to sign-off's figure (r12 found -0.146 ns on 13
+ends and reached +0.244 ns by resizing 5 cells). The slack into the
+threshold index registers (``index_alpha`` and ``index_beta``) is the one
+that the ECO needs, at least 2.5 ns at the slow corner.
 
 .. list-table:: Slow-corner setup, fast-corner hold and index slack by stage (ns)
    :header-rows: 1
 
    * - Stage
-     - Setup, r12
-     - Hold, r12
-     - Index slack, r12
-     - Setup, hold and index slack, r11
-     - Setup and hold, r09
+     - Setup, r13
+     - Hold, r13
+     - Index slack, r13
+     - Setup, hold and index slack, r12
    * - Detailed placement (ideal clock)
-     - 0.153
+     - 0.455
      -
-     - 2.781
-     - 0.532, -, 3.269
-     - 0.253
+     - 3.175
+     - 0.153, -, 2.781
    * - Clock tree
-     - 0.245
+     - 0.371
      - 0.100
-     - 2.976
-     - 0.408, 0.100, 3.077
-     - 0.495, 0.100
+     - 3.155
+     - 0.245, 0.100, 2.976
    * - Global route
-     - 0.598
+     - 0.300
      - 0.100
-     - 3.396
-     - 0.474, 0.100, 3.178
-     - 0.554, 0.096
+     - 3.474
+     - 0.598, 0.100, 3.396
    * - Final, extracted
-     - 0.244
-     - 0.039
-     - 3.345
-     - 0.150, 0.042, 3.275
-     - 0.149, 0.068
+     - 0.162
+     - 0.052
+     - 3.433
+     - 0.244, 0.039, 3.345
    * - Sign-off
-     - 0.220
-     - 0.040
+     - 0.147
+     - 0.053
      -
-     - 0.152, 0.041
-     - 0.156, 0.064
-
-With the logic kept, the repair before the tree gains less than in r11 (0.153
-against 0.532 ns), and the stages from global routing on make up for it.
+     - 0.220, 0.040
 
 ECO provisions
 ==============
@@ -395,10 +379,9 @@ They load under an enable of their own, and the frozen tree takes no new gate,
 so only ungated leaves can take them: a gate's leaf opens only with its own
 bank (DR-24). The report counts the ungated leaf nets whose driver stands
 within 60 um of the threshold fence and the pins that each could still take
-under the limit of 8. In r08, 15 such leaves had 33 free pins. In r11,
-with the banks gated, 20 ungated leaves had 70 free pins and 4 gated leaves
-stood within that reach. In r12, 16 ungated leaves have 35 free pins and no
-gated leaf stands there, against the 12 pins that the ECO needs.
+under the limit of 8. In r13, 17 ungated leaves have 55 free pins against
+the 12 pins that the ECO needs (16 leaves with 35 free pins in r12). Six
+gated leaves also stand within that reach and are not counted.
 
 Clock gates are kept out of that reach. After legal placement the flow moves
 any gate that stands within 60 um of the fence to the nearest free site

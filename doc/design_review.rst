@@ -610,3 +610,42 @@ that the ECO needs. The five new cases are covered as follows.
        ``make eco-tests``
      - failed once on an enable tied to 1 (804 of 821); 821 of 821 gates
        seen at both values in both revisions in ``make signoff``
+
+Coverage on release 1.1.2
+=========================
+
+Run r13, the release run of 1.1.2, ran again every test and check that the
+tables above name for DR-1 to DR-29, all but the trials of r07, and each
+passed. DR-18 stays open. DR-14 is covered by the bench run ``ring_reset``,
+which now also reads ``STATUS`` after two ring resets, and by
+``make ring-reset``. DR-19's overflow is 14 tracks on 14 edges at global
+route, and DR-24's free pins near the fence are 55 on 17 ungated leaves. The
+five new cases are covered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Id
+     - Test or run
+     - Result in r13
+   * - DR-30
+     - the bench with ``clk`` running through every reset; ``make
+       ring-reset`` and ``make internal-rules``, which judge the entry at
+       the second ``clk`` edge
+     - 5 ring reset entries judged in the base, 6 in the ECO revision, each
+       at the second edge; a stopped ``clk`` was not run
+   * - DR-31
+     - ``make ring-reset`` and ``make eco-ring-reset``
+     - 312 trials, 46 with the copy in flight, none wrong
+   * - DR-32
+     - the status trials of ``make ring-reset``; the slack check of both
+       revisions
+     - 2,367 ``STATUS`` reads in 104 trials, none wrong; slack check
+       passed in both revisions (setup +0.147 and +0.148 ns)
+   * - DR-33
+     - none
+     - not run
+   * - DR-34
+     - ``make signoff`` and ``make release`` on a clean checkout
+     - SIGNOFF PASS for both revisions

@@ -14,7 +14,7 @@ every object by query and take no size typed in.
 
 .. figure:: images/mbrec_routed_large.png
 
-   The routed layout of run r12 (release 1.1.1), drawn by ``make picture``
+   The routed layout of run r13 (release 1.1.2), drawn by ``make picture``
    without wires and supply grid. Macro rows R1 to R5 stand in the west and
    east columns, with channel A above R3 and channel B above R5. Cells are
    coloured by unit. Only flops, ties and clock gates keep their unit in
@@ -242,31 +242,27 @@ on a horizontal layer, because no vertical layer is free over a macro. A mouth
 of 100 um holds 476 tracks on Metal3 and Metal5, and that is the tightest
 cross-section of the block. ``make congestion`` counts the horizontal wires of
 the global routes through a cut at each mouth and 100 um inside each column.
-In run r12 the east mouth of channel B carries 390 wires on Metal3 and Metal5
-(82%) and 15 on Metal1. Beside ``u_work`` channel A is 154 um high, so its
-east mouth has 735 tracks, and it carries 703 wires on them (96%) and 54 on
+In run r13 the east mouth of channel B carries 389 wires on Metal3 and Metal5
+(82%) and 17 on Metal1. Beside ``u_work`` channel A is 154 um high, so its
+east mouth has 735 tracks, and it carries 611 wires on them (83%) and 43 on
 Metal1. The west mouths carry under half their tracks. The deblocking logic
 of the east line macros fills the rows of both east channels, with the
 threshold fence in channel B, and its nets to the spine make up most of that
-traffic. At the
-macro pin edges the gcells hold 3 to 6 nets on Metal2 on average. The
-fullest gcells reach or pass the 15 Metal2 and 17 Metal3 tracks only beside
-``u_line_y0``, ``u_line_y1``, ``u_line_y2`` and ``u_win1``, with up to 20 and
-22 nets beside ``u_line_y1``.
+traffic. At the macro pin edges the gcells hold 3 to 6 nets on Metal2 on
+average. The fullest gcells reach or pass the 15 Metal2 and 17 Metal3 tracks
+only beside ``u_line_y1`` and ``u_line_y2``, with up to 18 and 26 nets beside
+``u_line_y1``.
 
 The global router keeps a share of each layer's capacity back for detailed
 routing: 30% of Metal1 and 50% of Metal2, which carry the pin access, 15% of
 Metal4, and only 10% of Metal3 and 5% of Metal5, since the mouths need nearly
-all of their tracks. In r08 it still ended 25 tracks over that adjusted
-capacity on 20 gcell edges, and in r11, with the banks gated, 18 tracks on 18
-edges, along the spine's east edge beside the pin edges of ``u_line_y1``,
-``u_line_y0``, ``u_work`` and ``u_win1``. In r12, with the synthesized logic
-kept through repair, it ends 55 tracks over on 52 edges, and 63 on 60 after
-the stage's repair. Most of them lie in the east mouth of channel A, between
-the pin edges of ``u_line_y0`` and ``u_work``, and the rest beside the west
-ends of ``u_line_y1`` and ``u_win1``. None is over the physical tracks, and
-detailed routing finishes there without violations. We measured the
-alternatives on the same RTL:
+all of their tracks. In r13 it ends 14 tracks over that adjusted capacity on
+14 gcell edges, and 19 on 19 after the stage's repair (55 on 52 and 63 on 60
+in r12). They lie along the spine's east edge, beside the west ends of the
+pin edges of ``u_line_y0`` (in the east mouth of channel A) and ``u_win1``,
+and one beside ``u_line_y1``. None is over the physical tracks, and detailed
+routing finishes there without violations. We measured the alternatives on
+the same RTL:
 
 .. list-table:: Global route overflow at the east mouths
    :header-rows: 1
@@ -304,10 +300,10 @@ parameter input register ``u_seq.param_data_q``, each in a fence sized for a
 density of 0.50, so that the ECO's cells fit in under 0.60.
 
 - The threshold fence lies in channel B, from the west end of ``u_line_y2``
-  and ``u_line_y1`` along their pin edges (92.4 x 80.3 um for 237 cells in
-  r08).
+  and ``u_line_y1`` along their pin edges (92.7 x 80.3 um for 235 cells in
+  r13).
 - The parameter fence lies against the north edge under the parameter pins
-  (218.9 x 18.9 um for 32 flops in r08).
+  (218.9 x 18.9 um for 32 flops in r13).
 
 Placement aims at a density of 0.60 everywhere else. The flow also bounds the
 paths into the threshold index registers 2.5 ns under the period, which only

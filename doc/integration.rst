@@ -10,15 +10,11 @@ so its abstract can replace the base one without a change at the top. These
 notes list what the chip must provide and what it must know about the block.
 The ports and their behaviour are specified in *mbrec port interface*.
 
-Every figure below comes from run r12, the run of release 1.1.1, and holds
-for both revisions unless a revision or another run is named. Release 1.1
-gated the clocks of the register banks that release 1.0.2 held through
-multiplexers. In the layout, release 1.1.1 changes only the router's timing
-repair, which now keeps the synthesized logic and only sizes and buffers
-cells. Its ports, pins, outline, grid and cycle behaviour are those of
-release 1.1, so the new abstract replaces the old one without a change at
-the top, but the timing views, the clock figures and the power below are
-new.
+Every figure below comes from run r13, the run of release 1.1.2, and holds
+for both revisions unless a revision or another run is named. Its ports,
+pins, outline and grid are those of release 1.1.1, so the new abstract
+replaces the old one without a change at the top. The layout was built
+again, so the timing views, the clock figures and the power below are new.
 
 Package
 =======
@@ -82,14 +78,14 @@ Revisions
      - signed offsets, held for the picture and added to each index before
        the clip to 0 to 63 (*mbrec port interface*)
    * - Scan chain 0
-     - 1,440 flops
-     - 1,450 flops, the ten offset flops added
+     - 1,442 flops
+     - 1,452 flops, the ten offset flops added
    * - Chains 1 to 7 on ``clk``, chain 8 on ``ring_clk``
-     - 1,441 flops (chain 4: 1,440), 125 flops
+     - 1,443 flops, 125 flops
      - unchanged
    * - Cells
-     - 72,255
-     - 72,430 (199 added, 24 removed, none moved)
+     - 71,240
+     - 71,381 (167 added, 26 removed, none moved)
 
 In the ECO revision the ten offset flops follow ``u_threshold.index_valid``
 in chain 0, and the flop that followed it comes after them. Every cell of either revision drives a load, and every driven net has
@@ -102,14 +98,15 @@ Physical
   pinned on Metal4 along the north edge and on Metal3 along the north part of
   the west edge. TopMetal2 is left to the chip.
 * VDD and VSS are pinned on the block's TopMetal1 stripes, which the chip
-  joins from TopMetal2. In run r11 the static drop inside the block was
-  0.09% on VDD and 0.08% on VSS at the workload's power (59.098 mW, typical
-  corner), with every stripe fed along its whole length, so almost all of
-  the 3% budget is left to the chip's grid. The chip's own drop adds to
-  these. If the chip strapped the stripes only at the block's north and
-  south edges, the busiest VDD stripe would add about 0.6% by a hand
-  estimate made on release 1.0.2 (3.95 mA at 85.7 mW), which is an upper
-  bound now that the block draws less. Straps every 200 um add under 0.01%.
+  joins from TopMetal2. The static drop inside the block is 0.1025% on VDD
+  and 0.1035% on VSS at the workload's power (59.190 mW in the base
+  revision, typical corner), with every stripe fed along its whole length,
+  so almost all of the 3% budget is left to the chip's grid. The chip's own
+  drop adds to these. If the chip strapped the stripes only at the block's
+  north and south edges, the busiest VDD stripe would add about 0.6% by a
+  hand estimate made on release 1.0.2 (3.95 mA at 85.7 mW), which is an
+  upper bound now that the block draws less. Straps every 200 um add under
+  0.01%.
 * Every shape of the block lies inside its outline, in the GDS, the DEF and
   the abstract (``make tests`` checks all three). Only the TopMetal1 supply
   stripes and the signal pins reach the edge. The core stands one row
@@ -117,7 +114,7 @@ Physical
   west and east edges, so the nearest grid shapes, the TopMetal1 pads of the
   edge rows' via stacks, keep 3.15 um from the north and south edges, and the
   rails and macros 7.2 um from the west and east edges. Signal wires keep
-  5.3 um from the south edge and 7.5 um from the east edge. They come up to
+  9.1 um from the south edge and 8.5 um from the east edge. They come up to
   0.3 um of the north edge and of the west edge beside the north band, where
   the pins are, and keep 9.0 um off the west edge beside the macros. The
   abstract blocks the whole outline on Metal1 to Metal5, so the chip may
@@ -139,17 +136,16 @@ Timing
   leaves out exceptions with ``-to``. The chip must keep its own bound on
   those two clocks.
 * Insertion delay of ``clk`` from the port to the register clock pins is
-  2.489 ns mean and 2.692 ns maximum at the slow corner, and 1.028 ns mean and
-  1.081 ns maximum at the fast one, with 0.315 and 0.101 ns of skew. That is
-  about 0.5 ns (slow) and 0.16 ns (fast) later than in release 1.0.2
-  (1.991 and 0.870 ns mean), because the clock gates add a level to the
-  tree. Release 1.1 had 2.485 and 1.063 ns mean with 0.399 and 0.219 ns of
-  skew. The tree was built again on the new placement, so a chip that
-  balances its own registers against the block's must take the new figures.
-  The macros are clocked 0.41 to 0.59 ns ahead of the registers at the slow
-  corner. ``ring_clk`` has 0.478 ns at slow and 0.203 ns at fast, with under
-  0.01 ns of skew. The port budgets count from the mean arrival at the
-  registers.
+  2.296 ns mean and 2.456 ns maximum at the slow corner, and 0.990 ns mean and
+  1.049 ns maximum at the fast one, with 0.285 and 0.121 ns of skew. Release
+  1.1.1 had 2.489 and 1.028 ns mean with 0.315 and 0.101 ns of skew. The tree
+  was built again on the new placement, so a chip that balances its own
+  registers against the block's must take the new figures. The macros are
+  clocked 0.41 to 0.57 ns ahead of the registers at the slow corner.
+  ``ring_clk`` has 0.418 ns at slow and 0.182 ns at fast, with about 0.01 ns
+  of skew. The port budgets count from the mean arrival at the registers,
+  and the port registers of ``clk`` lie within 0.107 ns of it at the slow
+  corner (0.106 ns in the ECO revision).
 * Every input was closed as driven by ``sg13g2_buf_4`` and every output
   loaded with 20 fF.
 
@@ -160,47 +156,41 @@ Power and clock gating
    :header-rows: 1
 
    * - Group
-     - Release 1.0.2 (r09)
-     - Release 1.1 (r11)
      - Release 1.1.1 (r12)
+     - Release 1.1.2 (r13)
    * - Clock tree with its gates
-     - 24.078
-     - 19.770
      - 20.637
+     - 19.449
    * - Flops
-     - 45.648
-     - 24.477
      - 24.499
+     - 24.543
    * - Other logic
-     - 5.950
-     - 4.872
      - 5.004
+     - 5.220
    * - Macros
-     - 9.981
-     - 9.979
      - 9.982
+     - 9.977
    * - Total, base revision
-     - 85.658
-     - 59.098
      - 60.121
+     - 59.190
    * - Total, ECO revision
-     - 85.741
-     - 59.200
      - 60.228
+     - 59.294
 
 The activity comes from the testbench's sustained workload run without cell
 delays, so glitch power is left out. Leakage is under 0.02 mW at the typical
-corner. Release 1.1.1 draws 1.0 mW more than release 1.1, most of it in the
-clock tree, which the tree builder made again on the new placement with
-4,978 buffers and inverters against 4,805.
+corner. Release 1.1.2 draws 0.93 mW less than release 1.1.1. Its clock
+tree, which the tree builder made again on the new placement with 4,716
+buffers and inverters against 4,978, draws 1.19 mW less, and the other
+logic 0.22 mW more.
 
-* 821 clock gates (``sg13g2_slgcp_1``) hold 8,101 of the 11,651 flops of
+* 821 clock gates (``sg13g2_slgcp_1``) hold 8,101 of the 11,543 flops of
   ``clk``. They are written in the RTL, one gate for at most 8 flops, and
-  the four-state reset check of run r11 found every gate's enable and test
-  enable known at each edge of ``clk`` after ``rst_n`` was released.
+  the four-state reset check found every gate's enable and test enable
+  known at each edge of ``clk`` after ``rst_n`` was released, on the RTL and
+  on the synthesized netlist.
 * In shift ``scan_en`` opens every gate through its test enable, so every
-  chain shifts on each edge of ``clk`` as in release 1.0.2. The chains and
-  their lengths are unchanged.
+  chain shifts on each edge of ``clk``.
 * In capture (``scan_en`` low) a gated flop loads only if its gate's enable
   is high, as in functional operation. A test program that expects every
   flop to capture must take the gate enables into account. The gates'

@@ -156,3 +156,13 @@ Runs
      - 0 router violations, 0 DRC markers
      - 1.312, 1.315
      - 72,255, 72,430
+   * - r13 (release 1.1.2, both revisions)
+     - 8327aac
+     - GDS, whole sign-off and release bars
+     - +0.147, +0.148 (sign-off)
+     - 0
+     - +0.053, +0.053 (sign-off)
+     - 14 tracks on 14 edges (global route)
+     - 0 router violations, 0 DRC markers
+     - 1.305, 1.307
+     - 71,240, 71,381
