@@ -248,6 +248,26 @@ unchanged before and after them.
    SIGNOFF PASS mbrec_eco: 31 passed; not applicable: rebuilt, levels, faults
    release: every run passed (signoff-run eco-signoff-run)
 
+Packages
+========
+
+The hand-off packages of both revisions were written from r13's databases at
+commit e3b7823 on the same checkout (``make views RUN=r13`` and ``make
+eco-views RUN=r13``), under 2 minutes each with their read-back. Only the
+record, the open items, the notes and the layout picture had changed since
+8327aac, no stage was run again, and the checksums of every database,
+netlist, DEF and GDS were still those taken after the build.
+
+.. code-block:: text
+
+   # run r13
+   # commit e3b7823fe00be36faec5c47c4e03f2f3b0b8edaa
+   FIGURE view_clk_latency_slow_ns 2.297
+   FIGURE view_clk_skew_slow_ns 0.286
+   FIGURE view_layout_unloaded_nets 0
+   FIGURE view_spef_slow_unannotated_drivers 0
+   CHECK view_package PASS
+
 Not run or not checked
 ======================
 

@@ -10,7 +10,7 @@ macros. The specification is in [doc/plan.rst](doc/plan.rst) and the ports in
 
 ![mbrec, routed: macros outlined, cells coloured by unit](doc/images/mbrec_routed.png)
 
-*The routed base layout of run r12 (release 1.1.1), drawn by `make picture`
+*The routed base layout of run r13 (release 1.1.2), drawn by `make picture`
 without wires and supply grid. The ten SRAM macros are labelled with their
 wrapper instances, and the cells are coloured by unit. Only flops, ties and
 clock gates keep their unit in their name, so every other cell is drawn in
@@ -18,114 +18,119 @@ the unit of the nearest named cell on its nets. The clock tree is grey.*
 
 ## Targets and results
 
-All figures are from run r12, the run of release 1.1.1. Sign-off figures are
+All figures are from run r13, the run of release 1.1.2. Sign-off figures are
 the command's own, and the others come from the project's scripts named
 beside them.
 
 | Target | Limit | Base | ECO revision |
 |---|---|---|---|
-| Core clock, setup, slow corner with OCV | 7.299 ns | +0.220 ns slack (func) | +0.185 ns |
-| Hold, every corner and mode | 0 ns | +0.040 ns slack (func, fast) | +0.040 ns |
+| Core clock, setup, slow corner with OCV | 7.299 ns | +0.147 ns slack (func) | +0.148 ns |
+| Hold, every corner and mode | 0 ns | +0.053 ns slack (func, fast) | +0.053 ns |
 | Ring clock and scan shift | 20 ns | met (slack check, both modes) | met |
-| Port budgets and port register skew | the limits' budgets | met (sdc and clocks checks), 0.146 ns of port register skew | met, 0.145 ns |
+| Port budgets and port register skew | the limits' budgets | met (sdc and clocks checks), 0.107 ns of port register skew | met, 0.106 ns |
 | Sustained throughput (1080i30) | at most 559 cycles a macroblock | 309 | 309 |
 | Bi-predicted 8x8 macroblocks | at most 480 cycles | 385 | 385 |
 | Intra turnaround | at most 5 cycles | 3 (`make turnaround`) | not run (intra unchanged) |
-| Slack into the threshold index registers | at least 2.5 ns in the base | 3.345 ns (flow, slow, routed) | 0.436 ns, the ECO's add and clip in place |
-| ECO disturbance | at most 250 cells added or moved | | 199 added, 0 moved (frozen and goals checks) |
-| Power at the workload's activity (release 1.1.1) | at most 60.3 mW (release 1.1 plus 2%) | 60.121 mW (59.098 in 1.1) | 60.228 mW |
-| Static IR drop | 3% per rail | 0.087% VDD, 0.085% VSS | 0.087%, 0.085% |
-| Outline | 1.6:1, 52% starting utilization, frozen | 2461.92 x 1538.46 um (goal met); core inset 7.2 um west and east, 3.78 um north and south; 50.4% of the core at the floorplan, 58.8% routed | unchanged, 58.8% |
-| Every shape inside the outline | nothing outside the die | 0 of 2,895,806 DEF, 716 abstract and 62,980,600 GDS shapes outside (`make tests`) | 0 (`make eco-tests`) |
-| Size | about 31,000 cells (estimate) | 55,672 synthesized, 72,255 routed (missed, see below) | 55,785, 72,430 |
+| Slack into the threshold index registers | at least 2.5 ns in the base | 3.433 ns (flow, slow, routed) | 0.120 ns, the ECO's add and clip in place |
+| ECO disturbance | at most 250 cells added or moved | | 167 added, 0 moved (frozen and goals checks) |
+| Power at the workload's activity | at most 60.3 mW (release 1.1 plus 2%) | 59.190 mW | 59.294 mW |
+| Static IR drop | 3% per rail | 0.1025% VDD, 0.1035% VSS | 0.1025%, 0.1035% |
+| Outline | 1.6:1, 52% starting utilization, frozen | 2461.92 x 1538.46 um (goal met); core inset 7.2 um west and east, 3.78 um north and south; 50.4% of the core at the floorplan, 58.6% routed | unchanged |
+| Every shape inside the outline | nothing outside the die | 0 of 2,924,108 DEF, 716 abstract and 62,979,882 GDS shapes outside (`make tests`) | 0 (`make eco-tests`) |
+| Size | about 31,000 cells (estimate) | 55,738 synthesized, 71,240 routed (missed, see below) | 55,841, 71,381 |
 | DRC, main and extra rules | no marker | no marker (density not checked) | no marker |
 | LVS, routing, antennas | clean | clean | clean |
-| Equivalence with the RTL | proved, no point on random runs | equiv check; rtl check passed, 111 of 38,003 points by random simulation (missed, see below) | the same (112 of 38,033), and `make eco-equiv` |
-| Mutants | the command's bars; every survivor caught or listed | 27 of 30 and 18 of 20 caught; the `param_ready` survivor caught; five survivors listed | the same |
+| Equivalence with the RTL | proved, no point on random runs | equiv check; rtl check passed, 107 of 38,054 points by random simulation (missed, see below) | the same (107 of 38,084), and `make eco-equiv` |
+| Mutants | the command's bars; every survivor caught or listed | 28 of 30 and 18 of 20 caught; four survivors listed | 29 of 30 and 18 of 20; three listed |
 | Clock gate coverage | every gate's enable seen at 1 and at 0 | 821 of 821 over 11 runs (`make gate-duty`) | 821 of 821 over 12 runs |
-| Line words and ring reset release | as the schedule and the interface state | 37 pictures and 14 releases in the RTL and the netlist (`make internal-rules`) | 45 and 16 |
+| Line words and ring reset entry and release | as the schedule and the interface state | 69 pictures, 5 entries and 16 releases in the RTL and the netlist (`make internal-rules`) | 77, 6 and 18 |
+| Ring handshakes under skewed resets | a copy whole or kept, `STATUS` only words the core held | 0 of 312 configuration trials and 0 of 2,367 `STATUS` reads wrong (`make ring-reset`) | the same |
 | Scan shift and capture, four-state reset | every chain intact, no unknown | 9 chains intact, resets held through capture, 0 unknowns, 821 clock gates known at every edge (`make tests`) | the same, chain 0 ten flops longer (`make eco-tests`) |
 | Hand-off package | reads back in full | every driven net loaded, routed and annotated (`make tests`); package read back (`make views`) | the same (`make eco-tests`, `make eco-views`) |
 
 Run records are in [runs/](runs/runs.rst).
 
-## Release 1.1.1
+## Release 1.1.2
 
-Release 1.1.1 is commit bda19b3, at which both hand-off packages were
-written, with its figures from run r12 ([record](runs/r12_release.rst)) on
-a clean checkout of 21ebcf7. Between those two commits and after bda19b3
-only the documents, the records, the open items and the testbench notes
-(also inside the ECO's bench patch) changed.
+Release 1.1.2 is commit e3b7823, at which both hand-off packages were
+written, with its figures from run r13 ([record](runs/r13_release.rst)) on
+a clean checkout of 8327aac. Between those two commits only the record, the
+open items, the notes and the layout picture changed.
 
-The release closes what could be closed of the verification that release
-1.1 left open. Its RTL, function, ports, pins, outline, power grid, cycle
-counts and ECO provisions are those of 1.1.
+The release mends three faults of 1.1.1's RTL, each with a test that fails
+on the old RTL and passes now. Ports, cycle counts, outline, power grid and
+ECO provisions are those of 1.1.1.
 
-- The sign-off RTL comparison left 377 of its 38,003 compare points to
-  random runs in 1.1. The layout's timing repair had rebuilt the cones of
-  the arithmetic units, which the comparison then could not pair with the
-  RTL. The repair now keeps the synthesized logic and only sizes and
-  buffers (the router's setting is in [tools/](tools/README.rst)). 111
-  points remain (112 in the ECO revision), the same as in the synthesized
-  netlist. Five synthesis settings left between 101 and 129, each at a cost
-  in cells or setup, so none was taken.
-- The interface states when `param_ready` falls and rises, and the
-  testbench checks it in every run. The queue room mutant of the
-  sequencer, which survived 1.1, is caught in both sign-off draws. The bench
-  keeps its 11 runs, and the ECO revision's bench its twelfth.
-- The schedule states how often each line word is written, and the
-  interface when the core half of the ring handshakes leaves reset. The own
-  check `internal-rules` watches both inside the RTL and the netlist, and
-  fails on the two mutants of 1.1 that break them while the bench passes.
-- `gate-duty` runs every bench run of each revision and fails on a clock
-  gate whose enable was not seen at 1 and at 0. All 821 gates pass in both.
-- The ECO script finds its scan anchor by register name, and its frozen
-  exceptions were renewed from the ECO stage's own list.
+- The deblocking C table is the standard's. It was one lower at 27 of the
+  64 threshold indexes, so bS 1 edges there were filtered too weakly. The
+  bench's `deblock` run checks a QP 17 picture byte by byte.
+- A picture takes its `deblock_off` and base from the configuration copy
+  that decided `param_ready` for its `PIC` word. A copy arriving between
+  that decision and the transfer could start a picture with `enable` 0. The
+  bench's `ring` run offers the `PIC` word at 30 offsets against such a
+  copy.
+- The core half of the ring handshakes enters and leaves the ring reset at
+  `clk` edges, so its two toggles clear at one edge, and a status copy is
+  sent only when taken away from a core reset's assertion. The own check
+  `ring-reset` simulates the ring node with the resets reaching a toggle
+  pair or the status bits a few hundred picoseconds apart. `clk` must run
+  through a ring reset of at least two `clk` edges
+  ([integration notes](doc/integration.rst)).
 
-`make signoff` on a clean checkout of 21ebcf7 rebuilt both revisions to
-GDS, ran the whole sign-off of each (SIGNOFF PASS for both), the project's
-own checks and the ECO's equivalence proof (all passed). `make release`
-then ran both revisions at the release bars, and both gave SIGNOFF PASS
-again. The packages of both revisions were written from r12's databases at
-bda19b3 and read back in full.
+The interface also gained the rules and bounds that it left open (ring
+delay, `STATUS` timing, the `refrd_ready` low run, `param_ready` after the
+picture hold, slower `clk`, stopped `ring_clk`). The change was reviewed
+like the plan (design review, DR-30 to DR-34).
+
+`make signoff` on a clean checkout of 8327aac rebuilt both revisions to
+GDS, ran the whole sign-off of each (SIGNOFF PASS for both, the lock
+compared), the project's own checks and the ECO's equivalence proof (all
+passed). `make release` then ran both revisions at the release bars, and
+both gave SIGNOFF PASS again. The packages of both revisions were written
+from r13's databases at e3b7823 and read back in full.
 
 Open at this release, each with its figure and cause:
 
 - `rtl_random_points` in [signoff/pending](signoff/pending): the sign-off
-  RTL comparison passes but is not a full proof. 111 of its 38,003 compare
-  points (112 of 38,033 in the ECO revision) rest on 20,000 random cycles,
-  against none, or at most the 61 of release 1.0.2, that the release asked
-  for. They end in the deblocking filters (28), the newest history entries
-  of interpolation (34), the intra plane gradients (24) and the transform
-  butterflies (25), each a sum of several shifted operands that synthesis
-  builds as one carry-save tree. The equivalence proof of CI covers the
-  placed netlist against the RTL, and sign-off's equiv check the routed
-  netlist against the synthesized one, both without random runs.
-- Five mutants of each sign-off draw survive, each listed in the same file:
-  the row-5 send of deblocking and the first stage of the ring reset
-  synchronizer, which the own check `internal-rules` catches, and the line
-  write, `last_beat` and the `pic_w` capture, which change nothing that
-  the specification states (traced at the ports). A mutant check of the
-  base alone once proved the line write mutant equivalent.
-- Power is 60.121 mW in the base and 60.228 mW in the ECO revision, under
-  the release's bar of 60.3 mW by 0.18 and 0.07 mW. The rebuilt tree has
-  173 more buffers and inverters than 1.1's.
-- `global_route_overflow`: the global router ends on 55 tracks of overflow
-  on 52 gcell edges, 63 on 60 after the stage's repair, mostly in the east
-  mouth of channel A. Every such edge has free tracks, and detailed routing
-  clears them with no violation.
-- `cells_estimate` and `synthesis_cell_reduction`: 55,672 cells synthesized
-  and 72,255 routed, against the first estimate of about 31,000, and 11,148
-  fewer than 1.0.2 against the 7,500 to 10,000 that release 1.1 planned.
-  The sign-off size bar is met.
-- DRC does not check density, and the block has no metal fill (design
-  review, DR-18). The SRAM macros are black boxes to DRC and LVS. The
-  package's timing reports use the flow's extraction, not sign-off's.
+  RTL comparison passes but is not a full proof. 107 of its 38,054 compare
+  points (107 of 38,084 in the ECO revision) rest on 20,000 random cycles,
+  against none, or at most the 61 of release 1.0.2, that release 1.1.1
+  asked for. They end in the deblocking filters (26), the newest history
+  entries of interpolation (35), the intra plane gradients (21) and the
+  transform butterflies (25), each a sum of several shifted operands that
+  synthesis builds as one carry-save tree. The equivalence proof of CI
+  covers the placed netlist against the RTL, and sign-off's equiv check the
+  routed netlist against the synthesized one, both without random runs.
+- Four mutants of the base's sign-off draw survive and three of the ECO's,
+  each listed in the same file: the row-5 send of deblocking, which the own
+  check `internal-rules` catches, and the line write (proved equivalent in
+  the ECO's draw), `last_beat` and the `pic_w` capture, which change nothing
+  that the specification states (traced at the ports).
+- `global_route_overflow`: the global router ends on 14 tracks of overflow
+  on 14 gcell edges, 19 on 19 after the stage's repair, in the east mouth of
+  channel A. Every such edge has free tracks, and detailed routing clears
+  them with no violation.
+- `cells_estimate` and `synthesis_cell_reduction`: 55,738 cells synthesized
+  and 71,240 routed, against the first estimate of about 31,000, and release
+  1.1's reduction of 11,148 cells against the 7,500 to 10,000 that it
+  planned. The sign-off size bar is met.
+- The ECO's slack into the threshold index registers is 0.120 ns (0.436 in
+  1.1.1); the path meets the clock. DRC does not check density, and the
+  block has no metal fill (design review, DR-18). The SRAM macros are black
+  boxes to DRC and LVS. The package's timing reports use the flow's
+  extraction, not sign-off's.
 
 ## Previous releases
 
-Release 1.1 is commit abbfde1 (run r11, [record](runs/r11_release.rst)),
-the previous release. It gated the clocks of the register banks that release
+Release 1.1.1 is commit bda19b3 (run r12, [record](runs/r12_release.rst)),
+the previous release. It kept the synthesized logic through the layout's
+timing repair, which left 111 compare points of the RTL comparison to random
+runs where 1.1 left 377, and added the `param_ready` rule to the bench and
+the own checks `gate-duty` and `internal-rules`. Both revisions were signed
+off with setup slack +0.220 and +0.185 ns, hold slack +0.040 ns and 60.121
+and 60.228 mW. Its RTL carried the three faults that 1.1.2 mends.
+
+Release 1.1 is commit abbfde1 (run r11, [record](runs/r11_release.rst)). It gated the clocks of the register banks that release
 1.0.2 held through multiplexers, with 680 new gates in the RTL as instances
 of one bank module, and drew 59.098 mW at the workload's activity, 31.0%
 less than 1.0.2. Both revisions were signed off with setup slack +0.152 and
@@ -177,10 +182,11 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow up to that stage; each stage keeps its database in `build/mbrec` |
-| `make tests` | own checks: intra turnaround, four-state reset with every clock gate watched, scan shift through every chain and one capture, every shape inside the outline, every driven net loaded, routed and annotated, clock gate coverage, internal rules, the floorplan check on the routed layout |
+| `make tests` | own checks: intra turnaround, four-state reset with every clock gate watched, scan shift through every chain and one capture, every shape inside the outline, every driven net loaded, routed and annotated, clock gate coverage, internal rules, ring resets at the handshakes, the floorplan check on the routed layout |
 | `make check-floorplan`, `check-tree`, `check-final` | the floorplan and scan check on the placed layout, after the clock tree and on the routed layout |
 | `make gate-duty` | clock gate coverage: every bench run, each gate's enable seen at 1 and at 0 after reset, and each gate's share of open cycles |
-| `make internal-rules` | line words written as often as the schedule states, and the ring reset's release on `clk`, watched inside the RTL and the synthesized netlist in every bench run |
+| `make internal-rules` | line words written as often as the schedule states, and the core half's entry into and release from the ring reset on `clk`, watched inside the RTL and the synthesized netlist in every bench run |
+| `make ring-reset` | the ring node alone, with a ring reset reaching one flop of a toggle pair late and a core reset clearing the status bits with a skew |
 | `make views` | the base revision's hand-off package in `build/mbrec/views`, read back file by file (`RUN=` names the run in its manifest) |
 | `make check-views` | the read-back alone, on a package as it stands |
 | `make eco`, `eco-equiv`, `eco-tests`, `eco-views` | the ECO revision: patch of the routed base database to GDS, its equivalence proof against the changed RTL, own checks, hand-off package (all in `build/mbrec/eco`) |
@@ -197,16 +203,14 @@ pointing at a folder with about 15 GB free:
 
     make signoff SIGNOFF_FLAGS=--record
     make release
-    make views RUN=r12
-    make eco-views RUN=r12
+    make views RUN=r13
+    make eco-views RUN=r13
 
-In r12 on 15 cores and 47 GB, the build of both revisions to GDS took about
-5 min, the two sign-off runs side by side 65 min (DRC ends last), the own
-checks and the ECO's proof about 8 min, and `make release` 20 minutes for
-both revisions side by side. In r11 the same runs took 2 h 17 min, with DRC
-ending at 8,229 s against 3,870 s here; we did not trace the difference. Two
-sign-off runs side by side need
-up to about 35 GB. The stages repeat exactly at the pinned
+In r13 on 15 cores and 47 GB, the build of both revisions to GDS took about
+5 min, the two sign-off runs side by side 50 min (DRC ends last, at 3,016 s),
+the own checks and the ECO's proof about 5 min, and `make release` 16 minutes
+for both revisions side by side. Two sign-off runs side by side need up to
+about 35 GB. The stages repeat exactly at the pinned
 `THREADS` of 8, which is an input of every stage, so the sign-off runs take
 their own `SIGNOFF_THREADS`.
 
@@ -228,7 +232,7 @@ Needed on the machine:
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | own checks: the testbenches of the intra turnaround, four-state reset, scan shift, clock gate coverage and internal rules, and their notes (the outline and net checks are scripts in `scripts/`) |
+| `tests/` | own checks: the testbenches of the intra turnaround, four-state reset, scan shift, clock gate coverage, internal rules and ring resets, and their notes (the outline and net checks are scripts in `scripts/`) |
 | `constraints/` | SDC for modes `func` and `scan` |
 | `flow/` | layout stages and settings, the frozen outline, the ECO stage, hand-off views |
 | `eco/` | the ECO revision's RTL and bench patches and its make rules |
