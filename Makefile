@@ -195,8 +195,10 @@ GLOBAL_DEF := $(BUILD)/$(TOP)_global.def
 $(GLOBAL_DEF): $(SUMS)/6_global_place.out flow/export_def.tcl
 	@STAGE_IN=$(BUILD)/6_global_place.odb DEF_OUT=$@ $(PNR_RUN) flow/export_def.tcl > $(LOGS)/export_def_global.log 2>&1
 
-ci-flow: $(SUMS)/6_global_place.out $(GLOBAL_DEF)
-	$(call check_floorplan,$(BUILD)/6_global_place.odb,global)
+# The floorplan check reads the legalized placement. Before legalization cells outside a fence still
+# overlap it, so its density there is not what the fence keeps.
+ci-flow: $(SUMS)/8_detail_place.out $(GLOBAL_DEF)
+	$(call check_floorplan,$(BUILD)/8_detail_place.odb,detail)
 
 check-floorplan: $(SUMS)/8_detail_place.out
 	$(call check_floorplan,$(BUILD)/8_detail_place.odb,detail)

@@ -268,6 +268,19 @@ netlist, DEF and GDS were still those taken after the build.
    FIGURE view_spef_slow_unannotated_drivers 0
    CHECK view_package PASS
 
+Continuous integration
+======================
+
+The CI rehearsal on a clean clone of 1bc7be5 failed in ``ci-flow``: the
+floorplan check on the global placement read the parameter input fence at
+0.605 against the limit of 0.60. Of its 4,137 um2, the fence's own cells
+took 2,150 (0.52), and about 350 um2 were cells outside the fence that
+overlapped it before legalization, which moves them out. The legalized
+placement of the same run reads 0.515, and the routed layout 0.517. CI's
+floorplan check now reads the legalized placement, as ``check-floorplan``
+does, so it also judges the halo intruders, the clock gates near the
+threshold fence and the legality of the placement. The layout is unchanged.
+
 Not run or not checked
 ======================
 

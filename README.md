@@ -172,10 +172,11 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-coverage, mutants), the flow through global placement with the floorplan
-check, the equivalence proof of the placed netlist against the RTL, the
-sign-off command's early constraint check on the placed DEF, and the ECO
-revision's bench on its patched sources. It takes about ten minutes.
+coverage, mutants), the flow through detailed placement with the floorplan
+check on the legalized placement, the equivalence proof of the placed
+netlist against the RTL, the sign-off command's early constraint check on
+the placed DEF, and the ECO revision's bench on its patched sources. It
+takes about ten minutes.
 
 Other targets:
 
