@@ -55,7 +55,8 @@ Run records are in [runs/](runs/runs.rst).
 Release 1.1.2 is commit e3b7823, at which both hand-off packages were
 written, with its figures from run r13 ([record](runs/r13_release.rst)) on
 a clean checkout of 8327aac. Between those two commits only the record, the
-open items, the notes and the layout picture changed.
+open items, the notes and the layout picture changed, and after e3b7823 only
+the README, the record and the stage at which CI runs the floorplan check.
 
 The release mends three faults of 1.1.1's RTL, each with a test that fails
 on the old RTL and passes now. Ports, cycle counts, outline, power grid and
