@@ -169,13 +169,14 @@ drops their setup check. Sign-off holds ``scan_en`` constant in both modes.
 ``scan_mode`` stays under case analysis in the flow as well, low in ``func``
 and high in ``scan``, because it only selects the reset sources.
 
-The ring reset reaches the core half of the configuration and status
-handshakes through ``u_ring.u_link_reset_sync`` (``mbrec_clocked_reset_sync``),
-two flops on ``clk`` without a clear. Only its first stage samples
-``ring_rst_n`` asynchronously. Its output asserts and releases at ``clk``
-edges, so in ``func`` the reset net of the core half is timed on ``clk`` like
-any register output, with recovery and removal at the registers that it
-clears.
+The ring reset reaches the ring node through ``u_ring.u_node_reset_sync``
+and the core half of the configuration and status handshakes through
+``u_ring.u_link_reset_sync``. Both are ``mbrec_clocked_reset_sync``, two
+flops without a clear, the node's synchronizer on ``ring_clk`` and the core
+half's on ``clk``. Only their first stages sample ``ring_rst_n`` asynchronously. Their outputs
+assert and release at their clock's edges, so in ``func`` each ring reset net
+is timed on its clock like any register output, with recovery and removal at
+the registers that it clears.
 
 Measured figures
 ================

@@ -207,10 +207,11 @@ Function
   reset, beats already queued included. It shares ``rst_n`` with the block.
   It may serve reference answers and pixel writes one transfer at a time.
 * ``RING_NODE`` (default ``6'h15``) must be unique on the register ring.
-* ``clk`` must run while ``ring_rst_n`` is low, at power-up too, and
-  ``ring_rst_n`` must stay low across at least two rising edges of ``clk``,
-  because the core half of the ring handshakes enters reset at ``clk`` edges
-  (*mbrec port interface*, section Resets).
+* ``clk`` and ``ring_clk`` must run while ``ring_rst_n`` is low, at power-up
+  too, and ``ring_rst_n`` must stay low across at least two rising edges of
+  each, because the ring node enters reset at ``ring_clk`` edges and the core
+  half of the ring handshakes at ``clk`` edges (*mbrec port interface*,
+  section Resets).
 * Scan uses ``scan_en``, ``scan_in[8:0]`` and ``scan_out[8:0]``; chain 8 is on
   ``ring_clk``, chains 0 to 7 on ``clk``. ``scan_mode`` must be tied low in
   functional operation and held high by the tester through every shift and

@@ -43,7 +43,8 @@ until ``ring_clk`` runs and a fresh copy has arrived.
    * - ``ring_rst_n``
      - in
      - 1
-     - ring reset, low active, asynchronous assert
+     - ring reset, low active, asynchronous to both clocks, taken at their
+       edges
    * - ``scan_en``
      - in
      - 1
@@ -476,14 +477,17 @@ running through a core reset, and ``STATUS`` then follows the cleared status
 after a few cycles.
 
 Both halves of each handshake are reset by the ring reset alone, so a core
-reset never leaves the two toggles out of step. The node's half enters reset
-at once. The core's half (the toggles' registers on ``clk``, their
-synchronizers and the status copy) enters and leaves reset at ``clk`` edges,
-through a synchronizer of its own, with the timing given under `Resets`_. Its
-two toggles therefore clear at one edge, and the signal that tells the core's
-copy registers to load is an ordinary timed path on ``clk``. The node's held
-copy itself has no reset, so a copy in flight stays whole through a ring
-reset.
+reset never leaves the two toggles out of step. Each half enters and leaves
+that reset at edges of its own clock, through a synchronizer of its own, with
+the timing given under `Resets`_. The node's half (its registers, the held
+copy's request toggle and the send logic) does so on ``ring_clk``, so the held
+copy is only ever loaded at a ``ring_clk`` edge from registers that are
+settled, and every copy that can reach the core is whole. The core's half
+(the toggles' registers on ``clk``, their synchronizers and the status copy)
+does so on ``clk``. Its two toggles therefore clear at one edge, and the
+signal that tells the core's copy registers to load is an ordinary timed path
+on ``clk``. The node's held copy itself has no reset, so it stays whole
+through a ring reset.
 
 With ``ring_clk`` at 50 MHz and ``clk`` at 137 MHz the crossings keep these
 bounds, which the testbench may check:
@@ -513,8 +517,10 @@ same way, about 9.3 ``ring_clk`` cycles in all.
 Resets
 ======
 
-Each reset is asserted asynchronously in its own domain and released through
-a two-stage synchronizer of that domain's clock. No port accepts a transfer
+The core reset is asserted asynchronously and released through a two-stage
+synchronizer on ``clk``. The ring reset is asserted and released at clock
+edges, through a two-stage synchronizer on ``ring_clk`` for the node and one
+on ``clk`` for the core half of the handshakes. No port accepts a transfer
 while its logic is in reset.
 
 Core reset alone (``rst_n`` low, ring running):
@@ -540,9 +546,15 @@ Core reset alone (``rst_n`` low, ring running):
 
 Ring reset alone (``ring_rst_n`` low, core running):
 
-* ``ring_out_valid`` falls as the reset is asserted. Words arriving on
-  ``ring_in`` during the reset are dropped, and the words inside the node at
-  that moment (at most two) are lost.
+* The node enters reset at the second rising edge of ``ring_clk`` after
+  ``ring_rst_n`` falls, and works as usual up to that edge. A word taken
+  before the first edge after the fall is forwarded or answered, and a write
+  among them lands in its register until the reset clears it. A word taken at
+  the first edge or later is dropped. ``ring_out_valid`` and
+  ``ring_out_data`` can change just after the second edge and settle before
+  the next one, where ``ring_out_valid`` is low. This holds when
+  ``ring_rst_n`` falls at least a setup time before an edge. Otherwise that
+  edge may not count, and the node enters reset one cycle later.
 * Ring registers return to their reset values and ``STATUS`` to 0. A
   configuration copy that reaches the core before its half of the handshakes
   enters reset is taken whole. Every other copy in flight, in either
@@ -560,10 +572,13 @@ Ring reset alone (``ring_rst_n`` low, core running):
   first edge after the rise it is still held, so its toggles keep their reset
   value of 0 through two ``clk`` edges. Each holds when ``ring_rst_n`` changes
   at least a setup time before an edge.
-* ``clk`` must therefore run while ``ring_rst_n`` is low, at power-up too, and
-  ``ring_rst_n`` must stay low across at least two rising edges of ``clk``. A
-  shorter ring reset, or one with ``clk`` stopped, leaves the core half
-  unreset, and its toggles can then be out of step with the node's.
+* ``clk`` and ``ring_clk`` must therefore run while ``ring_rst_n`` is low, at
+  power-up too, and ``ring_rst_n`` must stay low across at least two rising
+  edges of each. A shorter ring reset, or one with a clock stopped, can leave
+  the node or the core half unreset, or reset them one after the other once
+  ``ring_rst_n`` has risen, and the toggles can then be out of step with each
+  other. In ``scan`` mode both synchronizers are bypassed, and the
+  ring reset acts at once.
 * The node takes words again from the third rising edge of ``ring_clk`` after
   ``ring_rst_n`` rises. Words sampled at the first two edges are dropped, and a
   word at the third is handled normally, reads and writes included. This

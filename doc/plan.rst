@@ -437,14 +437,16 @@ Clocks, resets and modes
 function, because the toggle handshakes do not depend on the clock ratio. The
 crossing bounds of the interface note are given for 137 MHz.
 
-Each domain has its own reset (``rst_n``, ``ring_rst_n``), asserted
-asynchronously and released through a two-stage synchronizer. What a reset of
-either domain alone does is stated in the interface note. The configuration
-registers live in the ring domain, and the core keeps a held copy taken
-through a toggle handshake. Status returns the same way. Both halves of each
-handshake sit on the ring reset. The core half takes it through
-``mbrec_clocked_reset_sync`` on ``clk``, which asserts and releases at ``clk``
-edges, so its two toggles clear at one edge.
+Each domain has its own reset (``rst_n``, ``ring_rst_n``). The core reset is
+asserted asynchronously and released through a two-stage synchronizer. What a
+reset of either domain alone does is stated in the interface note. The
+configuration registers live in the ring domain, and the core keeps a held
+copy taken through a toggle handshake. Status returns the same way. Both
+halves of each handshake sit on the ring reset, and each takes it through an
+``mbrec_clocked_reset_sync`` of its own clock, which asserts and releases at
+that clock's edges. The node's held copy, which has no reset, therefore only
+loads from registers that are settled, and the core half's two toggles clear
+at one edge.
 
 Mode ``func`` has ``scan_mode`` and ``scan_en`` low. Mode ``scan`` has both
 high and both clocks at 50 MHz. Clock gates are ``sg13g2_slgcp_1`` behind

@@ -195,8 +195,8 @@ take it as the parameter ``PIXELS_PER_CYCLE``.
    * - ``mbrec_ring``
      - ``ring_clk``, ``ring_rst_n`` (raw port), ``ring_in_*``,
        ``ring_out_*``; configuration and status; parameter ``RING_NODE``;
-       instances ``u_node_reset_sync`` (``mbrec_reset_sync`` on ``ring_clk``,
-       for the node) and ``u_link_reset_sync`` (``mbrec_clocked_reset_sync``
+       instances ``u_node_reset_sync`` (``mbrec_clocked_reset_sync`` on
+       ``ring_clk``, for the node) and ``u_link_reset_sync`` (``mbrec_clocked_reset_sync``
        on ``clk``, for the core half of both handshakes)
    * - ``mbrec_sram_256x64``, ``mbrec_sram_64x64``
      - ``req``, ``we``, ``addr``, ``wdata``, ``rdata``

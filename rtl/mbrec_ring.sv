@@ -34,13 +34,15 @@ module mbrec_ring #(
 
   // RESETS
   // Both halves of each handshake sit on the ring reset, so a core reset never
-  // leaves the two toggles out of step. The core half enters and leaves that
-  // reset at clk edges. Its two toggles then clear together, and the core's
-  // copy registers see cfg_arrive as an ordinary timed path.
+  // leaves the two toggles out of step. Each half enters and leaves that reset
+  // at edges of its own clock. The node's registers then clear between
+  // ring_clk edges, so cfg_copy never loads from half-cleared registers. The
+  // core half's two toggles clear together, and the core's copy registers see
+  // cfg_arrive as an ordinary timed path.
   logic node_rst_n;
   logic link_rst_n;
 
-  mbrec_reset_sync u_node_reset_sync (
+  mbrec_clocked_reset_sync u_node_reset_sync (
     .clk       (ring_clk),
     .rst_n     (ring_rst_n),
     .scan_mode (scan_mode),
