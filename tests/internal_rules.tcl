@@ -4,7 +4,7 @@ set folder [lindex $argv 1]
 set runs [lrange $argv 2 end]
 set report_limit 10
 set faults {}
-set names {pictures words writes entries releases}
+set names {pictures words writes entries releases node_entries node_releases}
 
 proc fault {message} {
     global faults report_limit
@@ -47,7 +47,7 @@ foreach run $runs {
             if {$test ne $run} {
                 fault "log $log holds run $test, not $run"
             }
-        } elseif {[regexp {^FIGURE internal_rules_([a-z]+) ([0-9]+)$} $line -> name value]
+        } elseif {[regexp {^FIGURE internal_rules_([a-z_]+) ([0-9]+)$} $line -> name value]
                   && $name in $names} {
             set figure($name) $value
         } elseif {[string match "FIGURE internal_rules*" $line] || [string match "CHECK internal_rules*" $line]} {
@@ -68,12 +68,13 @@ foreach run $runs {
     }
     set counts {}
     foreach name $names {
+        set label [string map {_ { }} $name]
         if {[info exists figure($name)]} {
             incr total($name) $figure($name)
-            lappend counts "$figure($name) $name"
+            lappend counts "$figure($name) $label"
         } else {
-            fault "run $run has no $name figure"
-            lappend counts "no $name"
+            fault "run $run has no $label figure"
+            lappend counts "no $label"
         }
     }
     puts "internal rules: $view $run, [join $counts {, }], [expr {$result eq {PASS} ? {passed} : {failed}}]"
@@ -83,12 +84,13 @@ foreach run $runs {
 foreach name $names {
     puts "FIGURE internal_rules_${name}_$view $total($name)"
     if {$total($name) == 0} {
-        fault "no $name judged over all runs"
+        fault "no [string map {_ { }} $name] judged over all runs"
     }
 }
 if {[llength $faults] == 0} {
     puts "CHECK internal_rules PASS ($view, [llength $runs] runs, $total(pictures) pictures,\
-        $total(entries) ring reset entries and $total(releases) releases judged)"
+        ring reset entries and releases judged: $total(entries) and $total(releases) in the core half,\
+        $total(node_entries) and $total(node_releases) in the node)"
 } else {
     set count [llength $faults]
     puts "CHECK internal_rules FAIL ($view, $count fault[expr {$count == 1 ? {} : {s}}], the first:\

@@ -10,6 +10,7 @@ module internal_rules_tb;
 
   // PROBES
   wire        clk         = mbrec_tb.clk;
+  wire        ring_clk    = mbrec_tb.ring_clk;
   wire        rst_n       = mbrec_tb.rst_n;
   wire        ring_rst_n  = mbrec_tb.ring_rst_n;
   wire        param_valid = mbrec_tb.param_valid;
@@ -187,81 +188,107 @@ module internal_rules_tb;
   end
 
   // RING RESET ENTRY AND RELEASE
-  // The core half of the handshakes follows ring_rst_n two rising edges of clk late. After a fall it must
-  // still be out of reset at the first edge and in reset from the second, and after a rise still in reset
-  // at the first edge and out of it from the second. Its reset is the output of the bypass mux of
-  // u_ring.u_link_reset_sync, sampled at every falling edge of clk.
-  int      link_watchers;
+  // Both synchronizers of the ring reset follow ring_rst_n two rising edges of their clock late: the node
+  // on ring_clk and the core half of the handshakes on clk. After a fall each must still be out of reset
+  // at the first edge and in reset from the second, and after a rise still in reset at the first edge and
+  // out of it from the second. Each is watched at the output of its bypass mux, sampled at every falling
+  // edge of its clock.
+  localparam int SYNCS = 2;
+  string   sync_tags [SYNCS] = '{".u_link_reset_sync.", ".u_node_reset_sync."};
+  string   sync_names [SYNCS] = '{"core half of the handshakes", "ring node"};
+  string   clock_names [SYNCS] = '{"clk", "ring_clk"};
+  int      reset_watchers [SYNCS];
   realtime ring_change;
-  realtime clk_edge;
-  int      edges_since_change;
-  bit      change_open;                   // an entry or a release is being judged
-  bit      change_clear;                  // no clk edge came within the margin after the change
-  bit      change_held;                   // the old state still held after the first edge
+  realtime clock_edge [SYNCS];
+  int      edges_since_change [SYNCS];
+  bit      change_open [SYNCS];           // an entry or a release is being judged
+  bit      change_clear [SYNCS];          // no clock edge came within the margin after the change
+  bit      change_held [SYNCS];           // the old state still held after the first edge
   int      ring_resets;
-  int      entries_judged;
-  int      releases_judged;
-  int      changes_skipped;
-  longint  link_samples;
+  int      entries_judged [SYNCS];
+  int      releases_judged [SYNCS];
+  int      changes_skipped [SYNCS];
+  longint  reset_samples [SYNCS];
 
-  // The first ring reset of a run opens nothing, because the synchronizer's flops have no reset and
+  function automatic int sync_number(string path);
+    foreach (sync_tags[sync])
+      if (contains(path, sync_tags[sync])) begin
+        reset_watchers[sync]++;
+        return sync;
+      end
+    return -1;
+  endfunction
+
+  // The first ring reset of a run opens nothing, because the synchronizers' flops have no reset and
   // start unknown.
   always @(ring_rst_n) begin
-    if (change_open)
-      fault("ring_rst_n changed again before its last change was judged");
     ring_change = $realtime;
-    edges_since_change = 0;
-    change_open = ring_resets > 0 && !$isunknown(ring_rst_n);
-    change_clear = clk_edge != $realtime;
-    change_held = 0;
+    foreach (change_open[sync]) begin
+      if (change_open[sync])
+        fault($sformatf("ring_rst_n changed again before the %s judged its last change", sync_names[sync]));
+      edges_since_change[sync] = 0;
+      change_open[sync] = ring_resets > 0 && !$isunknown(ring_rst_n);
+      change_clear[sync] = clock_edge[sync] != $realtime;
+      change_held[sync] = 0;
+    end
     if (ring_rst_n === 1'b0)
       ring_resets++;
   end
 
-  always @(posedge clk) begin
-    clk_edge = $realtime;
-    if (change_open && $realtime - ring_change < MARGIN_NS)
-      change_clear = 0;
-    if (edges_since_change < 1000)
-      edges_since_change++;
-  end
+  function automatic void clock_rise(int sync);
+    clock_edge[sync] = $realtime;
+    if (change_open[sync] && $realtime - ring_change < MARGIN_NS)
+      change_clear[sync] = 0;
+    if (edges_since_change[sync] < 1000)
+      edges_since_change[sync]++;
+  endfunction
+
+  always @(posedge clk)
+    clock_rise(0);
+
+  always @(posedge ring_clk)
+    clock_rise(1);
 
   // A change with an edge inside the margin may take one edge more, so it is left alone until it is
-  // over.
-  function automatic void link_sample(logic link_rst_n);
+  // over. The testbench changes ring_rst_n at falling edges of ring_clk, where the node is sampled, so
+  // the level is taken as it stood before the time step.
+  function automatic void reset_sample(int sync, logic sync_rst_n);
+    logic  level;
     logic  expected;
     string change;
+    level = $sampled(ring_rst_n);
     if (ring_resets == 0 || $realtime - ring_change < MARGIN_NS)
       return;
-    if (ring_resets == 1 && ring_rst_n === 1'b0 && edges_since_change < 2)
+    if (ring_resets == 1 && level === 1'b0 && edges_since_change[sync] < 2)
       return;
-    change = ring_rst_n === 1'b1 ? "release" : "entry";
-    if (change_open && !change_clear) begin
-      if (edges_since_change >= 3) begin
-        change_open = 0;
-        changes_skipped++;
-        $display("rules: ring reset %0d %s with a clk edge within %0.1f ns, not judged", ring_resets, change,
-                 MARGIN_NS);
+    change = level === 1'b1 ? "release" : "entry";
+    if (change_open[sync] && !change_clear[sync]) begin
+      if (edges_since_change[sync] >= 3) begin
+        change_open[sync] = 0;
+        changes_skipped[sync]++;
+        $display("rules: ring reset %0d %s of the %s with a %s edge within %0.1f ns, not judged", ring_resets,
+                 change, sync_names[sync], clock_names[sync], MARGIN_NS);
       end
       return;
     end
 
-    link_samples++;
-    expected = edges_since_change >= 2 ? ring_rst_n : !ring_rst_n;
-    if (link_rst_n !== expected)
-      fault($sformatf("core half of the handshakes %s with ring_rst_n %b, %0d clk edges after its %s",
-                      link_rst_n === 1'b1 ? "out of reset" : link_rst_n === 1'b0 ? "in reset" : "unknown",
-                      ring_rst_n, edges_since_change, ring_rst_n === 1'b1 ? "rise" : "fall"));
-    if (change_open && edges_since_change == 1 && link_rst_n === !ring_rst_n)
-      change_held = 1;
-    if (change_open && edges_since_change >= 2) begin
-      change_open = 0;
-      if (change_held && link_rst_n === ring_rst_n) begin
-        if (ring_rst_n === 1'b1)
-          releases_judged++;
+    reset_samples[sync]++;
+    expected = edges_since_change[sync] >= 2 ? level : !level;
+    if (sync_rst_n !== expected)
+      fault($sformatf("%s %s with ring_rst_n %b, %0d %s edges after its %s", sync_names[sync],
+                      sync_rst_n === 1'b1 ? "out of reset" : sync_rst_n === 1'b0 ? "in reset" : "unknown",
+                      level, edges_since_change[sync], clock_names[sync], level === 1'b1 ? "rise" : "fall"));
+    if (change_open[sync] && edges_since_change[sync] == 1 && sync_rst_n === !level)
+      change_held[sync] = 1;
+    if (change_open[sync] && edges_since_change[sync] >= 2) begin
+      change_open[sync] = 0;
+      if (change_held[sync] && sync_rst_n === level) begin
+        if (level === 1'b1)
+          releases_judged[sync]++;
         else
-          entries_judged++;
-        $display("rules: ring reset %0d %s followed at the second clk edge, not the first", ring_resets, change);
+          entries_judged[sync]++;
+        $display("rules: ring reset %0d %s of the %s followed at the second %s edge, not the first", ring_resets,
+                 change, sync_names[sync], clock_names[sync]);
       end
     end
   endfunction
@@ -271,19 +298,22 @@ module internal_rules_tb;
     string problems;
     if (picture_open && rst_n === 1'b1)
       judge_picture();
-    if (change_open)
-      fault($sformatf("ring reset %0d %s never followed as specified", ring_resets,
-                      ring_rst_n === 1'b1 ? "release" : "entry"));
+    foreach (change_open[sync])
+      if (change_open[sync])
+        fault($sformatf("ring reset %0d %s never followed as specified by the %s", ring_resets,
+                        ring_rst_n === 1'b1 ? "release" : "entry", sync_names[sync]));
 
-    $display("rules: %0d macro watchers of %0d, %0d reset synchronizer watchers", macros_watched, MACROS,
-             link_watchers);
+    $display("rules: %0d macro watchers of %0d, reset synchronizer watchers %0d of the core half and %0d of the node",
+             macros_watched, MACROS, reset_watchers[0], reset_watchers[1]);
     $display("rules: %0d pictures, %0d cut by a core reset, %0d ring resets, %0d entries and releases not judged",
-             pictures, pictures_cut, ring_resets, changes_skipped);
+             pictures, pictures_cut, ring_resets, changes_skipped[0] + changes_skipped[1]);
     $display("FIGURE internal_rules_pictures %0d", pictures_judged);
     $display("FIGURE internal_rules_words %0d", words_judged);
     $display("FIGURE internal_rules_writes %0d", writes_judged);
-    $display("FIGURE internal_rules_entries %0d", entries_judged);
-    $display("FIGURE internal_rules_releases %0d", releases_judged);
+    $display("FIGURE internal_rules_entries %0d", entries_judged[0]);
+    $display("FIGURE internal_rules_releases %0d", releases_judged[0]);
+    $display("FIGURE internal_rules_node_entries %0d", entries_judged[1]);
+    $display("FIGURE internal_rules_node_releases %0d", releases_judged[1]);
 
     problems = "";
     if (faults > 0)
@@ -291,18 +321,21 @@ module internal_rules_tb;
     foreach (macro_seen[macro])
       if (macro_seen[macro] != 1)
         problems = {problems, $sformatf(", %s watched %0d times", macro_names[macro], macro_seen[macro])};
-    if (link_watchers != 1)
-      problems = {problems, $sformatf(", %0d reset synchronizer outputs watched", link_watchers)};
+    foreach (reset_watchers[sync]) begin
+      if (reset_watchers[sync] != 1)
+        problems = {problems, $sformatf(", %0d outputs of the %s's reset synchronizer watched", reset_watchers[sync],
+                                        sync_names[sync])};
+      if (reset_samples[sync] == 0)
+        problems = {problems, $sformatf(", reset synchronizer of the %s never sampled", sync_names[sync])};
+      if (releases_judged[sync] == 0)
+        problems = {problems, $sformatf(", no ring reset release of the %s judged", sync_names[sync])};
+    end
     if (pictures_judged == 0)
       problems = {problems, ", no picture judged"};
-    if (link_samples == 0)
-      problems = {problems, ", reset synchronizer never sampled"};
-    if (releases_judged == 0)
-      problems = {problems, ", no ring reset release judged"};
     if (problems == "")
       $display("CHECK internal_rules_run PASS (%s: %0d pictures, %0d cut, %0d ring resets, %0d entries and %0d %s",
-               test_name, pictures_judged, pictures_cut, ring_resets, entries_judged, releases_judged,
-               "releases judged)");
+               test_name, pictures_judged, pictures_cut, ring_resets, entries_judged[0] + entries_judged[1],
+               releases_judged[0] + releases_judged[1], "releases judged)");
     else
       $display("CHECK internal_rules_run FAIL (%s%s)", test_name, problems);
   end
@@ -341,17 +374,18 @@ module internal_rules_reset_watch (
   input logic out
 );
 
-  bit active;
+  int sync;
 
-  initial begin
-    active = internal_rules_tb.contains($sformatf("%m"), ".u_link_reset_sync.");
-    if (active)
-      internal_rules_tb.link_watchers++;
-  end
+  initial
+    sync = internal_rules_tb.sync_number($sformatf("%m"));
 
   always @(negedge internal_rules_tb.clk)
-    if (active)
-      internal_rules_tb.link_sample(out);
+    if (sync == 0)
+      internal_rules_tb.reset_sample(0, out);
+
+  always @(negedge internal_rules_tb.ring_clk)
+    if (sync == 1)
+      internal_rules_tb.reset_sample(1, out);
 
 endmodule
 

@@ -16,10 +16,13 @@ module ring_reset_tb;
   localparam int         OFFSETS      = 13;      // clk edges swept after a write or a status change
   localparam int         ROUNDS       = 8;       // each moves the write by one ring cycle against clk
   localparam int         REPORT_LIMIT = 10;
+  localparam int         SEND_TRIALS  = 400;     // each puts the first clk edge after the send 1/400 period later
+  localparam real        LINK_DELAY   = 0.6;     // later arrival of the ring reset at the core half's synchronizer
 
   // CLOCKS
   real     period_ns;
   real     high_ns;
+  real     clk_stretch;                           // added once to the next low phase of clk
   logic    clk;
   logic    ring_clk;
   realtime clk_rise;
@@ -28,9 +31,11 @@ module ring_reset_tb;
     period_ns = 7.299;
     void'($value$plusargs("period_ns=%f", period_ns));
     high_ns = $floor(period_ns * 500.0) / 1000.0;
+    clk_stretch = 0.0;
     clk = 1'b0;
     forever begin
-      #(period_ns - high_ns) clk = 1'b1;
+      #(period_ns - high_ns + clk_stretch) clk = 1'b1;
+      clk_stretch = 0.0;
       #(high_ns) clk = 1'b0;
     end
   end
@@ -240,6 +245,36 @@ module ring_reset_tb;
     end
   end
 
+  // RESET SKEW IN THE NODE
+  // Switched on for the send trials. The node's reset net follows the synchronizer output SKEW late, while the low
+  // nibble of pix_base clears with the output itself. The core half's first synchronizer stage samples
+  // ring_rst_n LINK_DELAY late. The simulator makes the input of both synchronizers one net with
+  // ring_rst_n, so a flop of the testbench samples the late reset and is forced onto stage1.
+  bit         node_skew;
+  logic       node_rst_late;
+  logic       link_rst_late;
+  logic       link_stage1;
+  logic [7:0] early_base;
+
+  always @(dut.u_node_reset_sync.rst_n_out)
+    node_rst_late <= #(SKEW) dut.u_node_reset_sync.rst_n_out;
+
+  always @(ring_rst_n)
+    link_rst_late <= #(LINK_DELAY) ring_rst_n;
+
+  always @(posedge clk)
+    link_stage1 <= link_rst_late;
+
+  always @(negedge dut.u_node_reset_sync.rst_n_out) begin
+    if (node_skew) begin
+      early_base = {dut.pix_base[7:4], 4'h0};
+      force dut.pix_base = early_base;
+      #(SKEW);
+      force dut.pix_base = 8'h00;
+      release dut.pix_base;
+    end
+  end
+
   // STEPS
   // Queues a write between ring edges and returns at the edge where the node takes it
   task automatic ring_write(logic [7:0] register, logic [15:0] data);
@@ -415,6 +450,77 @@ module ring_reset_tb;
              status_word(second));
   endtask
 
+  // SEND TRIALS
+  // Set up as a configuration trial, with the node skew on. ring_rst_n falls EARLY before the ring_clk
+  // edge at which the node sends the copy of 5c. Before that edge clk is stretched once, so that the
+  // first clk edge after the send comes (index + 0.5) / SEND_TRIALS of a period later. The copy reaches
+  // the core when that edge comes before the core half's synchronizer sees the reset. Either way the
+  // core must end with CTRL 3 and PIX_BASE 33 or 5c.
+  int send_trials;
+  int send_window;                                // the copy sent at the ring reset reached the core
+  int send_wrong;
+
+  task automatic send_trial(int index);
+    realtime     send_edge;
+    real         edge_delay;
+    logic [9:0]  old_copy;
+    logic [9:0]  new_copy;
+    logic [10:0] held;                            // {valid, deblock_off, enable, pix_base} in the core
+    bit          window;
+    trial_name = $sformatf("send trial %0d", index);
+    send_trials++;
+    restart();
+
+    ring_words.push_back(ring_word(2'd1, REG_PIX_BASE, 16'h00a1));
+    ring_words.push_back(ring_word(2'd1, REG_CTRL, 16'h0003));
+    ring_words.push_back(ring_word(2'd1, REG_PIX_BASE, 16'h0033));
+    node_copy = 10'b11_0011_0011;
+    wait_copy(node_copy, 2 * COPY_BOUND, "setup");
+    repeat (4) @(posedge ring_clk);
+    if (dut.cfg_req !== 1'b1 || dut.cfg_ack !== 1'b1)
+      fault($sformatf("setup: toggles %b and %b after three copies, not 1 and 1", dut.cfg_req, dut.cfg_ack));
+
+    // Write, clk phase, ring reset
+    old_copy = node_copy;
+    core_expected = node_copy;
+    arrivals = 0;
+    wrong_samples = 0;
+    judging = 1;
+    ring_write(REG_PIX_BASE, 16'h005c);
+    new_copy = node_copy;
+    send_edge = $realtime + 2 * RING_PERIOD;
+    edge_delay = (index + 0.5) * period_ns / SEND_TRIALS;
+    window = edge_delay < LINK_DELAY - EARLY;
+    @(posedge clk);
+    clk_stretch = send_edge + edge_delay - $realtime - period_ns;
+    clk_stretch = clk_stretch - period_ns * $floor(clk_stretch / period_ns);
+    #(send_edge - EARLY - $realtime);
+    if (dut.cfg_send !== 1'b1)
+      fault("no copy sent at the ring_clk edge after the ring reset falls");
+    ring_rst_n = 1'b0;
+    node_copy = NODE_RESET;
+    #(EARLY);
+    @(posedge clk);
+    if ($realtime - send_edge < edge_delay - 0.002 || $realtime - send_edge > edge_delay + 0.002)
+      fault($sformatf("first clk edge %0.3f ns after the send, not %0.3f ns", $realtime - send_edge, edge_delay));
+    repeat (3) @(posedge ring_clk);
+    judging = 0;
+
+    held = {cfg_valid, cfg_deblock_off, cfg_enable, cfg_pix_base};
+    if (held !== {1'b1, old_copy} && held !== {1'b1, new_copy})
+      fault($sformatf("core holds valid %b, deblock_off %b, enable %b, PIX_BASE %h after the reset", held[10],
+                      held[9], held[8], held[7:0]));
+    if (arrivals > 0)
+      send_window++;
+    if ((arrivals > 0) != window)
+      fault($sformatf("copy %s with the first clk edge %0.3f ns after the send", arrivals > 0 ? "taken" :
+                      "abandoned", edge_delay));
+    if (wrong_samples > 0 || held !== {1'b1, arrivals > 0 ? new_copy : old_copy})
+      send_wrong++;
+    $display("ring_reset: %s, first clk edge %0.3f ns after the send, copy %s, core holds %h", trial_name,
+             edge_delay, arrivals > 0 ? "taken" : "abandoned", held[7:0]);
+  endtask
+
   // MAIN
   initial begin
     rst_n = 1'b1;
@@ -440,6 +546,15 @@ module ring_reset_tb;
         status_trial(round, offset);
     polling = 0;
     repeat (4) @(posedge ring_clk);
+
+    node_skew = 1;
+    force dut.node_rst_n = node_rst_late;
+    force dut.u_link_reset_sync.stage1 = link_stage1;
+    for (int index = 0; index < SEND_TRIALS; index++)
+      send_trial(index);
+    node_skew = 0;
+    release dut.node_rst_n;
+    release dut.u_link_reset_sync.stage1;
     report_result();
   end
 
@@ -467,6 +582,9 @@ module ring_reset_tb;
     $display("FIGURE ring_reset_status_wrong %0d", status_wrong);
     if (status_wrong > 0)
       $display("ring_reset: first wrong STATUS read in %s", first_wrong_read);
+    $display("FIGURE ring_reset_send_trials %0d", send_trials);
+    $display("FIGURE ring_reset_send_window %0d", send_window);
+    $display("FIGURE ring_reset_send_wrong %0d", send_wrong);
 
     problems = "";
     if (faults > 0)
@@ -482,9 +600,13 @@ module ring_reset_tb;
                                       status_free, status_busy)};
     if (status_trials != ROUNDS * OFFSETS || status_reads == 0)
       problems = {problems, $sformatf(", %0d status trials and %0d reads", status_trials, status_reads)};
+    if (send_trials != SEND_TRIALS || send_window == 0 || send_wrong > 0)
+      problems = {problems, $sformatf(", %0d send trials, %0d with the copy taken, %0d wrong", send_trials,
+                                      send_window, send_wrong)};
     if (problems == "")
-      $display("CHECK ring_reset PASS (%0d configuration trials, %0d status trials, %0d STATUS reads)",
-               config_trials, status_trials, status_reads);
+      $display("CHECK ring_reset PASS (%0d configuration trials, %0d status trials, %0d STATUS reads, %0d send %s",
+               config_trials, status_trials, status_reads, send_trials,
+               $sformatf("trials, %0d with the copy taken, %0d wrong)", send_window, send_wrong));
     else
       $display("CHECK ring_reset FAIL (%s)", problems.substr(2, problems.len() - 1));
     $finish;

@@ -220,7 +220,8 @@ internal-rules-netlist: $(SUMS)/synth.out
 
 # RING RESETS
 # The ring node alone, picked from a list of RTL files, with each reset reaching one flop or bit group of
-# a handshake some hundred picoseconds late at a clk edge. Arguments: RTL files, folder.
+# a handshake some hundred picoseconds late, at a clk edge or at the ring_clk edge of a configuration send.
+# Arguments: RTL files, folder.
 ring_unit = $(filter %/mbrec_sync.sv %/mbrec_reset_sync.sv %/mbrec_clocked_reset_sync.sv %/mbrec_ring.sv,$(1))
 ring_reset = $(call four_state_run,$(2),ring_reset_tb,$(call ring_unit,$(1)) $(CELL_MODELS) tests/ring_reset_tb.sv,\
 	$(MODEL_DEFINES),+period_ns=$(CORE_PERIOD_NS))
