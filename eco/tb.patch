@@ -13,7 +13,7 @@ index ff95676..dd2cbc1 100644
    },
    "spec": "doc/plan.rst",
 diff --git a/tb/README.rst b/tb/README.rst
-index 498668a..fcfdd11 100644
+index 7ac60af..5191770 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -20,12 +20,31 @@ design once, as ``dut``, with default parameters.
@@ -296,10 +296,10 @@ index 56a4053..3ecb7fc 100644
        rec_y = new[256 * mb_count];
        rec_cb = new[64 * mb_count];
 diff --git a/tb/mbrec_tb.sv b/tb/mbrec_tb.sv
-index bec13dd..80ffca2 100644
+index 153c6ea..4808ebe 100644
 --- a/tb/mbrec_tb.sv
 +++ b/tb/mbrec_tb.sv
-@@ -1345,6 +1345,55 @@ module mbrec_tb;
+@@ -1346,6 +1346,55 @@ module mbrec_tb;
      wait_idle();
    endtask
  
@@ -355,7 +355,7 @@ index bec13dd..80ffca2 100644
    // REPORTS
    task automatic require_count(count_t which, string what);
      if (model.event_count[which] == 0)
-@@ -1374,6 +1423,16 @@ module mbrec_tb;
+@@ -1375,6 +1424,16 @@ module mbrec_tb;
               model.event_count[COUNT_LINE_SKIPPED]);
    endtask
  
@@ -372,7 +372,7 @@ index bec13dd..80ffca2 100644
    // MAIN
    initial begin
      $timeformat(-9, 1, " ns", 12);
-@@ -1490,6 +1549,7 @@ module mbrec_tb;
+@@ -1491,6 +1550,7 @@ module mbrec_tb;
        "ring":         run_ring();
        "edges":        run_edges();
        "wide":         run_wide();

@@ -567,12 +567,13 @@ module mbrec_tb;
       ring_edges_since_release++;
 
     // Output of the word taken two edges ago
+    // The node enters a ring reset at the second edge after the fall, so a
+    // word taken before the first edge still leaves. The reset drops a word
+    // only where it is taken.
     if (ring_expect.size() == 2) begin
       expected = ring_expect.pop_front();
       status = ring_expect_status.pop_front();
       if (ring_checking) begin
-        if (!ring_rst_n)
-          expected[32] = 1'b0;
         if (ring_out_valid !== expected[32])
           fail($sformatf("ring_out_valid is %b, expected %b (word %h)", ring_out_valid, expected[32], expected[31:0]));
         else if (expected[32] && status && ring_out_data[31:16] !== expected[31:16])
