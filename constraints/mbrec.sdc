@@ -117,9 +117,12 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # RESETS
-# Both resets are asserted asynchronously and released through synchronizers, which scan_mode bypasses
-# so that the ports reach every flop in shift and capture. The zero input delays only anchor the bounds below, which stand in for
-# recovery, and removal has no meaning for them.
+# rst_n is asserted asynchronously and released through a synchronizer. In func ring_rst_n only reaches the
+# first stages of two synchronizers without a clear, one on ring_clk for the node and one on clk for the core
+# half, so the ring reset nets start at clock edges and are timed like data. scan_mode bypasses all three so
+# that the ports reach every flop in shift and capture. The zero input delays only anchor the bounds below.
+# For rst_n and for ring_rst_n in scan they stand in for recovery, and in func the ring_rst_n bound keeps
+# the port's arrival at the two first stages within one ring period. Removal has no meaning for them.
 set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
 set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
 # rst_n is bounded to one core period.

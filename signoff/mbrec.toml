@@ -40,18 +40,11 @@ modes = ["func"]
 reason = "core reset port, asserted asynchronously and released through the two-stage reset synchronizer on clk. Its assertion also reaches the ring core half, which is on the ring reset. The status word can change under a status copy, so a copy goes out three edges after its take, and only if core_running, read through a two-flop synchronizer, was the same at the edges before and after the take. The fresh-copy request toggle can resolve either way, and both are valid requests. The crossing search does not follow reset domains, and an own check simulates these"
 
 [[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_ring.u_node_reset_sync.stage1", "u_ring.u_node_reset_sync.stage2"]
-modes = ["func"]
-reason = "ring reset port, asserted asynchronously in the ring node and released through its synchronizer on ring_clk"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["ring_rst_n"]
-to = ["u_ring.u_link_reset_sync.stage1"]
+to = ["u_ring.u_node_reset_sync.stage1", "u_ring.u_link_reset_sync.stage1"]
 modes = ["func"]
-reason = "ring reset port into the core half of the handshakes, through a two-flop synchronizer on clk without a clear. The core half enters and leaves reset at clk edges, so its two toggles clear at one edge and the copy registers on the core reset see their arrival as an ordinary path, timed with recovery and removal on clk"
+reason = "ring reset port, through a two-flop synchronizer without a clear on each side: on ring_clk for the ring node and on clk for the core half of the handshakes. Each side enters and leaves reset at its own clock's edges, so the node's held configuration copy only loads from settled registers and the core half's two toggles clear at one edge. Both reset nets are timed with recovery and removal on their clocks"
 
 [[crossing]]
 scheme = "synchroniser"
