@@ -78,6 +78,10 @@ set ::timing_target_wns -0.37          ;# about 5% of the period, at placement
 set ::clock_fanout_max 8               ;# the kit's Liberty limit, which binds clock nets too
 set ::clock_cluster_diameter 60.0
 set ::clock_skew_max 0.15              ;# between registers, at the slow corner
+# Slew aimed at on register clock pins, at the slow corner. The tree builder's own aim from the libraries is
+# 83.6 ps, and it took the tree to 22 levels and 2.84 ns of insertion, with 36% of the block's power in the
+# clock (r14). 120 ps is about 80 ps at the typical corner, against the sign-off limit of 150 ps there.
+set ::clock_slew_aim 0.12
 set ::macro_clock_advance 0.5          ;# macros ahead of the registers of their wrappers
 set ::hold_margin 0.1                  ;# into the macros, whose hold the fast corner sets
 
