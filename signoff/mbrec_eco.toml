@@ -21,21 +21,22 @@ layers = ["TopMetal1", "TopVia1"]
 except = [
     "u_threshold.offset_alpha*",
     "u_threshold.offset_beta*",
-    "rebuffer4642",
-    "rebuffer5328",
-    "u_threshold._282_",
-    "u_threshold._290_",
-    "u_threshold._291_",
-    "u_threshold._329_",
-    "u_threshold._330_",
-    "u_threshold._331_",
-    "u_threshold._384_",
-    "u_threshold._385_",
-    "u_threshold._386_",
+    "rebuffer5507",
+    "u_threshold._343_",
+    "u_threshold._344_",
+    "u_threshold._345_",
+    "u_threshold._388_",
+    "u_threshold._389_",
+    "u_threshold._390_",
+    "u_threshold._391_",
+    "u_threshold._392_",
+    "u_threshold._393_",
+    "u_threshold._394_",
     "u_threshold._395_",
     "u_threshold._396_",
     "u_threshold._397_",
     "u_threshold._398_",
+    "u_threshold._399_",
     "u_threshold._400_",
     "u_threshold._401_",
     "u_threshold._402_",
@@ -43,10 +44,6 @@ except = [
     "u_threshold._404_",
     "u_threshold._405_",
     "u_threshold._406_",
-    "u_threshold._407_",
-    "u_threshold._408_",
-    "u_threshold._409_",
-    "u_threshold._410_",
 ]
 reason = "functional ECO on the routed base revision: the offset flops are new clock sinks, and the cells removed are the threshold index logic that the offsets replace"
 
@@ -86,18 +83,11 @@ modes = ["func"]
 reason = "core reset port, asserted asynchronously and released through the two-stage reset synchronizer on clk. Its assertion also reaches the ring core half, which is on the ring reset. The status word can change under a status copy, so a copy goes out three edges after its take, and only if core_running, read through a two-flop synchronizer, was the same at the edges before and after the take. The fresh-copy request toggle can resolve either way, and both are valid requests. The crossing search does not follow reset domains, and an own check simulates these"
 
 [[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_ring.u_node_reset_sync.stage1", "u_ring.u_node_reset_sync.stage2"]
-modes = ["func"]
-reason = "ring reset port, asserted asynchronously in the ring node and released through its synchronizer on ring_clk"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["ring_rst_n"]
-to = ["u_ring.u_link_reset_sync.stage1"]
+to = ["u_ring.u_node_reset_sync.stage1", "u_ring.u_link_reset_sync.stage1"]
 modes = ["func"]
-reason = "ring reset port into the core half of the handshakes, through a two-flop synchronizer on clk without a clear. The core half enters and leaves reset at clk edges, so its two toggles clear at one edge and the copy registers on the core reset see their arrival as an ordinary path, timed with recovery and removal on clk"
+reason = "ring reset port, through a two-flop synchronizer without a clear on each side: on ring_clk for the ring node and on clk for the core half of the handshakes. Each side enters and leaves reset at its own clock's edges, so the node's held configuration copy only loads from settled registers and the core half's two toggles clear at one edge. Both reset nets are timed with recovery and removal on their clocks"
 
 [[crossing]]
 scheme = "synchroniser"
