@@ -461,6 +461,93 @@ against 14; the ``refrd_ready`` low run of 3 cycles; the ring delay of
 exactly two cycles; the picture hold with ``enable`` falling between the
 decision and the transfer; the table widths (ALPHA 7 bits, BETA 5, C 4).
 
+Review of release 1.1.3
+=======================
+
+Release 1.1.3 puts the ring node into the ring reset at ``ring_clk`` edges,
+through an ``mbrec_clocked_reset_sync`` of its own, so that the node's held
+configuration copy only loads from registers that are settled (*mbrec port
+interface*, sections Configuration and status crossing and Resets). The
+changed RTL, plan, interface and crossing entries were reviewed the same way,
+and seven faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-35
+     - The bench's ring model still dropped words as soon as ``ring_rst_n``
+       fell. With the clocked entry the node forwards the words taken at the
+       two edges before the fall, and the ``ring_reset`` run fails with
+       ``ring_out_valid is 1, expected 0``.
+     - high
+     - The model follows the interface: a word taken before the first edge
+       after the fall is forwarded or answered, and one taken from that edge
+       on is dropped.
+     - bench run ``ring_reset``
+   * - DR-36
+     - The node's synchronizer has no clear, so at power-up with
+       ``ring_clk`` stopped the node keeps random registers and toggles, and
+       the core can take a copy that was never sent, as DR-30 shows for
+       ``clk``.
+     - medium
+     - The interface and the integration notes require ``ring_clk`` as well
+       as ``clk`` to run while ``ring_rst_n`` is low, at power-up too, for
+       at least two rising edges of each.
+     - none; a stopped clock is outside the stated conditions
+   * - DR-37
+     - No own check failed on the asynchronous node entry: ``make
+       ring-reset`` passed on both, and ``make internal-rules`` watched only
+       the core half.
+     - medium
+     - ``make ring-reset`` gains trials in which the ring reset falls at the
+       ``ring_clk`` edge of a copy's send, reaching part of ``pix_base``
+       before the send control and the core half's synchronizer after the
+       node. ``make internal-rules`` judges the node's entry and release at
+       the second ``ring_clk`` edge.
+     - ``make ring-reset``, ``make internal-rules``
+   * - DR-38
+     - The interface said that a write taken just before the reset could
+       still send a copy that the core takes. A copy sent at the node's entry
+       edge comes at least one ring period after the fall, and by the time
+       the core could take it, its half has entered reset, unless
+       ``ring_rst_n`` reached that half's synchronizer much later than the
+       node's.
+     - low
+     - The text says only that a copy reaching the core before its half
+       enters reset is taken whole, and that every other copy is abandoned.
+     - ``make ring-reset``
+   * - DR-39
+     - "A shorter ring reset leaves the node or the core half unreset" is too
+       strong. A reset that spans one rising edge resets that side for one
+       cycle, after ``ring_rst_n`` has risen, and the two sides' resets may
+       not overlap.
+     - low
+     - The interface says so.
+     - none; outside the stated conditions
+   * - DR-40
+     - ``ring_out_valid`` loads at the entry edge and is then cleared through
+       its clear pin, so the port can pulse just after that edge. The timer
+       does not follow clear arcs to the port, so "settles before the next
+       edge" is not timed.
+     - low
+     - None in the RTL. The node's reset net is timed by its recovery check
+       on ``ring_clk``, and a clear-to-output delay is a fraction of a
+       nanosecond against the 11 ns that the port budget leaves.
+     - the recovery check of sign-off
+   * - DR-41
+     - The constraints' reset comment, the clocking note's wording of the two
+       synchronizers and the own checks' list of failing inputs still
+       described the asynchronous node entry.
+     - low
+     - Rewritten.
+     - none
+
 Coverage on release 1.1
 =======================
 
