@@ -15,6 +15,25 @@ set_clock_latency -$::macro_clock_advance $macro_clock_pins
 estimate_parasitics -placement
 source $::env(CLOCK_TREE_HOOK)
 
+# ECO CLOCK RESERVE
+# The ECO's flops join the ungated leaves near the threshold fence, and the frozen tree can't be sized for
+# them then. The tree's slew aim leaves many leaves on small buffers, so these get a strong one now.
+set block [ord::get_db_block]
+lassign [fence_leaves $block [expr {$::gate_keepout * [$block getDbUnitsPerMicron]}]] - - - reserve_nets
+set resized 0
+foreach net $reserve_nets {
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} continue
+        set driver [$term getInst]
+        set master [[$driver getMaster] getName]
+        if {[regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> kind drive] && $drive < $::eco_leaf_drive} {
+            replace_cell [$driver getName] ${kind}_$::eco_leaf_drive
+            incr resized
+        }
+    }
+}
+puts "cts: [llength $reserve_nets] ungated leaves near the threshold fence, $resized drivers sized up"
+
 # TIMING REPAIR
 # Port budgets count from the tree's mean arrival, so the constraints are read again now that it stands.
 set ::clock_tree_built 1

@@ -100,6 +100,7 @@ proc fence_leaves {block reach} {
     set leaves 0
     set slots 0
     set gated 0
+    set nets {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver ""
@@ -122,8 +123,9 @@ proc fence_leaves {block reach} {
         }
         incr leaves
         incr slots [expr {$::clock_fanout_max - [llength [$net getITerms]] + 1}]
+        lappend nets $net
     }
-    list $leaves $slots $gated
+    list $leaves $slots $gated $nets
 }
 
 # CONSTRAINTS

@@ -71,6 +71,7 @@ set ::threshold_index_registers {*threshold*index_*}
 set ::clock_gate_masters {sg13g2_slgcp*}
 set ::gate_keepout 60.0                ;# clock gates stay this far from the threshold fence
 set ::eco_clock_slots_min 12           ;# free pins on ungated leaves within that reach, for the ECO's flops
+set ::eco_leaf_drive 4                 ;# least drive of those leaves' buffers, so that they can take the flops
 set ::threshold_slack_min 2.5          ;# kept for the ECO's add and clip
 set ::timing_target_wns -0.37          ;# about 5% of the period, at placement
 
