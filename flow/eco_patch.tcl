@@ -32,6 +32,16 @@ proc load_count {net} {
     }
     return $count
 }
+proc clock_pin_slew {net} {
+    set worst 0.0
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set pin [get_pins [layout_name [[$term getInst] getName]]/[[$term getMTerm] getName]]
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
 proc unique_net {block name} {
     set candidate $name
     for {set index 1} {[$block findNet $candidate] ne "NULL"} {incr index} {
@@ -308,8 +318,54 @@ foreach inst $new_flops {
             }
             dict set pools [list $pin $source] $pool
         }
-        # The clock tree is frozen, so a clock leaf must have room, and it is judged by its driver. A
-        # reset or scan enable net is judged by its nearest pin, since its buffers can stand far from
+        # The clock tree is frozen, so a clock leaf must have room and is judged by its driver. Its
+        # driver cannot be sized for the new load either, so the nearest leaf that keeps the clock slew
+        # of all its pins within the limit is taken, and failing that the one with the least slew.
+        if {$pin eq "CLK"} {
+            set candidates {}
+            dict for {net_name net} [dict get $pools [list $pin $source]] {
+                if {[load_count $net] >= $::eco_fanout_max} continue
+                foreach term [$net getITerms] {
+                    if {[$term isOutputSignal]} { lappend candidates [list [distance [center [$term getInst]] $here] $net] }
+                }
+            }
+            if {![llength $candidates]} { error "eco: no clock leaf with room near [$inst getName]" }
+            set clock_term [$inst findITerm CLK]
+            set best ""
+            set least ""
+            foreach candidate [lsort -integer -index 0 $candidates] {
+                lassign $candidate gap net
+                $clock_term connect $net
+                estimate_parasitics -placement
+                set slew [clock_pin_slew $net]
+                $clock_term disconnect
+                if {$slew <= $::eco_clock_slew_max} {
+                    set best $net
+                    set best_gap $gap
+                    break
+                }
+                if {$least eq "" || $slew < $least_slew} {
+                    set least $net
+                    set least_gap $gap
+                    set least_slew $slew
+                }
+            }
+            if {$best eq ""} {
+                set best $least
+                set best_gap $least_gap
+                puts [format "eco: WARNING %s/CLK joins %s with a clock slew of %.3f ns" [$inst getName] \
+                    [$best getName] $least_slew]
+            }
+            if {$best_gap > $radius} {
+                puts [format "eco: WARNING %s/CLK joins %s %.0f um away" [$inst getName] [$best getName] \
+                    [expr {$best_gap / double($dbu)}]]
+            }
+            $clock_term connect $best
+            lappend changed_nets [$best getName]
+            continue
+        }
+
+        # A reset or scan enable net is judged by its nearest pin, since its buffers can stand far from
         # their loads, and one without room nearby takes the load anyway, which repair then buffers.
         set best ""
         foreach room {1 0} {
@@ -317,7 +373,6 @@ foreach inst $new_flops {
                 if {$room && [load_count $net] >= $::eco_fanout_max} continue
                 set gap ""
                 foreach term [$net getITerms] {
-                    if {$pin eq "CLK" && ![$term isOutputSignal]} continue
                     set pin_gap [distance [center [$term getInst]] $here]
                     if {$gap eq "" || $pin_gap < $gap} { set gap $pin_gap }
                 }
@@ -326,7 +381,7 @@ foreach inst $new_flops {
                     set best_gap $gap
                 }
             }
-            if {$best ne "" && ($best_gap <= $radius || $pin eq "CLK")} break
+            if {$best ne "" && $best_gap <= $radius} break
         }
         if {$best eq ""} { error "eco: no net with room feeds $pin near [$inst getName]" }
         if {$best_gap > $radius} {
