@@ -338,6 +338,20 @@ module ring_reset_tb;
     wait_copy(NODE_RESET, VALID_BOUND, "fresh copy after both resets");
   endtask
 
+  // Three copies (the fresh one, a1, then CTRL and 33 merged) leave both toggles and the synchronized
+  // request at 1
+  task automatic three_copies();
+    ring_words.push_back(ring_word(2'd1, REG_PIX_BASE, 16'h00a1));
+    ring_words.push_back(ring_word(2'd1, REG_CTRL, 16'h0003));
+    ring_words.push_back(ring_word(2'd1, REG_PIX_BASE, 16'h0033));
+    node_copy = 10'b11_0011_0011;
+    wait_copy(node_copy, 2 * COPY_BOUND, "setup");
+    repeat (4) @(posedge ring_clk);
+    if (dut.cfg_req !== 1'b1 || dut.cfg_req_synced !== 1'b1 || dut.cfg_ack !== 1'b1)
+      fault($sformatf("setup: toggles %b, %b and %b after three copies, not all 1", dut.cfg_req,
+                      dut.cfg_req_synced, dut.cfg_ack));
+  endtask
+
   // CONFIGURATION TRIAL
   // Three copies (the fresh one, a1, then CTRL and 33 merged) leave both toggles at 1. PIX_BASE is
   // then written 5c, and the ring reset falls EARLY before the clk edge offset + 2 after the node takes
@@ -358,14 +372,7 @@ module ring_reset_tb;
     config_trials++;
     restart();
 
-    ring_words.push_back(ring_word(2'd1, REG_PIX_BASE, 16'h00a1));
-    ring_words.push_back(ring_word(2'd1, REG_CTRL, 16'h0003));
-    ring_words.push_back(ring_word(2'd1, REG_PIX_BASE, 16'h0033));
-    node_copy = 10'b11_0011_0011;
-    wait_copy(node_copy, 2 * COPY_BOUND, "setup");
-    repeat (4) @(posedge ring_clk);
-    if (dut.cfg_req_synced !== 1'b1 || dut.cfg_ack !== 1'b1)
-      fault($sformatf("setup: toggles %b and %b after three copies, not 1 and 1", dut.cfg_req_synced, dut.cfg_ack));
+    three_copies();
 
     // Write in flight, ring reset
     repeat (round) @(posedge ring_clk);
@@ -471,14 +478,7 @@ module ring_reset_tb;
     send_trials++;
     restart();
 
-    ring_words.push_back(ring_word(2'd1, REG_PIX_BASE, 16'h00a1));
-    ring_words.push_back(ring_word(2'd1, REG_CTRL, 16'h0003));
-    ring_words.push_back(ring_word(2'd1, REG_PIX_BASE, 16'h0033));
-    node_copy = 10'b11_0011_0011;
-    wait_copy(node_copy, 2 * COPY_BOUND, "setup");
-    repeat (4) @(posedge ring_clk);
-    if (dut.cfg_req !== 1'b1 || dut.cfg_ack !== 1'b1)
-      fault($sformatf("setup: toggles %b and %b after three copies, not 1 and 1", dut.cfg_req, dut.cfg_ack));
+    three_copies();
 
     // Write, clk phase, ring reset
     old_copy = node_copy;
