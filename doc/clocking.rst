@@ -135,9 +135,17 @@ groups the sinks into clusters of at most 8 and at most 60 um across, and we
 bound the skew between registers at 0.15 ns. Without that bound the builder
 spends skew on timing.
 
+The leaves aim at a clock slew of 120 ps at the slow corner, which is about
+90 ps at the typical one, where sign-off allows 150 ps. The builder's own
+aim, taken from the libraries, is 84 ps. On the placement of release 1.1.3
+that aim gave a tree of 15 to 22 levels with 2.24 to 2.84 ns of insertion
+on placement estimates, and the clock drew 22.3 of the block's 62.2 mW. At
+120 ps the tree has 9 to 16 levels and 1.51 to 2.13 ns, and it draws about
+18 mW (run record r14).
+
 The clock gates are sinks of the tree like registers, and the builder balances
 the branches behind them against the free registers. It puts a buffer or
-inverter under nearly every gate (808 of 821 in run r13), because
+inverter under nearly every gate (809 of 821 in run r14), because
 ``sg13g2_slgcp_1``, the kit's only gate cell, cannot drive eight flops
 within the clock slew aim. A gate is therefore a branch point one level above
 its bank's leaf, and its clock pin arrives about 0.3 ns before its registers.
@@ -188,12 +196,12 @@ figures, which are also split into free registers and those behind a gate, and
 the gates' own clock pins are reported apart. A macro's offset is its own
 arrival less the mean arrival of the registers of its wrapper, which drive its
 inputs and capture its output. The figures below are from the final routed
-database of run r13, the run of release 1.1.2, with those of run r12
-(release 1.1.1) beside them. The parasitics are extracted with the
+database of run r14, the run of release 1.1.3, with those of run r13
+(release 1.1.2) beside them. The parasitics are extracted with the
 kit's via resistances, and the capacitance is taken 12% up at the slow corner
 and 12% down at the fast one, as sign-off takes it.
 
-.. list-table:: Insertion delay and skew, r13 (ns)
+.. list-table:: Insertion delay and skew, r14 (ns)
    :header-rows: 1
 
    * - Clock
@@ -203,41 +211,41 @@ and 12% down at the fast one, as sign-off takes it.
      - Mean
      - Max
      - Skew
-     - Mean and skew in r12
+     - Mean and skew in r13
    * - ``clk``
      - slow
      - 11,543
-     - 2.171
-     - 2.296
-     - 2.456
-     - 0.285
-     - 2.489, 0.315
+     - 1.933
+     - 2.069
+     - 2.273
+     - 0.340
+     - 2.296, 0.285
    * - ``clk``
      - fast
      - 11,543
-     - 0.928
-     - 0.990
-     - 1.049
-     - 0.121
-     - 1.028, 0.101
+     - 0.840
+     - 0.899
+     - 1.051
+     - 0.210
+     - 0.990, 0.121
    * - ``ring_clk``
      - slow
      - 125
-     - 0.414
-     - 0.418
-     - 0.423
-     - 0.009
-     - 0.478, 0.005
+     - 0.394
+     - 0.401
+     - 0.406
+     - 0.012
+     - 0.418, 0.009
    * - ``ring_clk``
      - fast
      - 125
      - 0.176
      - 0.182
-     - 0.187
-     - 0.011
-     - 0.203, 0.006
+     - 0.188
+     - 0.012
+     - 0.182, 0.011
 
-.. list-table:: Branches of ``clk``, r13 (ns)
+.. list-table:: Branches of ``clk``, r14 (ns)
    :header-rows: 1
 
    * - Branch
@@ -248,71 +256,72 @@ and 12% down at the fast one, as sign-off takes it.
      - Skew, fast
    * - free registers
      - 3,442
-     - 2.303
-     - 0.165
-     - 0.985
-     - 0.078
+     - 2.088
+     - 0.314
+     - 0.908
+     - 0.209
    * - registers behind a gate
      - 8,101
-     - 2.293
-     - 0.285
-     - 0.991
-     - 0.121
+     - 2.061
+     - 0.340
+     - 0.895
+     - 0.151
    * - clock pins of the 821 gates
      - 821
-     - 1.923
-     - 0.538
-     - 0.840
-     - 0.239
+     - 1.676
+     - 0.596
+     - 0.742
+     - 0.253
 
-.. list-table:: Macro clock against its wrapper's registers, r13 (ns)
+.. list-table:: Macro clock against its wrapper's registers, r14 (ns)
    :header-rows: 1
 
    * - Macro
      - Slow
      - Fast
    * - ``u_fetch.u_win0``
-     - -0.570
-     - -0.220
+     - -0.471
+     - -0.199
    * - ``u_fetch.u_win1``
-     - -0.501
-     - -0.222
+     - -0.461
+     - -0.185
    * - ``u_intra.u_above_y``
-     - -0.543
-     - -0.227
+     - -0.559
+     - -0.197
    * - ``u_intra.u_above_c``
-     - -0.542
-     - -0.227
+     - -0.563
+     - -0.199
    * - ``u_recon.u_work``
-     - -0.408
-     - -0.114
+     - -0.578
+     - -0.265
    * - ``u_dbk.u_line_y0``
-     - -0.487
-     - -0.216
+     - -0.589
+     - -0.286
    * - ``u_dbk.u_line_y1``
-     - -0.474
-     - -0.202
+     - -0.545
+     - -0.251
    * - ``u_dbk.u_line_y2``
-     - -0.468
-     - -0.201
+     - -0.562
+     - -0.258
    * - ``u_dbk.u_line_c0``
-     - -0.518
-     - -0.249
+     - -0.605
+     - -0.268
    * - ``u_dbk.u_line_c1``
-     - -0.515
-     - -0.249
+     - -0.608
+     - -0.270
 
 The offset is built at the slow corner and shrinks with the cell delays at the
 fast one. The gated tree is deeper than an ungated one, because most gates
 have a buffer under them and the builder balances the free registers to the
-gated ones. On the placement estimates the tree stage measures 0.142 ns of
-skew on ``clk`` at the slow corner and a mean insertion delay of 2.382 ns
-(0.113 and 2.585 ns in r12). The routed wires are less even than the
-estimate, so the skew grows to 0.285 ns (0.315 ns in r12), most of it among
-the gated registers. ``u_recon.u_work`` has the smallest offset (-0.408 ns at
-slow, where ``u_dbk.u_line_y1`` had -0.410 ns in r12), and its read paths keep
-0.879 ns of setup slack in sign-off's slack check. The tightest read paths
-start at ``u_dbk.u_line_y1``, with 0.367 ns. The port budgets count from the
+gated ones. On the placement estimates the tree stage measures 0.141 ns of
+skew on ``clk`` at the slow corner and a mean insertion delay of 2.081 ns
+(0.142 and 2.382 ns in r13). The routed wires are less even than the
+estimate, so the skew grows to 0.340 ns (0.285 ns in r13), most of it among
+the gated registers. The window macros have the smallest offsets (-0.461
+and -0.471 ns at slow, where ``u_recon.u_work`` had -0.408 ns in r13). On
+the flow's extraction every macro's read paths keep at least 0.640 ns of
+setup slack at the slow corner, the least from ``u_dbk.u_line_c0``, and the
+window macros' keep 0.759 ns. The port budgets count from the
 mean arrival, so the deeper tree moves no port figure. The tree builder's own
 repair of a routed
 tree was tried on release 1.0.2 and took the skew it counts (macros and
@@ -331,10 +340,10 @@ as its only load. Only the nets that change are routed again.
 
 The stages estimate wires from the placement or the global routes, with the
 platform's per-layer values, and read long wires as faster than the extraction
-does. In r13 the last stage therefore found -0.053 ns at the slow corner on 5
-ends and took it to +0.162 ns by resizing 1 cell, above the 0.15 ns margin
-that covers the difference to sign-off's figure (r12 found -0.146 ns on 13
-ends and reached +0.244 ns by resizing 5 cells). The slack into the
+does. In r14 the last stage therefore found +0.063 ns at the slow corner, 10
+ends under the 0.15 ns margin that covers the difference to sign-off's
+figure, and took it to +0.174 ns by resizing 7 cells (r13 found -0.053 ns on
+5 ends and reached +0.162 ns by resizing 1 cell). The slack into the
 threshold index registers (``index_alpha`` and ``index_beta``) is the one
 that the ECO needs, at least 2.5 ns at the slow corner.
 
@@ -342,35 +351,35 @@ that the ECO needs, at least 2.5 ns at the slow corner.
    :header-rows: 1
 
    * - Stage
-     - Setup, r13
-     - Hold, r13
-     - Index slack, r13
-     - Setup, hold and index slack, r12
+     - Setup, r14
+     - Hold, r14
+     - Index slack, r14
+     - Setup, hold and index slack, r13
    * - Detailed placement (ideal clock)
      - 0.455
      -
-     - 3.175
-     - 0.153, -, 2.781
+     - 3.233
+     - 0.455, -, 3.175
    * - Clock tree
-     - 0.371
+     - 0.367
      - 0.100
-     - 3.155
-     - 0.245, 0.100, 2.976
+     - 3.204
+     - 0.371, 0.100, 3.155
    * - Global route
-     - 0.300
-     - 0.100
-     - 3.474
-     - 0.598, 0.100, 3.396
+     - 0.363
+     - 0.099
+     - 3.560
+     - 0.300, 0.100, 3.474
    * - Final, extracted
-     - 0.162
-     - 0.052
-     - 3.433
-     - 0.244, 0.039, 3.345
+     - 0.174
+     - 0.048
+     - 3.484
+     - 0.162, 0.052, 3.433
    * - Sign-off
-     - 0.147
-     - 0.053
+     - 0.208
+     - 0.043
      -
-     - 0.220, 0.040
+     - 0.147, 0.053
 
 ECO provisions
 ==============
@@ -380,9 +389,18 @@ They load under an enable of their own, and the frozen tree takes no new gate,
 so only ungated leaves can take them: a gate's leaf opens only with its own
 bank (DR-24). The report counts the ungated leaf nets whose driver stands
 within 60 um of the threshold fence and the pins that each could still take
-under the limit of 8. In r13, 17 ungated leaves have 55 free pins against
-the 12 pins that the ECO needs (16 leaves with 35 free pins in r12). Six
-gated leaves also stand within that reach and are not counted.
+under the limit of 8. In r14, 14 ungated leaves have 25 free pins against
+the 12 pins that the ECO needs (17 leaves with 55 free pins in r13), and no
+gated leaf stands within that reach (six in r13).
+
+With the slew aim above many leaves are driven by ``sg13g2_buf_1`` or
+``sg13g2_buf_2``, which cannot take a far flop more, and the frozen tree
+cannot be sized once the ECO adds its flops. Right after the tree is built
+the flow therefore sizes the drivers of those ungated leaves up to a drive
+of at least 4 (``flow/cts.tcl``). With a drive of 8 the ECO's cells were
+legalized further from the fence and its index path missed the clock. The ECO script takes, for each new flop, the nearest leaf with a
+free pin whose pins all keep a clock slew of at most 160 ps at the slow
+corner on placement estimates, about 120 ps at the typical corner.
 
 Clock gates are kept out of that reach. After legal placement the flow moves
 any gate that stands within 60 um of the fence to the nearest free site

@@ -736,3 +736,51 @@ five new cases are covered as follows.
    * - DR-34
      - ``make signoff`` and ``make release`` on a clean checkout
      - SIGNOFF PASS for both revisions
+
+Coverage on release 1.1.3
+=========================
+
+Run r14, the release run of 1.1.3, ran again every test and check that the
+tables above name for DR-1 to DR-34, all but the trials of r07, and each
+passed. DR-18 stays open, and DR-30's stopped ``clk`` was not run. DR-19's
+overflow is 57 tracks on 53 edges at global route, and DR-24's free pins
+near the fence are 25 on 14 ungated leaves. The seven new cases are covered
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Id
+     - Test or run
+     - Result in r14
+   * - DR-35
+     - bench run ``ring_reset`` in the sign-off bench of both revisions
+     - passed; on the node of release 1.1.2 it fails with ``ring_out_valid
+       is 0, expected 1`` for the two words taken before the reset's first
+       edge
+   * - DR-36
+     - none
+     - not run; a stopped ``ring_clk`` is outside the stated conditions
+   * - DR-37
+     - ``make ring-reset`` and ``make internal-rules``, in both revisions
+     - 400 send trials, 27 with the copy taken whole and none wrong; 5
+       entries and 16 releases of the node's synchronizer judged in each
+       view of the base, 6 and 18 in the ECO revision. Both checks fail on
+       the node of release 1.1.2
+   * - DR-38
+     - the send trials of ``make ring-reset``
+     - every copy sent at the reset's first edge taken whole or abandoned
+   * - DR-39
+     - none
+     - not run
+   * - DR-40
+     - the recovery check in sign-off's slack check; a flow timing report
+       with clear arcs followed, on the working build that repeats r14's
+       layout
+     - slack check passed in both revisions; ``ring_out_valid`` settles
+       2.14 ns after the entry edge on placement estimates, 9.06 ns inside
+       the port budget
+   * - DR-41
+     - none
+     - wording only

@@ -14,7 +14,7 @@ every object by query and take no size typed in.
 
 .. figure:: images/mbrec_routed_large.png
 
-   The routed layout of run r13 (release 1.1.2), drawn by ``make picture``
+   The routed layout of run r14 (release 1.1.3), drawn by ``make picture``
    without wires and supply grid. Macro rows R1 to R5 stand in the west and
    east columns, with channel A above R3 and channel B above R5. Cells are
    coloured by unit. Only flops, ties and clock gates keep their unit in
@@ -242,26 +242,26 @@ on a horizontal layer, because no vertical layer is free over a macro. A mouth
 of 100 um holds 476 tracks on Metal3 and Metal5, and that is the tightest
 cross-section of the block. ``make congestion`` counts the horizontal wires of
 the global routes through a cut at each mouth and 100 um inside each column.
-In run r13 the east mouth of channel B carries 389 wires on Metal3 and Metal5
-(82%) and 17 on Metal1. Beside ``u_work`` channel A is 154 um high, so its
-east mouth has 735 tracks, and it carries 611 wires on them (83%) and 43 on
+In run r14 the east mouth of channel B carries 401 wires on Metal3 and Metal5
+(84%) and 38 on Metal1. Beside ``u_work`` channel A is 154 um high, so its
+east mouth has 735 tracks, and it carries 600 wires on them (82%) and 43 on
 Metal1. The west mouths carry under half their tracks. The deblocking logic
 of the east line macros fills the rows of both east channels, with the
 threshold fence in channel B, and its nets to the spine make up most of that
 traffic. At the macro pin edges the gcells hold 3 to 6 nets on Metal2 on
 average. The fullest gcells reach or pass the 15 Metal2 and 17 Metal3 tracks
-only beside ``u_line_y1`` and ``u_line_y2``, with up to 18 and 26 nets beside
-``u_line_y1``.
+beside ``u_line_y1`` and ``u_line_y2``, with up to 29 and 31 nets beside
+``u_line_y1``, and on Metal3 beside ``u_win1``.
 
 The global router keeps a share of each layer's capacity back for detailed
 routing: 30% of Metal1 and 50% of Metal2, which carry the pin access, 15% of
 Metal4, and only 10% of Metal3 and 5% of Metal5, since the mouths need nearly
-all of their tracks. In r13 it ends 14 tracks over that adjusted capacity on
-14 gcell edges, and 19 on 19 after the stage's repair (55 on 52 and 63 on 60
-in r12). They lie along the spine's east edge, beside the west ends of the
-pin edges of ``u_line_y0`` (in the east mouth of channel A) and ``u_win1``,
-and one beside ``u_line_y1``. None is over the physical tracks, and detailed
-routing finishes there without violations. We measured the alternatives on
+all of their tracks. In r14 it ends 57 tracks over that adjusted capacity on
+53 gcell edges, 15 of them also over their physical tracks, and 223 on 141
+after the stage's repair, all of these with free tracks (14 on 14 and 19 on
+19 in r13). They lie in the east mouth of channel B, where the pin edges of
+``u_line_y1`` and ``u_line_y2`` meet the spine, and beside the west end of
+``u_line_y0``. Detailed routing finishes there without violations. We measured the alternatives on
 the same RTL:
 
 .. list-table:: Global route overflow at the east mouths
@@ -300,10 +300,10 @@ parameter input register ``u_seq.param_data_q``, each in a fence sized for a
 density of 0.50, so that the ECO's cells fit in under 0.60.
 
 - The threshold fence lies in channel B, from the west end of ``u_line_y2``
-  and ``u_line_y1`` along their pin edges (92.7 x 80.3 um for 235 cells in
-  r13).
+  and ``u_line_y1`` along their pin edges (92.6 x 80.3 um for 227 cells in
+  r14).
 - The parameter fence lies against the north edge under the parameter pins
-  (218.9 x 18.9 um for 32 flops in r13).
+  (218.9 x 18.9 um for 32 flops in r14).
 
 Placement aims at a density of 0.60 everywhere else. The flow also bounds the
 paths into the threshold index registers 2.5 ns under the period, which only

@@ -10,9 +10,9 @@ so its abstract can replace the base one without a change at the top. These
 notes list what the chip must provide and what it must know about the block.
 The ports and their behaviour are specified in *mbrec port interface*.
 
-Every figure below comes from run r13, the run of release 1.1.2, and holds
+Every figure below comes from run r14, the run of release 1.1.3, and holds
 for both revisions unless a revision or another run is named. Its ports,
-pins, outline and grid are those of release 1.1.1, so the new abstract
+pins, outline and grid are those of release 1.1.2, so the new abstract
 replaces the old one without a change at the top. The layout was built
 again, so the timing views, the clock figures and the power below are new.
 
@@ -84,8 +84,8 @@ Revisions
      - 1,443 flops, 125 flops
      - unchanged
    * - Cells
-     - 71,240
-     - 71,381 (167 added, 26 removed, none moved)
+     - 72,266
+     - 72,435 (192 added, 23 removed, none moved)
 
 In the ECO revision the ten offset flops follow ``u_threshold.index_valid``
 in chain 0, and the flop that followed it comes after them. Every cell of either revision drives a load, and every driven net has
@@ -98,8 +98,8 @@ Physical
   pinned on Metal4 along the north edge and on Metal3 along the north part of
   the west edge. TopMetal2 is left to the chip.
 * VDD and VSS are pinned on the block's TopMetal1 stripes, which the chip
-  joins from TopMetal2. The static drop inside the block is 0.1025% on VDD
-  and 0.1035% on VSS at the workload's power (59.190 mW in the base
+  joins from TopMetal2. The static drop inside the block is 0.1088% on VDD
+  and 0.1068% on VSS at the workload's power (58.104 mW in the base
   revision, typical corner), with every stripe fed along its whole length,
   so almost all of the 3% budget is left to the chip's grid. The chip's own
   drop adds to these. If the chip strapped the stripes only at the block's
@@ -136,16 +136,17 @@ Timing
   leaves out exceptions with ``-to``. The chip must keep its own bound on
   those two clocks.
 * Insertion delay of ``clk`` from the port to the register clock pins is
-  2.296 ns mean and 2.456 ns maximum at the slow corner, and 0.990 ns mean and
-  1.049 ns maximum at the fast one, with 0.285 and 0.121 ns of skew. Release
-  1.1.1 had 2.489 and 1.028 ns mean with 0.315 and 0.101 ns of skew. The tree
-  was built again on the new placement, so a chip that balances its own
-  registers against the block's must take the new figures. The macros are
-  clocked 0.41 to 0.57 ns ahead of the registers at the slow corner.
-  ``ring_clk`` has 0.418 ns at slow and 0.182 ns at fast, with about 0.01 ns
-  of skew. The port budgets count from the mean arrival at the registers,
-  and the port registers of ``clk`` lie within 0.107 ns of it at the slow
-  corner (0.106 ns in the ECO revision).
+  2.069 ns mean and 2.273 ns maximum at the slow corner, and 0.899 ns mean and
+  1.051 ns maximum at the fast one, with 0.340 and 0.210 ns of skew. Release
+  1.1.2 had 2.296 and 0.990 ns mean with 0.285 and 0.121 ns of skew. The tree
+  was built again on the new placement with a slew aim of 120 ps at the slow
+  corner, so a chip that balances its own registers against the block's must
+  take the new figures. The clock slew at the registers is at most 82 ps at
+  the typical corner. The macros are clocked 0.46 to 0.61 ns ahead of the
+  registers at the slow corner. ``ring_clk`` has 0.401 ns at slow and
+  0.182 ns at fast, with about 0.01 ns of skew. The port budgets count from
+  the mean arrival at the registers, and the port registers of ``clk`` lie
+  within 0.106 ns of it at the slow corner in both revisions.
 * Every input was closed as driven by ``sg13g2_buf_4`` and every output
   loaded with 20 fF.
 
@@ -156,33 +157,33 @@ Power and clock gating
    :header-rows: 1
 
    * - Group
-     - Release 1.1.1 (r12)
      - Release 1.1.2 (r13)
+     - Release 1.1.3 (r14)
    * - Clock tree with its gates
-     - 20.637
      - 19.449
+     - 18.207
    * - Flops
-     - 24.499
      - 24.543
+     - 24.545
    * - Other logic
-     - 5.004
      - 5.220
+     - 5.373
    * - Macros
-     - 9.982
      - 9.977
+     - 9.979
    * - Total, base revision
-     - 60.121
      - 59.190
+     - 58.104
    * - Total, ECO revision
-     - 60.228
      - 59.294
+     - 58.223
 
 The activity comes from the testbench's sustained workload run without cell
 delays, so glitch power is left out. Leakage is under 0.02 mW at the typical
-corner. Release 1.1.2 draws 0.93 mW less than release 1.1.1. Its clock
-tree, which the tree builder made again on the new placement with 4,716
-buffers and inverters against 4,978, draws 1.19 mW less, and the other
-logic 0.22 mW more.
+corner. Release 1.1.3 draws 1.09 mW less than release 1.1.2. Its clock
+tree, which the tree builder made again on the new placement with a slew aim
+of 120 ps at the slow corner and 4,789 buffers and inverters against 4,716,
+draws 1.24 mW less, and the other logic 0.15 mW more.
 
 * 821 clock gates (``sg13g2_slgcp_1``) hold 8,101 of the 11,543 flops of
   ``clk``. They are written in the RTL, one gate for at most 8 flops, and

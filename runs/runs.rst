@@ -166,3 +166,13 @@ Runs
      - 0 router violations, 0 DRC markers
      - 1.305, 1.307
      - 71,240, 71,381
+   * - r14 (release 1.1.3, both revisions)
+     - eee38e7
+     - GDS, whole sign-off and release bars
+     - +0.208, +0.140 (sign-off)
+     - 0
+     - +0.043, +0.043 (sign-off)
+     - 57 tracks on 53 edges (global route)
+     - 0 router violations, 0 DRC markers
+     - 1.310, 1.312
+     - 72,266, 72,435

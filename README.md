@@ -10,7 +10,7 @@ macros. The specification is in [doc/plan.rst](doc/plan.rst) and the ports in
 
 ![mbrec, routed: macros outlined, cells coloured by unit](doc/images/mbrec_routed.png)
 
-*The routed base layout of run r13 (release 1.1.2), drawn by `make picture`
+*The routed base layout of run r14 (release 1.1.3), drawn by `make picture`
 without wires and supply grid. The ten SRAM macros are labelled with their
 wrapper instances, and the cells are coloured by unit. Only flops, ties and
 clock gates keep their unit in their name, so every other cell is drawn in
@@ -18,113 +18,118 @@ the unit of the nearest named cell on its nets. The clock tree is grey.*
 
 ## Targets and results
 
-All figures are from run r13, the run of release 1.1.2. Sign-off figures are
+All figures are from run r14, the run of release 1.1.3. Sign-off figures are
 the command's own, and the others come from the project's scripts named
 beside them.
 
 | Target | Limit | Base | ECO revision |
 |---|---|---|---|
-| Core clock, setup, slow corner with OCV | 7.299 ns | +0.147 ns slack (func) | +0.148 ns |
-| Hold, every corner and mode | 0 ns | +0.053 ns slack (func, fast) | +0.053 ns |
+| Core clock, setup, slow corner with OCV | 7.299 ns | +0.208 ns slack (func) | +0.140 ns |
+| Hold, every corner and mode | 0 ns | +0.043 ns slack (func, fast) | +0.043 ns |
 | Ring clock and scan shift | 20 ns | met (slack check, both modes) | met |
-| Port budgets and port register skew | the limits' budgets | met (sdc and clocks checks), 0.107 ns of port register skew | met, 0.106 ns |
+| Port budgets and port register skew | the limits' budgets | met (sdc and clocks checks), 0.106 ns of port register skew | met, 0.106 ns |
 | Sustained throughput (1080i30) | at most 559 cycles a macroblock | 309 | 309 |
 | Bi-predicted 8x8 macroblocks | at most 480 cycles | 385 | 385 |
 | Intra turnaround | at most 5 cycles | 3 (`make turnaround`) | not run (intra unchanged) |
-| Slack into the threshold index registers | at least 2.5 ns in the base | 3.433 ns (flow, slow, routed) | 0.120 ns, the ECO's add and clip in place |
-| ECO disturbance | at most 250 cells added or moved | | 167 added, 0 moved (frozen and goals checks) |
-| Power at the workload's activity | at most 60.3 mW (release 1.1 plus 2%) | 59.190 mW | 59.294 mW |
-| Static IR drop | 3% per rail | 0.1025% VDD, 0.1035% VSS | 0.1025%, 0.1035% |
-| Outline | 1.6:1, 52% starting utilization, frozen | 2461.92 x 1538.46 um (goal met); core inset 7.2 um west and east, 3.78 um north and south; 50.4% of the core at the floorplan, 58.6% routed | unchanged |
-| Every shape inside the outline | nothing outside the die | 0 of 2,924,108 DEF, 716 abstract and 62,979,882 GDS shapes outside (`make tests`) | 0 (`make eco-tests`) |
-| Size | about 31,000 cells (estimate) | 55,738 synthesized, 71,240 routed (missed, see below) | 55,841, 71,381 |
+| Slack into the threshold index registers | at least 2.5 ns in the base | 3.484 ns (flow, slow, routed) | 0.368 ns, the ECO's add and clip in place |
+| ECO disturbance | at most 250 cells added or moved | | 192 added, 0 moved (frozen and goals checks) |
+| Power at the workload's activity | at most 60.3 mW (release 1.1 plus 2%) | 58.104 mW | 58.223 mW |
+| Static IR drop | 3% per rail | 0.1088% VDD, 0.1068% VSS | 0.1088%, 0.1068% |
+| Outline | 1.6:1, 52% starting utilization, frozen | 2461.92 x 1538.46 um (goal met); core inset 7.2 um west and east, 3.78 um north and south; 50.4% of the core at the floorplan, 58.7% routed | unchanged |
+| Every shape inside the outline | nothing outside the die | 0 of 2,902,749 DEF, 716 abstract and 62,979,567 GDS shapes outside (`make tests`) | 0 (`make eco-tests`) |
+| Size | about 31,000 cells (estimate) | 55,726 synthesized, 72,266 routed (missed, see below) | 55,761, 72,435 |
 | DRC, main and extra rules | no marker | no marker (density not checked) | no marker |
 | LVS, routing, antennas | clean | clean | clean |
-| Equivalence with the RTL | proved, no point on random runs | equiv check; rtl check passed, 107 of 38,054 points by random simulation (missed, see below) | the same (107 of 38,084), and `make eco-equiv` |
-| Mutants | the command's bars; every survivor caught or listed | 28 of 30 and 18 of 20 caught; four survivors listed | 29 of 30 and 18 of 20; three listed |
+| Equivalence with the RTL | proved, no point on random runs | equiv check; rtl check passed, 105 of 38,054 points by random simulation (missed, see below) | the same (100 of 38,084), and `make eco-equiv` |
+| Mutants | the command's bars; every survivor caught or listed | 28 of 30 and 18 of 20 caught; four survivors listed | the same |
 | Clock gate coverage | every gate's enable seen at 1 and at 0 | 821 of 821 over 11 runs (`make gate-duty`) | 821 of 821 over 12 runs |
-| Line words and ring reset entry and release | as the schedule and the interface state | 69 pictures, 5 entries and 16 releases in the RTL and the netlist (`make internal-rules`) | 77, 6 and 18 |
-| Ring handshakes under skewed resets | a copy whole or kept, `STATUS` only words the core held | 0 of 312 configuration trials and 0 of 2,367 `STATUS` reads wrong (`make ring-reset`) | the same |
+| Line words and ring reset entry and release | as the schedule and the interface state | 69 pictures, 5 entries and 16 releases of each of the two reset synchronizers in the RTL and the netlist (`make internal-rules`) | 77, 6 and 18 |
+| Ring handshakes under skewed resets | a copy whole or kept, `STATUS` only words the core held | 0 of 312 configuration trials, 0 of 2,367 `STATUS` reads and 0 of 400 send trials wrong (`make ring-reset`) | the same |
 | Scan shift and capture, four-state reset | every chain intact, no unknown | 9 chains intact, resets held through capture, 0 unknowns, 821 clock gates known at every edge (`make tests`) | the same, chain 0 ten flops longer (`make eco-tests`) |
 | Hand-off package | reads back in full | every driven net loaded, routed and annotated (`make tests`); package read back (`make views`) | the same (`make eco-tests`, `make eco-views`) |
 
 Run records are in [runs/](runs/runs.rst).
 
-## Release 1.1.2
+## Release 1.1.3
 
-Release 1.1.2 is commit e3b7823, at which both hand-off packages were
-written, with its figures from run r13 ([record](runs/r13_release.rst)) on
-a clean checkout of 8327aac. Between those two commits only the record, the
-open items, the notes and the layout picture changed, and after e3b7823 only
-the README, the record and the stage at which CI runs the floorplan check.
+Release 1.1.3 takes its figures from run r14
+([record](runs/r14_release.rst)) on a clean checkout of eee38e7.
 
-The release mends three faults of 1.1.1's RTL, each with a test that fails
-on the old RTL and passes now. Ports, cycle counts, outline, power grid and
-ECO provisions are those of 1.1.1.
+The release mends one fault of 1.1.2's RTL, with a test that fails on the
+old RTL and passes now. Ports, cycle counts, outline, power grid and ECO
+provisions are those of 1.1.2.
 
-- The deblocking C table is the standard's. It was one lower at 27 of the
-  64 threshold indexes, so bS 1 edges there were filtered too weakly. The
-  bench's `deblock` run checks a QP 17 picture byte by byte.
-- A picture takes its `deblock_off` and base from the configuration copy
-  that decided `param_ready` for its `PIC` word. A copy arriving between
-  that decision and the transfer could start a picture with `enable` 0. The
-  bench's `ring` run offers the `PIC` word at 30 offsets against such a
-  copy.
-- The core half of the ring handshakes enters and leaves the ring reset at
-  `clk` edges, so its two toggles clear at one edge, and a status copy is
-  sent only when taken away from a core reset's assertion. The own check
-  `ring-reset` simulates the ring node with the resets reaching a toggle
-  pair or the status bits a few hundred picoseconds apart. `clk` must run
-  through a ring reset of at least two `clk` edges
+- The ring node enters and leaves the ring reset at `ring_clk` edges,
+  through a synchronizer of its own, as the core half of the handshakes does
+  at `clk` edges. An asynchronous entry at the edge of a configuration send
+  could tear the node's held copy, and the core could then take a base that
+  was never written. The own check `ring-reset` runs 400 trials of a ring
+  reset at the send edge, and `internal-rules` judges the node's entry and
+  release. A word taken before the reset's first `ring_clk` edge is now
+  forwarded or answered, and `ring_clk` must run through a ring reset of at
+  least two of its edges, as `clk` must
   ([integration notes](doc/integration.rst)).
 
-The interface also gained the rules and bounds that it left open (ring
-delay, `STATUS` timing, the `refrd_ready` low run, `param_ready` after the
-picture hold, slower `clk`, stopped `ring_clk`). The change was reviewed
-like the plan (design review, DR-30 to DR-34).
+Two changes of the flow came with the new layout:
 
-`make signoff` on a clean checkout of 8327aac rebuilt both revisions to
+- The clock tree aims at a clock slew of 120 ps at the slow corner, where
+  the builder's own aim is 84 ps. On the new placement that aim gave a
+  deeper tree, which drew 22.3 mW and took the block to 62.2 mW, over the
+  power target. The tree now draws 18.2 mW.
+- The ungated clock leaves near the threshold fence, which the ECO's flops
+  join, are driven by a buffer of drive 4 or more, and the ECO takes the
+  nearest such leaf that keeps its clock slew. With the weaker leaves of
+  the new aim the ECO's flops had seen 305 ps of clock slew.
+
+The change was reviewed like the plan (design review, DR-35 to DR-41).
+
+`make signoff` on a clean checkout of eee38e7 rebuilt both revisions to
 GDS, ran the whole sign-off of each (SIGNOFF PASS for both, the lock
 compared), the project's own checks and the ECO's equivalence proof (all
 passed). `make release` then ran both revisions at the release bars, and
-both gave SIGNOFF PASS again. The packages of both revisions were written
-from r13's databases at e3b7823 and read back in full.
+both gave SIGNOFF PASS again.
 
 Open at this release, each with its figure and cause:
 
 - `rtl_random_points` in [signoff/pending](signoff/pending): the sign-off
-  RTL comparison passes but is not a full proof. 107 of its 38,054 compare
-  points (107 of 38,084 in the ECO revision) rest on 20,000 random cycles,
+  RTL comparison passes but is not a full proof. 105 of its 38,054 compare
+  points (100 of 38,084 in the ECO revision) rest on 20,000 random cycles,
   against none, or at most the 61 of release 1.0.2, that release 1.1.1
-  asked for. They end in the deblocking filters (26), the newest history
-  entries of interpolation (35), the intra plane gradients (21) and the
-  transform butterflies (25), each a sum of several shifted operands that
+  asked for. They end in the deblocking filters (29), the newest history
+  entries of interpolation (33), the intra plane gradients (20) and the
+  transform butterflies (23), each a sum of several shifted operands that
   synthesis builds as one carry-save tree. The equivalence proof of CI
   covers the placed netlist against the RTL, and sign-off's equiv check the
   routed netlist against the synthesized one, both without random runs.
-- Four mutants of the base's sign-off draw survive and three of the ECO's,
-  each listed in the same file: the row-5 send of deblocking, which the own
-  check `internal-rules` catches, and the line write (proved equivalent in
-  the ECO's draw), `last_beat` and the `pic_w` capture, which change nothing
-  that the specification states (traced at the ports).
-- `global_route_overflow`: the global router ends on 14 tracks of overflow
-  on 14 gcell edges, 19 on 19 after the stage's repair, in the east mouth of
-  channel A. Every such edge has free tracks, and detailed routing clears
-  them with no violation.
-- `cells_estimate` and `synthesis_cell_reduction`: 55,738 cells synthesized
-  and 71,240 routed, against the first estimate of about 31,000, and release
+- Four mutants of each revision's sign-off draw survive, each listed in the
+  same file: the row-5 send of deblocking, which the own check
+  `internal-rules` catches, and the line write, `last_beat` and the `pic_w`
+  capture, which change nothing that the specification states (traced at
+  the ports).
+- `global_route_overflow`: the global router ends on 57 tracks of overflow
+  on 53 gcell edges, 15 of them also over their physical tracks, and on 223
+  on 141 after the stage's repair, in the east mouth of channel B. Detailed
+  routing clears them with no violation.
+- `cells_estimate` and `synthesis_cell_reduction`: 55,726 cells synthesized
+  and 72,266 routed, against the first estimate of about 31,000, and release
   1.1's reduction of 11,148 cells against the 7,500 to 10,000 that it
   planned. The sign-off size bar is met.
-- The ECO's slack into the threshold index registers is 0.120 ns (0.436 in
-  1.1.1); the path meets the clock. DRC does not check density, and the
-  block has no metal fill (design review, DR-18). The SRAM macros are black
-  boxes to DRC and LVS. The package's timing reports use the flow's
-  extraction, not sign-off's.
+- DRC does not check density, and the block has no metal fill (design
+  review, DR-18). The SRAM macros are black boxes to DRC and LVS. The
+  package's timing reports use the flow's extraction, not sign-off's.
 
 ## Previous releases
 
-Release 1.1.1 is commit bda19b3 (run r12, [record](runs/r12_release.rst)),
-the previous release. It kept the synthesized logic through the layout's
+Release 1.1.2 is commit e3b7823 (run r13, [record](runs/r13_release.rst)),
+the previous release. It took the deblocking C table from the standard,
+sampled a picture's configuration from the copy that let its `PIC` word in,
+and put the core half of the ring handshakes into reset at `clk` edges. Both
+revisions were signed off with setup slack +0.147 and +0.148 ns, hold slack
++0.053 ns and 59.190 and 59.294 mW. Its ring node carried the fault that
+1.1.3 mends.
+
+Release 1.1.1 is commit bda19b3 (run r12, [record](runs/r12_release.rst)).
+It kept the synthesized logic through the layout's
 timing repair, which left 111 compare points of the RTL comparison to random
 runs where 1.1 left 377, and added the `param_ready` rule to the bench and
 the own checks `gate-duty` and `internal-rules`. Both revisions were signed
@@ -187,8 +192,8 @@ Other targets:
 | `make tests` | own checks: intra turnaround, four-state reset with every clock gate watched, scan shift through every chain and one capture, every shape inside the outline, every driven net loaded, routed and annotated, clock gate coverage, internal rules, ring resets at the handshakes, the floorplan check on the routed layout |
 | `make check-floorplan`, `check-tree`, `check-final` | the floorplan and scan check on the placed layout, after the clock tree and on the routed layout |
 | `make gate-duty` | clock gate coverage: every bench run, each gate's enable seen at 1 and at 0 after reset, and each gate's share of open cycles |
-| `make internal-rules` | line words written as often as the schedule states, and the core half's entry into and release from the ring reset on `clk`, watched inside the RTL and the synthesized netlist in every bench run |
-| `make ring-reset` | the ring node alone, with a ring reset reaching one flop of a toggle pair late and a core reset clearing the status bits with a skew |
+| `make internal-rules` | line words written as often as the schedule states, and the entry into and release from the ring reset of the ring node on `ring_clk` and of the core half on `clk`, watched inside the RTL and the synthesized netlist in every bench run |
+| `make ring-reset` | the ring node alone, with a ring reset reaching one flop of a toggle pair late, a core reset clearing the status bits with a skew, and a ring reset at the `ring_clk` edge of a configuration send reaching part of `pix_base` first |
 | `make views` | the base revision's hand-off package in `build/mbrec/views`, read back file by file (`RUN=` names the run in its manifest) |
 | `make check-views` | the read-back alone, on a package as it stands |
 | `make eco`, `eco-equiv`, `eco-tests`, `eco-views` | the ECO revision: patch of the routed base database to GDS, its equivalence proof against the changed RTL, own checks, hand-off package (all in `build/mbrec/eco`) |
@@ -205,12 +210,12 @@ pointing at a folder with about 15 GB free:
 
     make signoff SIGNOFF_FLAGS=--record
     make release
-    make views RUN=r13
-    make eco-views RUN=r13
+    make views RUN=r14
+    make eco-views RUN=r14
 
-In r13 on 15 cores and 47 GB, the build of both revisions to GDS took about
-5 min, the two sign-off runs side by side 50 min (DRC ends last, at 3,016 s),
-the own checks and the ECO's proof about 5 min, and `make release` 16 minutes
+In r14 on 15 cores and 47 GB, the build of both revisions to GDS took about
+5 min, the two sign-off runs side by side 48 min (DRC ends last, at 2,869 s),
+the own checks and the ECO's proof about 9 min, and `make release` 17 minutes
 for both revisions side by side. Two sign-off runs side by side need up to
 about 35 GB. The stages repeat exactly at the pinned
 `THREADS` of 8, which is an input of every stage, so the sign-off runs take
