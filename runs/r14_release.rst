@@ -179,6 +179,20 @@ send trials of ``ring_reset_tb`` into one task, which also checks the
 synchronized request. ``make ring-reset`` on the working build gave the
 same line, and it still fails on the node of release 1.1.2.
 
+Packages
+========
+
+``make views RUN=r14`` and ``make eco-views RUN=r14`` wrote both packages
+from r14's databases at commit 154908c, the release commit, and read them
+back: every view check passed, with no unloaded net and no unannotated
+driver at any corner. Their timing reports, on the flow's extraction:
+
+.. code-block:: text
+
+   check    mode   corner     worst slack (ns)     TNS (ns)  failing endpoints
+   setup    func   slow                  0.174        0.000                  0     (ECO 0.120)
+   hold     func   fast                  0.048        0.000                  0     (ECO 0.048)
+
 Against r13
 ===========
 
