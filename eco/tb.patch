@@ -13,7 +13,7 @@ index ff95676..dd2cbc1 100644
    },
    "spec": "doc/plan.rst",
 diff --git a/tb/README.rst b/tb/README.rst
-index 7ac60af..5191770 100644
+index 7aa0749..d603a3a 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -20,12 +20,31 @@ design once, as ``dut``, with default parameters.
@@ -54,7 +54,7 @@ index 7ac60af..5191770 100644
  
  What every run checks
  =====================
-@@ -187,8 +206,18 @@ must fail. It is not in the sign-off list.
+@@ -189,8 +208,18 @@ must fail. It is not in the sign-off list.
       - 120x2 workload picture
       - the full above-row and line-buffer width
       - 71,800
@@ -75,10 +75,10 @@ index 7ac60af..5191770 100644
  
  The last part of ``ring`` offers a ``PIC`` word as a configuration copy
  arrives in the core. Each pass starts with ``CTRL`` = 1, base A in the core
-@@ -268,6 +297,22 @@ Some of the checks were run once against a fault to show that they fail:
-        ``pixel address 00000000, expected base 5e``. From zero start values
-        it fails at the first ring reset, ``pixel address 00000000, expected
-        base a1``
+@@ -276,6 +305,22 @@ Some of the checks were run once against a fault to show that they fail:
+      - ``BENCH FAIL``, two errors: ``ring_out_valid is 0, expected 1 (word
+        aa040003)`` and the same for word ``15040004``, the two words taken
+        before the reset's first ``ring_clk`` edge
 +   * - ``offsets``
 +     - RTL of the base revision, which ignores the offsets
 +     - ``BENCH FAIL`` in the second picture (QP around 58, offsets 15 and
@@ -98,7 +98,7 @@ index 7ac60af..5191770 100644
  
  Running the bench alone
  =======================
-@@ -294,7 +339,8 @@ Surviving mutants
+@@ -302,7 +347,8 @@ Surviving mutants
  =================
  
  The mutant check passes (28 of 30 caught overall, 18 of 20 in control
