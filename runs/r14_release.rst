@@ -183,9 +183,13 @@ Packages
 ========
 
 ``make views RUN=r14`` and ``make eco-views RUN=r14`` wrote both packages
-from r14's databases at commit 154908c, the release commit, and read them
-back: every view check passed, with no unloaded net and no unannotated
-driver at any corner. Their timing reports, on the flow's extraction:
+from r14's databases and read them back, first at commit 154908c and again
+at 5b76122, the release commit. That commit renews the context of the ECO's
+bench patch, whose last bench-notes hunk no longer applied after 154908c
+(a CI rehearsal found it in ``make eco-src``). The packages' files did not
+change, only their manifests. Every view check passed, with no unloaded net
+and no unannotated driver at any corner. Their timing reports, on the
+flow's extraction:
 
 .. code-block:: text
 

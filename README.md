@@ -52,12 +52,13 @@ Run records are in [runs/](runs/runs.rst).
 
 ## Release 1.1.3
 
-Release 1.1.3 is commit 154908c, at which both hand-off packages were
+Release 1.1.3 is commit 5b76122, at which both hand-off packages were
 written, with its figures from run r14 ([record](runs/r14_release.rst)) on
 a clean checkout of eee38e7. Between those two commits only the set-up of
 the own check `ring-reset` (one task for two kinds of trial, with the same
-result), the record, the open items, the notes and the layout picture
-changed, and after 154908c only the README and the record.
+result), the record, the open items, the notes, the layout picture and the
+context of the ECO's bench patch in the bench notes changed, and after
+5b76122 only the README and the record.
 
 The release mends one fault of 1.1.2's RTL, with a test that fails on the
 old RTL and passes now. Ports, cycle counts, outline, power grid and ECO
@@ -92,7 +93,7 @@ GDS, ran the whole sign-off of each (SIGNOFF PASS for both, the lock
 compared), the project's own checks and the ECO's equivalence proof (all
 passed). `make release` then ran both revisions at the release bars, and
 both gave SIGNOFF PASS again. The packages of both revisions were written
-from r14's databases at 154908c and read back in full.
+from r14's databases at 5b76122 and read back in full.
 
 Open at this release, each with its figure and cause:
 
